@@ -2,30 +2,61 @@
 # sim.mk : testbench runs in the Poppy simulator
 # =============================================================================
 
-POPPY        ?= poppy
-BENCH_BUILD  ?= build/bench
-BENCH_PERIOD ?= 13.2
-BENCH_RUNS   ?= $(basename $(notdir $(wildcard tests/cases/*.txt)))
+POPPY       ?= poppy
+SIM_THREADS ?= 4
 
-# Poppy runs the bench in four states, so an unknown output fails a compare
-# that Verilator would pass.
-.PHONY: bench-poppy
-bench-poppy:
-	tb/run_verilator.sh --files
-	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	    log=$(BENCH_BUILD)/poppy_$$run.log; \
-	    $(POPPY) sim -f $(BENCH_BUILD)/files.f --top rrp_tb \
-	        --timescale 1ns/1ps --threads 4 --seed 1 \
-	        +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    status=$$?; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
-	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
-	        echo "$$run PASS"; \
-	    else \
-	        echo "$$run FAIL ($$log)"; failed=$$((failed + 1)); \
-	    fi; \
+# -----------------------------------------------------------------------------
+# Testbench cases in four states
+# -----------------------------------------------------------------------------
+
+BENCH_BUILD   ?= build/bench
+BENCH_PERIODS ?= 13.2 12.7
+BENCH_TIMEOUT ?= 120
+BENCH_RUNS    ?= $(shell python3 -c "import json, re; plusargs = json.load(open('design.json'))['bench']['plusargs']; assert all(re.fullmatch(r'\+test=\w+', arg) for arg in plusargs), plusargs; print(' '.join(arg[6:] for arg in plusargs))")
+
+# The bench runs here in four states, so an unknown output fails a compare
+# that Verilator would pass. Poppy exits 0 on BENCH FAIL too, so a run passes
+# only on exit 0, one verdict that is BENCH PASS, and no error line.
+.PHONY: bench-four-state
+bench-four-state:
+	BENCH_BUILD=$(BENCH_BUILD) tb/run_verilator.sh --files
+	@mkdir -p $(BENCH_BUILD)/four_state
+	@runs="$(BENCH_RUNS)"; \
+	test -n "$$runs" || { echo "no bench runs read from design.json"; exit 1; }; \
+	total=0; failed=0; \
+	for period in $(BENCH_PERIODS); do \
+	    for run in $$runs; do \
+	        name=$$(basename $$run); \
+	        log=$(BENCH_BUILD)/four_state/$${name}_$$period.log; \
+	        start=$$(date +%s.%N); \
+	        timeout --kill-after=10 $(BENCH_TIMEOUT) \
+	            $(POPPY) sim -f $(BENCH_BUILD)/files.f --top rrp_tb \
+	            --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1 \
+	            +test=$$run +period_ns=$$period > $$log 2>&1; \
+	        status=$$?; \
+	        seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	        verdicts=$$(grep -cE '^BENCH (PASS|FAIL)$$' $$log); \
+	        verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	        errors=$$(grep -cE '^(ERROR|FATAL|MISMATCH)|: error: ' $$log); \
+	        total=$$((total + 1)); \
+	        if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	            verdict="time-out after $(BENCH_TIMEOUT) s"; \
+	        elif [ $$verdicts -ne 1 ]; then \
+	            verdict="$$verdicts verdicts"; \
+	        fi; \
+	        if [ $$status -eq 0 ] && [ $$verdicts -eq 1 ] && [ "$$verdict" = "BENCH PASS" ] \
+	            && [ $$errors -eq 0 ]; then \
+	            printf '%-12s %5s ns  PASS  %6.2f s  %s\n' $$name $$period $$seconds \
+	                "$$(grep -E '^(checked|FIGURE) ' $$log | tr '\n' ' ')"; \
+	        else \
+	            failed=$$((failed + 1)); \
+	            printf '%-12s %5s ns  FAIL  %6.2f s  %s, exit %d, log %s\n' $$name $$period \
+	                $$seconds "$$verdict" $$status $$log; \
+	            grep -E '^(ERROR|FATAL|MISMATCH)|: error: ' $$log | head -5; \
+	        fi; \
+	    done; \
 	done; \
+	echo "$$failed of $$total four-state runs failed"; \
 	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
@@ -35,7 +66,6 @@ bench-poppy:
 PNR_DIR       ?= build/pnr
 RTL_FILES     ?= $(wildcard rtl/*.v)
 SIM_DIR       ?= build/scan
-SIM_THREADS   ?= 4
 SIM_TIMEOUT   ?= 900
 SCAN_NETLIST  ?= $(PNR_DIR)/7_detail_place.v
 SCAN_CHAINS   ?= $(PNR_DIR)/scan_chains.txt

@@ -18,7 +18,7 @@ SYN_PERIOD ?= 12.7
 # flow, such as the netlist after scan stitching.
 EQ_NETLIST ?= $(SYN_DIR)/rrp.synth.v
 
-.PHONY: synth eqcheck
+.PHONY: synth equiv check-tools
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -38,6 +38,24 @@ $(SYN_DIR)/rrp.synth.v: $(call stamp,$(RTL_FILES) constraints/rrp_func.sdc tools
 # Equivalence
 # ------------------------------------------------------------------------------
 
-eqcheck: $(SYN_DIR)/rrp.synth.v
+equiv: $(SYN_DIR)/rrp.synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 	    $(TCLSH) tools/eqcheck/prove.tcl $(EQ_NETLIST) $(SYN_DIR)/stages $(SYN_DIR) $(RTL_FILES)
+
+# ------------------------------------------------------------------------------
+# Installed tools
+# ------------------------------------------------------------------------------
+
+# Every command that a make target of the project runs.
+PROJECT_TOOLS = signoff verilator yosys openroad klayout $(GATESYN) $(PNR) $(EQCHECK) $(POPPY)
+
+check-tools:
+	@missing=0; \
+	for command in $(PROJECT_TOOLS); do \
+	    if command -v $$command > /dev/null; then \
+	        echo "found $$command"; \
+	    else \
+	        echo "missing tool: $$command"; missing=$$((missing + 1)); \
+	    fi; \
+	done; \
+	test $$missing -eq 0
