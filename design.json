@@ -70,7 +70,8 @@
       "+test=reset_axi",
       "+test=reset_bx",
       "+test=reset_edges",
-      "+test=sums"
+      "+test=sums",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

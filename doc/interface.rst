@@ -394,3 +394,33 @@ bx_rst_n in mid-traffic                            Queued accepts lost, crossing
 s_axi_aresetn in mid-traffic                       Crossings in flight complete, later first
                                                    words dropped until ``ENABLE`` is set again
 =================================================  ============================================
+
+8 Capture mode
+==============
+
+Capture is the test state with ``scan_mode`` at 1 and ``scan_en`` at 0.
+``scan_mode`` is set before the resets are released and held for all of
+test. The block then runs its function on ``clk`` alone, at the test clock
+rate of 25 MHz (40 ns), and the ports behave as in sections 2 to 7 except
+for the differences in the following table.
+
+======================  ======================================================================
+Port                    In capture mode
+======================  ======================================================================
+bx_accept, bx_number    Sampled on the rising edge of ``clk``. An accept counts at each edge
+                        that samples ``bx_accept`` at 1, with the number sampled at that edge,
+                        and the lead of section 4.7 counts from that edge.
+bx_clk                  Not used.
+s_axi_*                 ``clk_axi`` rises on every rising edge of ``clk``, so the master drives
+                        the register interface on every edge. ``s_axi_phase`` still alternates
+                        and does not mark the ``clk_axi`` edges.
+resets                  Each reset acts from its pin on every register of its domain, with no
+                        synchronizer. The release edges of section 6 do not apply.
+======================  ======================================================================
+
+``bx_accept`` and ``bx_number`` need to be stable only from 40 % of the
+period before the rising edge that samples them to 40 % after it, and their
+value at a falling edge of ``clk`` has no effect. This holds because in
+capture mode the accept capture takes the rising edge of ``clk`` in place
+of ``bx_clk`` ("Region request pruner: specification", section 2.3), and no
+register samples these inputs on the falling edge.

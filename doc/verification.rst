@@ -30,6 +30,14 @@ and ``rready`` after the lags that the case gives, and presents the first
 transfer after a register reset once ``s_axi_aresetn`` has been seen at 1 on
 two ``clk_axi`` edges.
 
+A case can set ``scan_mode``, and ``scan_en`` is always 0. With
+``scan_mode`` at 1 the bench follows section 8 of "Region request pruner:
+interface". It runs ``clk`` at 40 ns whatever ``+period_ns`` gives,
+and drives an accept listed at edge n from 40 % of the period before edge
+n + 2 to 40 % after it, so that edge n + 2 samples it. ``bx_accept`` and
+``bx_number`` are 0 at every other time, and ``bx_clk`` keeps running. The
+AXI4-Lite master then acts on every edge, and its lags count edges.
+
 The checks below run on every edge of a run. A run ends with ``BENCH PASS``
 only when none failed, every transfer completed and at least one request
 word or response was compared. Otherwise it prints up to twelve mismatches,
@@ -110,6 +118,12 @@ margin of two edges from it. The core is ready 193 edges after the last
 discarded accept or dropped first word at both corners, so a case may place
 a first word exactly on that edge.
 
+The model has no capture mode. In a capture run the accepts are sampled two
+edges after their listed edge and ``clk_axi`` rises on every edge, both
+inside the corners above. The resets bypass their synchronizers there,
+which the model does not follow, so the generator refuses a capture case
+with any reset but the power-on resets.
+
 A transfer's handshake edge is not known in advance. For every transfer the
 case lists the expected response for each edge from its earliest possible
 handshake to its deadline, and the bench uses the entry for the edge at which
@@ -179,6 +193,7 @@ numbers after the tag are decimal edges or hexadecimal values.
 Record  Fields
 ======  ==================================================================
 T       length in edges, 1 when the run measures the figures
+M       ``scan_mode``, given only when it is 1
 R       reset (0 ``rst_n``, 1 ``s_axi_aresetn``, 2 ``bx_rst_n``), first edge
         that samples it at 0, first edge that samples it at 1
 A       edge, crossing number
@@ -204,7 +219,7 @@ caught by at least one run.
 4 Runs
 ======
 
-The eleven runs are listed below. Together they take about 1 s in Verilator
+The twelve runs are listed below. Together they take about 1 s in Verilator
 after a build of about 12 s. Every run starts with all three resets low for
 four edges and ends with reads of ``STATUS``, every counter and the
 configuration.
@@ -272,6 +287,11 @@ reset_bx      3398   ``bx_rst_n`` with an accept queued, an accept in the first 
                      ``bx_clk`` cycle after the release, crossings in flight, the
                      numbers after the quiet stretch, then ``bx_rst_n`` again with
                      accepts leading by 150 edges
+capture       1710   ``scan_mode`` at 1 and ``scan_en`` at 0 throughout: the table,
+                     the configuration and reads over AXI4-Lite on every edge, four
+                     crossings with accept leads of 14 to 100 edges and the accepts
+                     sampled on ``clk``, a first word with no accept, then a crossing
+                     that takes the next accept, ``STATUS`` in flight
 ============  =====  =================================================================  =========
 
 The reads of ``reset_edges`` fall on ``r + 259`` and ``r + 261`` only when the
@@ -308,15 +328,18 @@ The following are not checked by these runs.
   object window.
 * ``bresp``, ``rresp`` and ``rdata`` while their valid is 0, which the
   interface leaves open.
-* Ordinary traffic with ``scan_mode`` at 1, and scan shift, which the scan
-  shift simulation covers.
+* Scan shift, which the scan shift simulation covers.
+* In capture mode, a reset after power-on and the release edges of the
+  resets, which the interface leaves open there.
 
 7 Mutants
 =========
 
-The sign-off command's mutant check passes (run 05 C). Three drawn mutants
-survive every run. They are listed below with the reason that no run at the
-ports shows them.
+The sign-off command's mutant check passes, with 27 of 30 drawn mutants
+caught and 19 of 20 in control logic. The ``capture`` run catches ``clk``
+inverted at pin A1 of ``rrp_clock_mux``, because its accepts are 0 at every
+falling edge of ``clk``. Four drawn mutants survive every run. They are
+listed below with the reason that no run at the ports shows them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -324,15 +347,28 @@ ports shows them.
 
    * - Mutant
      - Reason it survives
-   * - ``rrp_clock_mux``: clk inverted at pin A1
-     - Pin A1 carries clk only in scan mode, which no run of this testbench
-       uses. The scan shift simulation of the netlist covers that path.
+   * - ``rrp_sync``: ``stage2`` of the synchronizer of ``read_gray`` bit 2
+       into ``bx_clk`` never reset
+     - It differs from the design's stage only while ``bx_rst_n`` is low,
+       because its first stage is reset and feeds it at the first edge
+       after the release. The same reset holds the accept capture at 0, so
+       the full flag that it feeds is not used. The check's proof of this
+       did not finish in its time.
+   * - ``rrp_fill``: synchronous reset of ``access_valid`` lost
+     - ``access_valid`` still loads ``lookup_valid``, which is reset, on
+       every edge. Hits stop when the core reset is asserted, so it is 0
+       from the second edge of the reset. In the first, no hit arrives to
+       match it, and ``add_valid``, which takes it, is held in reset.
    * - ``rrp_fill``: bit 5 of the byte offset of ``base_word`` inverted
-     - The offset then reaches 32 or more. In the simulator such an offset
-       selects the same byte as the design's, so no port shows it. A count
+     - The offset then lies 32 bits outside the word. Verilator keeps only
+       its low five bits and selects the design's byte, so no run shows it
+       there. A simulator in four states gives X and catches it. A count
        stuck at 0 in its place is caught by the ``hazards`` and ``sums``
        runs.
    * - ``rrp_regs``: table read data loaded in every cycle, not only at
        ``table_done``
-     - The table data changes only during a table access, and one transfer
-       is served at a time, so the loaded value is the same when it is read.
+     - Port 0 of the table SRAM is read only by table accesses and by the
+       lookups of a processed crossing. A table access is served only while
+       no crossing is in flight, one transfer at a time, so its read data
+       does not change before the response and the loaded value is the one
+       returned.

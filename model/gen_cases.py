@@ -43,6 +43,7 @@ class Run:
         self.next_number = self.rng.randrange(4096)
         self.axi_deadline = 0
         self.axi_last = 0
+        self.scan_mode = 0
 
     # resets
 
@@ -327,6 +328,16 @@ def segments(models, order):
 def evaluate(run):
     stim = run.stim
     stim.length = last_activity(stim) + TAIL
+
+    # The model knows no mode. In capture mode the accepts are sampled two
+    # edges after their listed edge and clk_axi rises on every edge, both
+    # inside the corners, but the resets bypass their synchronizers, so a
+    # capture case may hold only the power-on resets.
+    if run.scan_mode:
+        for kind, low, high in stim.resets:
+            if low != 0:
+                raise CaseError(f"{stim.name}: reset {kind} at {low} in a "
+                                "capture run")
     models = [Model(stim, corner).run() for corner in CORNERS]
     check_robust(stim, models)
     expected = [segments(models, order)
@@ -352,6 +363,8 @@ def case_text(run, models, expected):
     stim = run.stim
     fast = models[0]
     lines = [HEADER, f"T {stim.length} {int(stim.measure)}"]
+    if run.scan_mode:
+        lines.append(f"M {run.scan_mode}")
     for kind, low, high in sorted(stim.resets):
         lines.append(f"R {kind} {low} {high}")
     for edge, number in sorted(stim.accepts):
@@ -1213,6 +1226,38 @@ def reset_bx():
     for _ in range(3):
         run.crossing(edge, body, probe_objects(2), lead=150)
         edge += 100
+    finish(run, edge + LATENCY + PAIRS)
+    return run
+
+
+@case
+def capture():
+    run = Run("capture", 22)
+    run.scan_mode = 1
+    rng = run.rng
+    codes = [9, 46, 83]
+    t = run.power_on()
+    t = run.load_table(t, random_table(rng, codes))
+    t = enable(run, t, threshold=250, eta_cut=110 << 8 | 6)
+    edge = t + 30
+
+    # leads of 100 and more put the next accept in the queue while a
+    # crossing is in flight
+    for index, lead in enumerate((20, 100, 14, 60)):
+        centres = [rng.randrange(1024) for _ in range(rng.randint(1, 3))]
+        body = random_words(rng, rng.choice([48, 36]), clusters=centres)
+        found = random_objects(rng, rng.randint(3, 8), codes)
+        start = rng.randint(0, 56 - len(found))
+        run.crossing(edge, body, found, object_start=start, lead=lead)
+        if index == 1:
+            run.read(edge + 30, STATUS)
+        edge += 110
+
+    # a first word with no accept is dropped, and the next one still pairs
+    run.words(edge, random_words(rng, 3))
+    edge += 110
+    body = random_words(rng, 48, clusters=[rng.randrange(1024)])
+    run.crossing(edge, body, random_objects(rng, 8, codes), lead=40)
     finish(run, edge + LATENCY + PAIRS)
     return run
 

@@ -24,6 +24,9 @@ module rrp_tb;
     localparam real BX_PHASE_NS  = 2.017;
     localparam real BX_DRIVE_NS  = 6.0;
 
+    // capture runs clk at the shift rate, which the test constraints time
+    localparam real SHIFT_PERIOD_NS = 40.0;
+
     real   period_ns;
     string test;
     reg    trace;
@@ -69,6 +72,7 @@ module rrp_tb;
     wire         s_axi_rvalid;
     reg          s_axi_rready;
     wire         s_axi_phase;
+    reg          scan_mode;
     wire [7:0]   scan_out;
 
     rrp dut (
@@ -109,7 +113,7 @@ module rrp_tb;
         .s_axi_rvalid  (s_axi_rvalid),
         .s_axi_rready  (s_axi_rready),
         .s_axi_phase   (s_axi_phase),
-        .scan_mode     (1'b0),
+        .scan_mode     (scan_mode),
         .scan_en       (1'b0),
         .scan_in       (8'h00),
         .scan_out      (scan_out)
@@ -240,6 +244,7 @@ module rrp_tb;
         end
         length = 0;
         measure = 0;
+        scan_mode = 1'b0;
         accept_count = 0;
         reset_count = 0;
         transfer_count = 0;
@@ -258,6 +263,14 @@ module rrp_tb;
                     fail_now("bad T line");
                     return;
                 end
+            end
+            else if (tag == "M") begin
+                count = $fscanf(fd, "%d", fields[0]);
+                if (count != 1 || fields[0] < 0 || fields[0] > 1) begin
+                    fail_now("bad M line");
+                    return;
+                end
+                scan_mode = fields[0][0];
             end
             else if (tag == "R") begin
                 if (reset_count == MAX_RESETS) begin
@@ -424,17 +437,41 @@ module rrp_tb;
         bx_number = 12'h000;
         accept_next = 0;
         wait (loaded === 1'b1);
-        forever begin
-            @(posedge bx_clk);
-            #(BX_DRIVE_NS);
-            if (accept_next < accept_count && accept_edge[accept_next] <= edge_done) begin
-                bx_accept = 1'b1;
-                bx_number = accept_number[accept_next];
-                accept_next = accept_next + 1;
+        if (scan_mode !== 1'b1) begin
+            forever begin
+                @(posedge bx_clk);
+                #(BX_DRIVE_NS);
+                if (accept_next < accept_count && accept_edge[accept_next] <= edge_done) begin
+                    bx_accept = 1'b1;
+                    bx_number = accept_number[accept_next];
+                    accept_next = accept_next + 1;
+                end
+                else begin
+                    bx_accept = 1'b0;
+                    bx_number = 12'h000;
+                end
             end
-            else begin
+        end
+    end
+
+    // In capture mode an accept listed at edge n is sampled by clk at edge
+    // n + 2. It is held from 40 % of the period before that rising edge to
+    // 40 % after it and is 0 at every falling edge, so a capture on the
+    // wrong edge of clk loses it.
+    initial begin
+        wait (loaded === 1'b1);
+        if (scan_mode === 1'b1) begin
+            forever begin
+                @(posedge clk);
+                #(0.4 * period_ns);
                 bx_accept = 1'b0;
                 bx_number = 12'h000;
+                #(0.2 * period_ns);
+                if (accept_next < accept_count && accept_edge[accept_next] < edge_done) begin
+                    bx_accept = 1'b1;
+                    bx_number = accept_number[accept_next];
+                    accept_next = accept_next + 1;
+                end
             end
         end
     end
@@ -461,6 +498,7 @@ module rrp_tb;
     integer write_wait;
     integer read_wait;
     integer w_lag_left;
+    integer axi_edges;
     integer axi_released;
     reg     axi_started;
     reg     phase_seen;
@@ -603,11 +641,11 @@ module rrp_tb;
                 w_lag_left = w_lag_left - 1;
         end
         if (write_index >= 0 && !next_bready) begin
-            if (transfer_lag[write_index] == 0 || (write_wait != 0 && at - write_handshake >= 2 * transfer_lag[write_index]))
+            if (transfer_lag[write_index] == 0 || (write_wait != 0 && at - write_handshake >= axi_edges * transfer_lag[write_index]))
                 next_bready = 1'b1;
         end
         if (read_index >= 0 && !next_rready) begin
-            if (transfer_lag[read_index] == 0 || (read_wait != 0 && at - read_handshake >= 2 * transfer_lag[read_index]))
+            if (transfer_lag[read_index] == 0 || (read_wait != 0 && at - read_handshake >= axi_edges * transfer_lag[read_index]))
                 next_rready = 1'b1;
         end
 
@@ -764,8 +802,10 @@ module rrp_tb;
         else if (s_axi_phase === 1'b0 && at >= settle) begin
             phase_running = 1'b1;
         end
+        // scan_mode holds the AXI clock gate open, so clk_axi rises on every
+        // edge in capture mode
         phase_seen = s_axi_phase === 1'b1 && at >= 1;
-        if (phase_seen)
+        if (phase_seen || (scan_mode === 1'b1 && at >= 1))
             axi_edge(at);
     endtask
 
@@ -843,8 +883,11 @@ module rrp_tb;
         load_case();
         if (halted)
             wait (1'b0);
-        $display("case %s: %0d edges, %0d accepts, %0d transfers, period %0.3f ns",
-                 test, length, accept_count, transfer_count, period_ns);
+        if (scan_mode === 1'b1)
+            period_ns = SHIFT_PERIOD_NS;
+        axi_edges = scan_mode === 1'b1 ? 1 : 2;
+        $display("case %s: %0d edges, %0d accepts, %0d transfers, period %0.3f ns, scan_mode %b",
+                 test, length, accept_count, transfer_count, period_ns, scan_mode);
 
         // first words paired with accepts in the order given, for the figures
         for (index = 0; index < 4096; index = index + 1)
