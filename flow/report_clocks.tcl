@@ -90,12 +90,14 @@ proc port_register_pins {} {
     return [lsort -unique $pins]
 }
 
+# The database escapes the brackets of lane instance names, and the timer's
+# pin names carry none, so the names are matched without them.
 proc macro_clock_pins {} {
     set pins {}
     foreach inst [block_macros] {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [string match clk* [[$iterm getMTerm] getName]]} {
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
             }
         }
     }
@@ -172,6 +174,49 @@ report_line $record "port_registers          [llength $port_pins]"
 report_line $record "sram_clock_pins         [llength $macro_pins]"
 
 # ------------------------------------------------------------------------------
+# Insertion delay from the clk port
+# ------------------------------------------------------------------------------
+
+# Late rising arrivals, which the chip balances its own tree against. Skew is
+# the spread of the late arrivals within each group.
+proc arrival_spread {arrivals pins} {
+    set values {}
+    foreach pin $pins {
+        if {[dict exists $arrivals $pin]} {
+            lappend values [lindex [dict get $arrivals $pin] 1]
+        }
+    }
+    if {[llength $values] == 0} {
+        error "no clock arrival at any pin of the group"
+    }
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    return [list [llength $values] $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+}
+
+set core_arrivals [clock_arrivals [get_clocks clk]]
+foreach pin $macro_pins {
+    if {![dict exists $core_arrivals $pin]} {
+        error "clk reaches no SRAM clock pin $pin"
+    }
+}
+set register_pins {}
+dict for {pin times} $core_arrivals {
+    if {$pin ni $macro_pins} {
+        lappend register_pins $pin
+    }
+}
+report_line $record ""
+report_line $record [format "%-16s %6s %8s %8s %8s %8s" clk_sinks count min mean max skew]
+foreach {group pins} [list registers $register_pins sram_clock_pins $macro_pins port_registers $port_pins] {
+    report_line $record [format "%-16s %6d %8.3f %8.3f %8.3f %8.3f" $group {*}[arrival_spread $core_arrivals $pins]]
+}
+
+# ------------------------------------------------------------------------------
 # Skew between related registers
 # ------------------------------------------------------------------------------
 
@@ -185,10 +230,10 @@ report_clock_latency -digits 3 >> $REPORTS_DIR/${name}_skew.rpt
 # Slack at both steppings
 # ------------------------------------------------------------------------------
 
-# The shift constraints keep their own period, so they give one line.
+# The shift constraints keep their own clock period, and only their reset
+# bound follows the stepping.
 report_line $record ""
-report_line $record [format "%-8s %10s %10s %10s %10s" period wns_ns tns_ns whs_ns ths_ns]
-set periods {}
+report_line $record [format "%-8s %-8s %10s %10s %10s %10s" stepping period wns_ns tns_ns whs_ns ths_ns]
 foreach stepping [list $STEPPING_A_PERIOD $STEPPING_B_PERIOD] {
     set ::env(RRP_CLK_PERIOD) $stepping
     read_sdc $SDC_FILE
@@ -199,13 +244,9 @@ foreach stepping [list $STEPPING_A_PERIOD $STEPPING_B_PERIOD] {
         estimate_parasitics -placement
     }
     set period [get_property [get_clocks clk] period]
-    if {$period in $periods} {
-        continue
-    }
-    lappend periods $period
-    report_line $record [format "%-8.2f %10.3f %10.3f %10.3f %10.3f" $period \
+    report_line $record [format "%-8.2f %-8.2f %10.3f %10.3f %10.3f %10.3f" $stepping $period \
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-    set tag [string map {. p} [format %.1f $period]]
+    set tag [string map {. p} [format %.1f $stepping]]
     report_checks -path_delay max -group_path_count 5 -format end > $REPORTS_DIR/${name}_setup_$tag.rpt
     report_checks -path_delay min -group_path_count 5 -format end > $REPORTS_DIR/${name}_hold_$tag.rpt
 }
