@@ -206,7 +206,9 @@ set unplaced 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [area $master]}]
+    if {[$master getName] ni $flow::FILL_CELLS} {
+        set placed_area [expr {$placed_area + [area $master]}]
+    }
     if {![$inst isPlaced]} {
         incr unplaced
     }
@@ -216,7 +218,7 @@ foreach inst [$block getInsts] {
 }
 set placed [expr {$placed_area / $core_area}]
 check placed_utilization [expr {$placed <= $max_placed_utilization}] \
-    [format "%.4f with taps, limit %.2f" $placed $max_placed_utilization]
+    [format "%.4f with taps, without fill, limit %.2f" $placed $max_placed_utilization]
 check all_placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # ------------------------------------------------------------------------------
@@ -383,6 +385,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 set allowed_layers [lrange $layer_names [lsearch $layer_names $target_min_layer] [lsearch $layer_names $target_max_layer]]
+
+# A routed layout is checked where the placed one is, and its fill left out.
+set routed [expr {[input_path ROUTED 0] == 1}]
+
 set wrong {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -400,8 +406,10 @@ foreach net [$block getNets] {
             }
         }
     }
-    # A placement has no signal wires, and this check cannot judge any.
-    if {[$net getWire] ne "NULL"} {
+    # A placement has no signal wires. On a routed layout their layers are
+    # left to the sign-off command's routing check, which reads the top layer
+    # from the limits.
+    if {[$net getWire] ne "NULL" && !$routed} {
         lappend wrong "[$net getName] is routed"
     }
     foreach bterm [$net getBTerms] {
