@@ -95,14 +95,19 @@ GDS_LEFS  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
             $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(master).gds)
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(call stamp,flow/11_gds.py) | $(PNR_DIR)/logs
-	$(KLAYOUT) -zz -r flow/11_gds.py -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$(PNR_DIR)/final_part.gds \
+# $(call gds_rule,FOLDER): the GDS of FOLDER/final.def, for each stepping
+define gds_rule
+$(1)/final.gds: $(1)/final.odb $(call stamp,flow/11_gds.py)
+	@mkdir -p $(1)/logs
+	$(KLAYOUT) -zz -r flow/11_gds.py -rd def_file=$(1)/final.def -rd gds_file=$(1)/final_part.gds \
 	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top=rrp \
-	    > $(PNR_DIR)/logs/11_gds.log 2>&1 || { tail -5 $(PNR_DIR)/logs/11_gds.log; exit 1; }
-	@if grep -q "^Warning" $(PNR_DIR)/logs/11_gds.log; then \
-	    grep -m 5 "^Warning" $(PNR_DIR)/logs/11_gds.log; exit 1; fi
-	mv $(PNR_DIR)/final_part.gds $@
-	tail -1 $(PNR_DIR)/logs/11_gds.log
+	    > $(1)/logs/11_gds.log 2>&1 || { tail -5 $(1)/logs/11_gds.log; exit 1; }
+	@if grep -q "^Warning" $(1)/logs/11_gds.log; then \
+	    grep -m 5 "^Warning" $(1)/logs/11_gds.log; exit 1; fi
+	mv $(1)/final_part.gds $$@
+	tail -1 $(1)/logs/11_gds.log
+endef
+$(eval $(call gds_rule,$(PNR_DIR)))
 
 $(PNR_DIR)/rrp_routed.png: $(PNR_DIR)/final.odb $(call stamp,flow/routed_image.tcl)
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(OPENROAD) -exit -no_splash flow/routed_image.tcl
@@ -112,16 +117,19 @@ $(PNR_DIR)/rrp_routed.png: $(PNR_DIR)/final.odb $(call stamp,flow/routed_image.t
 CLOCK_CORNERS = slow fast typical
 CLOCK_MODES   = func shift
 CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
-                    $(PNR_DIR)/reports/clocks_$(1)_$(corner)_$(mode).ok))
+                    $(or $(2),$(PNR_DIR))/reports/clocks_$(1)_$(corner)_$(mode).ok))
 
+# $(call clock_report,FOLDER,STAGE,CORNER,MODE)
 define clock_report
-$(PNR_DIR)/reports/clocks_$(1)_$(2)_$(3).ok: $(PNR_DIR)/$(1).odb $(call stamp,flow/report_clocks.tcl) $(PNR_LATE) | $(PNR_DIR)/logs
+$(1)/reports/clocks_$(2)_$(3)_$(4).ok: $(1)/$(2).odb $(call stamp,flow/report_clocks.tcl) $(PNR_LATE)
+	@mkdir -p $(1)/logs $(1)/reports
 	rm -f $$@
-	STAGE=$(1) CORNER=$(2) MODE=$(3) $(PNR_RUN) -log $(PNR_DIR)/logs/clocks_$(1)_$(2)_$(3).log flow/report_clocks.tcl
+	STAGE=$(2) CORNER=$(3) MODE=$(4) $(PNR_ENV) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports \
+	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(1)/logs/clocks_$(2)_$(3)_$(4).log flow/report_clocks.tcl
 	touch $$@
 endef
 $(foreach stage,8_clock_tree final,$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
-    $(eval $(call clock_report,$(stage),$(corner),$(mode))))))
+    $(eval $(call clock_report,$(PNR_DIR),$(stage),$(corner),$(mode))))))
 
 .PHONY: pnr-cts pnr-route pnr-gds
 pnr-cts:   $(PNR_DIR)/8_clock_tree.odb $(call CLOCK_REPORTS,8_clock_tree)
@@ -153,11 +161,25 @@ pnr-cases: $(PNR_DIR)/7_detail_place.odb
 # ------------------------------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own, from the
-# functional constraints and the parasitics that its clock report extracted.
+# functional constraints at the stepping's period and the parasitics that its
+# clock report extracted. The slow session also writes the abstract and the
+# SDC of each mode.
 HANDOFF_DIR ?= build/handoff
 
-$(HANDOFF_DIR)/rrp_%.lib: $(PNR_DIR)/reports/clocks_final_%_func.ok $(call stamp,flow/12_handoff.tcl) $(PNR_LATE) | $(PNR_DIR)/logs
-	$(PNR_ENV) SDC_FILE=constraints/rrp_func.sdc CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(PNR_DIR)/logs/12_handoff_$*.log flow/12_handoff.tcl
+# $(call handoff_rule,STEPPING,FOLDER,PERIOD)
+define handoff_rule
+$(HANDOFF_DIR)/$(1)/rrp_%.lib: $(2)/reports/clocks_final_%_func.ok $(call stamp,flow/12_handoff.tcl) $(PNR_LATE)
+	@mkdir -p $(2)/logs
+	$(PNR_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_func.sdc \
+	    CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(3) \
+	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*.log flow/12_handoff.tcl
 
-$(HANDOFF_DIR)/rrp.lef: $(HANDOFF_DIR)/rrp_slow.lib
+$(HANDOFF_DIR)/$(1)/rrp.lef: $(HANDOFF_DIR)/$(1)/rrp_slow.lib
+
+$(HANDOFF_DIR)/$(1)/rrp_%.sdc: $(2)/final.odb $(call stamp,flow/12_handoff.tcl) $(PNR_LATE)
+	@mkdir -p $(2)/logs
+	$(PNR_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_$$*.sdc \
+	    CORNER=slow VIEW=sdc HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(3) \
+	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*_sdc.log flow/12_handoff.tcl
+endef
+$(eval $(call handoff_rule,a,$(PNR_DIR),13.2))
