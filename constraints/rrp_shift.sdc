@@ -4,6 +4,14 @@
 
 set clk_period 40.0
 
+# The reset bound follows the core clock of the stepping: 13.2 ns at
+# stepping A, 12.7 ns when RRP_CLK_PERIOD sets stepping B.
+if {[info exists ::env(RRP_CLK_PERIOD)]} {
+    set core_period $::env(RRP_CLK_PERIOD)
+} else {
+    set core_period 13.2
+}
+
 # ------------------------------------------------------------------------------
 # Shift clock
 # ------------------------------------------------------------------------------
@@ -65,7 +73,7 @@ set_output_delay {*}$outside -min 0.0                         [all_outputs]
 # ------------------------------------------------------------------------------
 
 # In scan mode each reset runs from its pin to every register of its domain,
-# so no clock launches it. Its wires keep 13.2 ns, the longest bound that the
-# specification allows, and have no hold check.
-set_max_delay 13.2 -ignore_clock_latency -from $reset_ports
+# so no clock launches it. Its wires keep one core clock period, the longest
+# bound that the specification allows, and have no hold check.
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

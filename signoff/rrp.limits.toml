@@ -105,3 +105,12 @@ max    = 96
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 136
+
+# ------------------------------------------------------------------------------
+# Outline, from the 46 % starting utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 4030000
+max    = 4060000
