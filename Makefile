@@ -25,13 +25,14 @@ FORCE:
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/sim.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_DIR  ?= build/signoff
 PLACED       := $(PNR_DIR)/7_detail_place
 
-.PHONY: all bench cases-check function early eqcheck-placed sram-inputs sram-inputs-case ci signoff signoff-run signoff-scripts handoff clean
+.PHONY: all bench cases-check function early equiv-placed sram-inputs sram-inputs-case ci signoff signoff-run signoff-scripts handoff clean
 
 all: handoff
 
@@ -53,8 +54,8 @@ function:
 # Layout checks
 # ------------------------------------------------------------------------------
 
-eqcheck-placed: $(PLACED).odb
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED).v
+equiv-placed: $(PLACED).odb
+	$(MAKE) equiv EQ_NETLIST=$(PLACED).v
 
 early: $(PLACED).odb
 	$(SIGNOFF) run signoff/rrp.toml --early $(PLACED).def --out $(SIGNOFF_DIR)/early
@@ -78,31 +79,55 @@ sram-inputs-case: $(PLACED).odb
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: cases-check bench function synth eqcheck pnr-place pnr-check eqcheck-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases
+ci: check-tools cases-check bench bench-four-state function lock-b synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-FINAL := $(PNR_DIR)/final
+FINAL   := $(PNR_DIR)/final
+FINAL_B := $(ECO_DIR)/final
 
-# The whole run of the sign-off command, then the project's own checks on the
-# routed layout. Every step runs, and the target fails if any of them failed.
-signoff: pnr-gds
+# The whole run of the sign-off command on each stepping, then the project's
+# own checks on both routed layouts. Every step runs, and the target fails if
+# any of them failed.
+SIGNOFF_STEPS = signoff-run signoff-run-b \
+                equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
+                equiv-eco scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
+
+signoff: pnr-gds pnr-route eco eco-route
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-run || failed=$$((failed + 1)); \
-	for step in eqcheck-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final; do \
-	    $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
 	done; \
 	echo "signoff steps failed: $$failed"; \
 	test $$failed -eq 0
 
-signoff-run: $(FINAL).gds
-	$(SIGNOFF) run signoff/rrp.toml --out $(SIGNOFF_DIR)/rrp
+.PHONY: signoff-run-b eco-worklist lock-b
+# SIGNOFF_FLAGS takes --record after a change of the figures, or --release.
+SIGNOFF_FLAGS ?=
 
-.PHONY: eqcheck-final scan-shift-final reset-sim-netlist-final sram-inputs-final
-eqcheck-final: $(FINAL).odb
-	$(MAKE) eqcheck EQ_NETLIST=$(FINAL).v
+signoff-run: $(FINAL).gds
+	$(SIGNOFF) run signoff/rrp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp
+
+signoff-run-b: $(FINAL_B).gds
+	$(SIGNOFF) run signoff/rrp_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_b
+
+# Stepping B's configuration on stepping A's unchanged layout, which gives
+# the failing items that the ECO rounds work on.
+eco-worklist: $(FINAL).gds
+	$(SIGNOFF) run signoff/rrp_b.toml -D layout=$(FINAL) --out $(SIGNOFF_DIR)/rrp_b_round0
+
+lock-b:
+	$(SIGNOFF) run signoff/rrp_b.toml --only lock,design --out $(SIGNOFF_DIR)/lock_b
+
+# ------------------------------------------------------------------------------
+# Checks of the routed layouts
+# ------------------------------------------------------------------------------
+
+.PHONY: equiv-final scan-shift-final reset-sim-netlist-final sram-inputs-final floorplan-final
+equiv-final: $(FINAL).odb
+	$(MAKE) equiv EQ_NETLIST=$(FINAL).v
 
 scan-shift-final: $(FINAL).odb
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL).v
@@ -113,18 +138,52 @@ reset-sim-netlist-final: $(FINAL).odb
 sram-inputs-final: $(FINAL).odb
 	PLACED_DEF=$(FINAL).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
 
+floorplan-final: $(FINAL).odb
+	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# Stepping B keeps stepping A's scan chains. Each ECO round's netlist is
+# proved against the RTL.
+.PHONY: equiv-eco scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
+equiv-eco: $(FINAL_B).odb
+	@failed=0; \
+	for round in $(ECO_ROUNDS); do \
+	    $(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_DIR)/round_$$round.v || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+scan-shift-final-b: $(FINAL_B).odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_B).v SIM_DIR=build/scan_b
+
+reset-sim-netlist-final-b: $(FINAL_B).odb
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_B).v SIM_DIR=build/scan_b
+
+sram-inputs-final-b: $(FINAL_B).odb
+	PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
+
+floorplan-final-b: $(FINAL_B).odb
+	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
+# Each stepping gets a folder of its own. Stepping B's also holds the ECO
+# scripts that made it from stepping A's database.
 HANDOFF_CORNERS := slow fast typical
+handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
 
-handoff: $(FINAL).gds $(HANDOFF_DIR)/rrp.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rrp_$(corner).lib)
-	cp $(FINAL).gds $(HANDOFF_DIR)/rrp.gds
-	cp $(FINAL).v $(HANDOFF_DIR)/rrp.v
-	for corner in $(HANDOFF_CORNERS); do cp $(FINAL)_$$corner.spef $(HANDOFF_DIR)/rrp_$$corner.spef; done
-	cp constraints/rrp_func.sdc constraints/rrp_shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+handoff: $(FINAL).gds $(FINAL_B).gds $(call handoff_views,a) $(call handoff_views,b)
+	@for pair in a:$(FINAL) b:$(FINAL_B); do \
+	    folder=$(HANDOFF_DIR)/$${pair%%:*}; layout=$${pair#*:}; \
+	    cp $$layout.odb $$folder/rrp.odb; \
+	    cp $$layout.gds $$folder/rrp.gds; \
+	    cp $$layout.v $$folder/rrp.v; \
+	    for corner in $(HANDOFF_CORNERS); do cp $${layout}_$$corner.spef $$folder/rrp_$$corner.spef; done; \
+	done
+	mkdir -p $(HANDOFF_DIR)/b/eco
+	cp eco/*.tcl $(HANDOFF_DIR)/b/eco/
+	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b
 
 clean:
-	rm -rf build/syn build/pnr build/bench build/signoff build/scan build/handoff build/stamps
+	rm -rf build/syn build/pnr build/eco build/bench build/signoff build/scan build/scan_b build/handoff build/stamps

@@ -21,7 +21,10 @@ object-vertex pairs is projected onto module rows of four barrel layers. The
 32 request words leave at a fixed latency of 120 cycles.
 
 The block is built flat in sky130hd with about 35,000 standard cells and
-seven SRAM macros. Stepping A signs off at 13.2 ns (75.8 MHz). Stepping B
+seven SRAM macros. At 128 bins synthesis gives 27,183 cells and the routed
+layout holds 38,555 without taps and fill (run 06). The specification's
+size bar of 70,000 cells is a ceiling at twice the estimate, because
+synthesis settings alone can move the count by half. Stepping A signs off at 13.2 ns (75.8 MHz). Stepping B
 signs off at 12.7 ns (78.7 MHz) from the frozen stepping A database by timing
 ECO alone, so the RTL and the floorplan aim at 12.7 ns from the first run.
 Ports, data formats, registers and the behaviour at the ports are given in
@@ -320,3 +323,52 @@ may resize, buffer or move standard cells on at most 4 % of the instances
 and add no flop. Synthesis and every timing repair of stepping A therefore
 work against 12.7 ns, a setup margin of 0.5 ns at 13.2 ns, and each run
 record reports the slack at 12.7 ns beside the slack at 13.2 ns.
+
+7 Stepping B
+============
+
+7.1 Timing ECO
+--------------
+
+Stepping B is made from the routed stepping A database (``build/pnr/final``)
+by the ECO stage in ``eco/``, which works on a copy in ``build/eco`` and
+leaves stepping A's build as it is. Each round reads the database with the
+parasitics of its clock reports and the functional constraints at 12.7 ns,
+and fixes one class of failing items of the sign-off at its cause. A round
+may only resize, buffer or move standard cells. It adds no flop and touches
+no clock tree cell, macro, pin or strap. Round 0 changes nothing, and the
+sign-off of stepping B's configuration on stepping A's unchanged layout
+gives the work list of the later rounds. A round is added only for a
+failing item or for a margin that this document states.
+
+7.2 Change bound
+----------------
+
+Every round records the instances that it added, removed, resized and
+moved, against its start and against stepping A. The base of the 4 % bound
+is every instance of the routed stepping A database except the macros, the
+tap cells and the fill cells. The block holds no decap cells. The clock tree
+buffers, the repair buffers and the antenna diodes are counted. The table
+below gives the base of run 06.
+
+==========================================  ========
+Instances of stepping A (run 06)            Count
+==========================================  ========
+All instances                               325,041
+Fill cells                                  253,863
+Tap cells                                   32,616
+Macros                                      7
+Base of the bound                           38,555
+Bound, 4 % of the base (rounded down)       1,542
+==========================================  ========
+
+7.3 What is frozen
+------------------
+
+The sign-off configuration of stepping B (``signoff/rrp_b.toml``) holds the
+ports, the logic, the clock tree, the pins, their order and the outline to
+stepping A's database. Placement is not held, because a round may move
+standard cells. The macro places and orientations, the power grid, the
+keep-outs and the rows are held by the project's floorplan check, which is
+run on stepping B's routed layout against the same targets as stepping A's.
+Every round's netlist is proved equivalent to the RTL.
