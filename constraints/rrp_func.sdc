@@ -64,8 +64,12 @@ if {!$test_pins_free} {
 set clock_ports [get_ports {clk bx_clk}]
 set data_inputs [delete_from_list [all_inputs] $clock_ports]
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2    -pin X $data_inputs
+# The timing views for chip integration are written without drivers, since
+# a driver's delay would be counted into every arc of the view.
+if {![info exists ::env(RRP_VIEW_WITHOUT_DRIVERS)]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2    -pin X $data_inputs
+}
 set_load 0.020 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay -net_delay
