@@ -11,7 +11,7 @@ Region request pruner: review
 
 The plan was reviewed by reading, before any design work, by reviewers who
 had no part in it. A second reading of the plan and the requirements gave
-R14 to R17. Each finding below gives the failing case, its severity, the fix
+R14 to R17, and a reading of the stepping A repository gave R18 to R22. Each finding below gives the failing case, its severity, the fix
 and the test or run that covers it. Run names are testbench runs
 (``+test=NAME``) or flow and check scripts.
 
@@ -152,3 +152,43 @@ and the test or run that covers it. Run names are testbench runs
      - cand_first and cand_last count whatever cand_valid is, and every
        accepted crossing sends a first word.
      - ``hazards``: crossing without candidates
+   * - R18
+     - The testbench runs only in Verilator, which is two-state, so an
+       unknown request word that the four-state simulator would show passes
+       every run.
+     - medium
+     - The bench's cases also run in the four-state simulator at 13.2 and
+       12.7 ns in CI.
+     - ``make bench-four-state`` in CI, seen to fail on an aligner flag that
+       is not reset (request seen as X)
+   * - R19
+     - The tool check of CI and the names of the equivalence targets name
+       the tools outside the tools folder, so a change of tool reaches CI
+       and the README.
+     - low
+     - The tool check is a make target of the tools folder, and the targets
+       are named by the step (``equiv``, ``equiv-placed``, ``equiv-final``).
+     - ``make check-tools`` in CI
+   * - R20
+     - No run drives traffic with ``scan_mode`` at 1, so the bunch-crossing
+       registers taking an inverted ``clk`` through the clock mux pass every
+       run.
+     - medium
+     - A capture-mode run holds the accepts only around the rising edge of
+       clk and pairs four crossings.
+     - ``capture``, which kills the clock mux mutant
+   * - R21
+     - The specification gives no planned size beside the size bar, which
+       reads as twice the requirements' estimate.
+     - low
+     - The specification gives the synthesized and routed counts of run 06
+       and calls the bar a ceiling.
+     - sign-off size check, runs 06 and later
+   * - R22
+     - The integration notes give no clock insertion delay or skew, which
+       the chip needs to balance its tree to the block.
+     - medium
+     - The clock report gives the insertion delay to the registers, the SRAM
+       clock pins and the port registers, and the integration notes list it
+       for each stepping and corner.
+     - clock reports of the final run, integration notes section 2
