@@ -93,7 +93,7 @@ FINAL_B := $(ECO_DIR)/final
 # any of them failed.
 SIGNOFF_STEPS = signoff-run signoff-run-b \
                 equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
-                equiv-eco scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
+                equiv-eco eco-unchanged scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
 
 signoff: pnr-gds pnr-route eco eco-route
 	@failed=0; \
@@ -120,6 +120,16 @@ eco-worklist: $(FINAL).gds
 
 lock-b:
 	$(SIGNOFF) run signoff/rrp_b.toml --only lock,design --out $(SIGNOFF_DIR)/lock_b
+
+# While the ECO has changed no instance, stepping B's DEF and netlist must
+# equal stepping A's byte for byte. This stands in for the sign-off command's
+# frozen check, which refuses a final layout equal to its start.
+.PHONY: eco-unchanged
+eco-unchanged: $(FINAL_B).odb
+	grep -E "^total_changed +0$$" $(ECO_DIR)/reports/round_$(ECO_LAST).rpt
+	cmp $(FINAL).def $(FINAL_B).def
+	cmp $(FINAL).v $(FINAL_B).v
+	@echo "stepping B equals stepping A"
 
 # ------------------------------------------------------------------------------
 # Checks of the routed layouts

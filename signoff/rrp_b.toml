@@ -24,7 +24,7 @@ gds   = "$layout.gds"
 # Macro places, the power grid, keep-outs and rows are held by the project's
 # floorplan check on the ECO database.
 [frozen]
-start  = "build/pnr/final.odb"
+start  = "build/pnr/final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "stepping B is a timing ECO on the routed stepping A database"
 
