@@ -31,6 +31,9 @@ $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
     $(eval $(call clock_report,$(ECO_DIR),final,$(corner),$(mode)))))
 $(eval $(call handoff_rule,b,$(ECO_DIR),12.7))
 
+$(ECO_DIR)/rrp_routed.png: $(ECO_DIR)/final.odb $(call stamp,flow/routed_image.tcl)
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) RESULTS_DIR=$(ECO_DIR) $(OPENROAD) -exit -no_splash flow/routed_image.tcl
+
 .PHONY: eco eco-route
-eco:       $(ECO_DIR)/final.gds
+eco:       $(ECO_DIR)/final.gds $(ECO_DIR)/rrp_routed.png
 eco-route: $(ECO_DIR)/final.odb $(call CLOCK_REPORTS,final,$(ECO_DIR))
