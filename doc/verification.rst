@@ -331,6 +331,13 @@ The following are not checked by these runs.
 * Scan shift, which the scan shift simulation covers.
 * In capture mode, a reset after power-on and the release edges of the
   resets, which the interface leaves open there.
+* Capture mode at another clock than 40 ns. The capture run keeps the test
+  clock whatever period the bench is given, so its runs at 13.2 and 12.7 ns
+  are the same run.
+* The setup of ``bx_accept`` and ``bx_number`` in capture mode over the
+  whole window of the interface. The window opens 40 % of the period before
+  the sampling edge, while the shift constraints time these inputs from
+  50 % before it, so the last 10 % of the period (4 ns) is not timed.
 
 7 Mutants
 =========
