@@ -43,7 +43,7 @@ the late arrival of ``clk`` at the block's sinks, counted from the ``clk``
 pin. The table below gives it for the registers clocked by ``clk``, for the
 14 SRAM clock pins and for the 214 port registers on ``clk``, with the
 spread (skew) within each group, in ns. It comes from the clock reports of
-the final layout of each stepping in the functional mode (run 08). Stepping
+the final layout of each stepping in the functional mode (run 09). Stepping
 B's ECO changed no instance, so its figures equal stepping A's. The figures
 through the SRAM clock pins rest on the SRAMs' typical-only views, and are
 estimates.
@@ -93,7 +93,7 @@ straps, and the chip grid feeds it at both ends of each horizontal met5
 strap, on the west and east edges (16 pin shapes for each supply). The
 block's share of the static IR-drop limit is 3 % of the supply on each rail,
 counted inside the block from those feed points, with 9 mW for each of the
-seven SRAM macros. The drops of run 08 are given below.
+seven SRAM macros. The drops of run 09 are given below.
 
 =========  ===========  ========  ========
 Stepping   Workload     VDD       VSS

@@ -10,3 +10,5 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 07_eco_round0,1dabb88,sign-off at 12.7 ns on the stepping A layout (frozen and record failed),12.7,0.496,0.000,0.496,0.084,0,0,461714,38555,0.4932
 08_record_a,0c6996b,make signoff with --record (SIGNOFF PASS),13.2,0.996,0.000,0.496,0.084,0,0,461714,38555,0.4932
 08_record_b,0c6996b,make signoff with --record (SIGNOFF OPEN: frozen),12.7,0.496,0.000,0.496,0.084,0,0,461714,38555,0.4932
+09_release_a,d5907fa,make signoff --release from a clean checkout (SIGNOFF PASS),13.2,0.996,0.000,0.496,0.084,0,0,461714,38555,0.4932
+09_release_b,d5907fa,make signoff --release from a clean checkout (SIGNOFF FAIL: frozen),12.7,0.496,0.000,0.496,0.084,0,0,461714,38555,0.4932
