@@ -83,5 +83,6 @@ the slow, typical and fast corners, and the SDC of both modes.
 
 As in run 06, the SRAMs' typical-only views make slack through them, power
 and IR drop estimates, and DRC did not look inside the SRAMs or at density.
-The hand-off views were built but not read back by a timer or a layout
-tool.
+The six timing views and the LEF of the hand-off were read back into the
+router's timer after the run, without an error, but no path was timed on
+them.
