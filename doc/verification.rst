@@ -338,6 +338,8 @@ The following are not checked by these runs.
   whole window of the interface. The window opens 40 % of the period before
   the sampling edge, while the shift constraints time these inputs from
   50 % before it, so the last 10 % of the period (4 ns) is not timed.
+* Independence of the capture run from the RTL. Section 8 of the interface,
+  from which the run was written, was written after the RTL and from it.
 
 7 Mutants
 =========
