@@ -95,17 +95,17 @@ GDS_LEFS  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
             $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(master).gds)
 
-# $(call gds_rule,FOLDER): the GDS of FOLDER/final.def, for each stepping
+# $(call gds_rule,FOLDER[,STAGE]): the GDS of FOLDER/STAGE.def, final by default
 define gds_rule
-$(1)/final.gds: $(1)/final.odb $(call stamp,flow/11_gds.py)
+$(1)/$(or $(2),final).gds: $(1)/$(or $(2),final).odb $(call stamp,flow/11_gds.py)
 	@mkdir -p $(1)/logs
-	$(KLAYOUT) -zz -r flow/11_gds.py -rd def_file=$(1)/final.def -rd gds_file=$(1)/final_part.gds \
+	$(KLAYOUT) -zz -r flow/11_gds.py -rd def_file=$(1)/$(or $(2),final).def -rd gds_file=$(1)/$(or $(2),final)_part.gds \
 	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top=rrp \
-	    > $(1)/logs/11_gds.log 2>&1 || { tail -5 $(1)/logs/11_gds.log; exit 1; }
-	@if grep -q "^Warning" $(1)/logs/11_gds.log; then \
-	    grep -m 5 "^Warning" $(1)/logs/11_gds.log; exit 1; fi
-	mv $(1)/final_part.gds $$@
-	tail -1 $(1)/logs/11_gds.log
+	    > $(1)/logs/11_gds_$(or $(2),final).log 2>&1 || { tail -5 $(1)/logs/11_gds_$(or $(2),final).log; exit 1; }
+	@if grep -q "^Warning" $(1)/logs/11_gds_$(or $(2),final).log; then \
+	    grep -m 5 "^Warning" $(1)/logs/11_gds_$(or $(2),final).log; exit 1; fi
+	mv $(1)/$(or $(2),final)_part.gds $$@
+	tail -1 $(1)/logs/11_gds_$(or $(2),final).log
 endef
 $(eval $(call gds_rule,$(PNR_DIR)))
 
@@ -113,7 +113,9 @@ $(PNR_DIR)/rrp_routed.png: $(PNR_DIR)/final.odb $(call stamp,flow/routed_image.t
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(OPENROAD) -exit -no_splash flow/routed_image.tcl
 
 # Clock report of a stage at one corner and mode, in a session of its own. The
-# stamp is written only when the skew limits hold.
+# stamp is written only when the skew limits hold. Both modes of a corner
+# extract into the same SPEF, so the shift session waits for the functional
+# one.
 CLOCK_CORNERS = slow fast typical
 CLOCK_MODES   = func shift
 CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
@@ -121,7 +123,8 @@ CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),
 
 # $(call clock_report,FOLDER,STAGE,CORNER,MODE)
 define clock_report
-$(1)/reports/clocks_$(2)_$(3)_$(4).ok: $(1)/$(2).odb $(call stamp,flow/report_clocks.tcl) $(PNR_LATE)
+$(1)/reports/clocks_$(2)_$(3)_$(4).ok: $(1)/$(2).odb $(call stamp,flow/report_clocks.tcl) $(PNR_LATE) \
+    $(if $(filter shift,$(4)),| $(1)/reports/clocks_$(2)_$(3)_func.ok)
 	@mkdir -p $(1)/logs $(1)/reports
 	rm -f $$@
 	STAGE=$(2) CORNER=$(3) MODE=$(4) $(PNR_ENV) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports \
