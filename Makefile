@@ -79,7 +79,7 @@ sram-inputs-case: $(PLACED).odb
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-tools cases-check bench bench-four-state function lock-b synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases
+ci: check-tools cases-check bench bench-four-state function lock-b lock-c synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -87,39 +87,60 @@ ci: check-tools cases-check bench bench-four-state function lock-b synth equiv p
 
 FINAL   := $(PNR_DIR)/final
 FINAL_B := $(ECO_DIR)/final
+FINAL_C := $(ECO_C_DIR)/final
 
 # The whole run of the sign-off command on each stepping, then the project's
-# own checks on both routed layouts. Every step runs, and the target fails if
-# any of them failed.
-SIGNOFF_STEPS = signoff-run signoff-run-b \
+# own checks on the three routed layouts. Every step runs, and the target
+# fails if any of them failed. The command exits 0 for OPEN too, so the last
+# lines give each configuration's verdict from its log.
+SIGNOFF_CONFIGS = rrp rrp_b rrp_c
+SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c \
                 equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
-                equiv-eco eco-unchanged scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
+                equiv-eco eco-unchanged scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
+                equiv-eco-c eco-cap-case scan-shift-final-c reset-sim-netlist-final-c sram-inputs-final-c floorplan-final-c
 
-signoff: pnr-gds pnr-route eco eco-route
+signoff: pnr-gds pnr-route eco eco-route eco-c eco-c-route
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
 	done; \
 	echo "signoff steps failed: $$failed"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_DIR)/$$config.log 2>/dev/null | tail -1); \
+	    echo "verdict $$config: $${verdict:-none (no verdict line in $(SIGNOFF_DIR)/$$config.log)}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
 	test $$failed -eq 0
 
-.PHONY: signoff-run-b eco-worklist lock-b
+.PHONY: signoff-run-b signoff-run-c eco-worklist eco-worklist-c lock-b lock-c
 # SIGNOFF_FLAGS takes --record after a change of the figures, or --release.
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL).gds
-	$(SIGNOFF) run signoff/rrp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp
+	@mkdir -p $(SIGNOFF_DIR)
+	set -o pipefail; $(SIGNOFF) run signoff/rrp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp 2>&1 | tee $(SIGNOFF_DIR)/rrp.log
 
 signoff-run-b: $(FINAL_B).gds
-	$(SIGNOFF) run signoff/rrp_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_b
+	@mkdir -p $(SIGNOFF_DIR)
+	set -o pipefail; $(SIGNOFF) run signoff/rrp_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_b 2>&1 | tee $(SIGNOFF_DIR)/rrp_b.log
 
-# Stepping B's configuration on stepping A's unchanged layout, which gives
-# the failing items that the ECO rounds work on.
+signoff-run-c: $(FINAL_C).gds $(FINAL_B).def
+	@mkdir -p $(SIGNOFF_DIR)
+	set -o pipefail; $(SIGNOFF) run signoff/rrp_c.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_c 2>&1 | tee $(SIGNOFF_DIR)/rrp_c.log
+
+# Each stepping's configuration on the unchanged layout of the stepping
+# before, which gives the failing items that the ECO rounds work on.
 eco-worklist: $(FINAL).gds
 	$(SIGNOFF) run signoff/rrp_b.toml -D layout=$(FINAL) --out $(SIGNOFF_DIR)/rrp_b_round0
 
+eco-worklist-c: $(FINAL_B).gds
+	$(SIGNOFF) run signoff/rrp_c.toml -D layout=$(FINAL_B) --out $(SIGNOFF_DIR)/rrp_c_round0
+
 lock-b:
 	$(SIGNOFF) run signoff/rrp_b.toml --only lock,design --out $(SIGNOFF_DIR)/lock_b
+
+lock-c:
+	$(SIGNOFF) run signoff/rrp_c.toml --only lock,design --out $(SIGNOFF_DIR)/lock_c
 
 # While the ECO has changed no instance, stepping B's DEF and netlist must
 # equal stepping A's byte for byte. This stands in for the sign-off command's
@@ -173,27 +194,51 @@ sram-inputs-final-b: $(FINAL_B).odb
 floorplan-final-b: $(FINAL_B).odb
 	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# Stepping C keeps the same scan chains. Each of its rounds is proved too.
+.PHONY: equiv-eco-c scan-shift-final-c reset-sim-netlist-final-c sram-inputs-final-c floorplan-final-c
+equiv-eco-c: $(FINAL_C).odb
+	@failed=0; \
+	for round in $(ECO_C_ROUNDS); do \
+	    $(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_C_DIR)/round_$$round.v || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+scan-shift-final-c: $(FINAL_C).odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_C).v SIM_DIR=build/scan_c
+
+reset-sim-netlist-final-c: $(FINAL_C).odb
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_C).v SIM_DIR=build/scan_c
+
+sram-inputs-final-c: $(FINAL_C).odb
+	PLACED_DEF=$(FINAL_C).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
+
+floorplan-final-c: $(FINAL_C).odb
+	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_C).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each stepping gets a folder of its own. Stepping B's also holds the ECO
+# Each stepping gets a folder of its own. Steppings B and C also hold the ECO
 # scripts that made it from stepping A's database.
 HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
 
-handoff: $(FINAL).gds $(FINAL_B).gds $(call handoff_views,a) $(call handoff_views,b)
-	@for pair in a:$(FINAL) b:$(FINAL_B); do \
+handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_C).gds $(foreach stepping,a b c,$(call handoff_views,$(stepping)))
+	@for pair in a:$(FINAL) b:$(FINAL_B) c:$(FINAL_C); do \
 	    folder=$(HANDOFF_DIR)/$${pair%%:*}; layout=$${pair#*:}; \
 	    cp $$layout.odb $$folder/rrp.odb; \
 	    cp $$layout.gds $$folder/rrp.gds; \
 	    cp $$layout.v $$folder/rrp.v; \
 	    for corner in $(HANDOFF_CORNERS); do cp $${layout}_$$corner.spef $$folder/rrp_$$corner.spef; done; \
 	done
-	mkdir -p $(HANDOFF_DIR)/b/eco
-	cp eco/*.tcl $(HANDOFF_DIR)/b/eco/
-	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b
+	rm -rf $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/c/eco
+	mkdir -p $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/c/eco
+	cp eco/eco.tcl $(HANDOFF_DIR)/b/eco/
+	cp eco/eco.tcl $(HANDOFF_DIR)/c/eco/
+	cp eco/c/*.tcl $(HANDOFF_DIR)/c/eco/
+	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/c
 
 clean:
-	rm -rf build/syn build/pnr build/eco build/bench build/signoff build/scan build/scan_b build/handoff build/stamps
+	rm -rf build/syn build/pnr build/eco build/eco_c build/bench build/signoff build/scan build/scan_b build/scan_c build/handoff build/stamps

@@ -227,14 +227,14 @@ report_clock_skew -hold -digits 3 >> $REPORTS_DIR/${name}_skew.rpt
 report_clock_latency -digits 3 >> $REPORTS_DIR/${name}_skew.rpt
 
 # ------------------------------------------------------------------------------
-# Slack at both steppings
+# Slack at each stepping
 # ------------------------------------------------------------------------------
 
 # The shift constraints keep their own clock period, and only their reset
-# bound follows the stepping.
+# bound follows the stepping. Stepping C runs the core clock at 12.0 ns.
 report_line $record ""
 report_line $record [format "%-8s %-8s %10s %10s %10s %10s" stepping period wns_ns tns_ns whs_ns ths_ns]
-foreach stepping [list $STEPPING_A_PERIOD $STEPPING_B_PERIOD] {
+foreach stepping [list $STEPPING_A_PERIOD $STEPPING_B_PERIOD 12.0] {
     set ::env(RRP_CLK_PERIOD) $stepping
     read_sdc $SDC_FILE
     set_propagated_clock [all_clocks]
