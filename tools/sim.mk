@@ -10,7 +10,7 @@ SIM_THREADS ?= 4
 # -----------------------------------------------------------------------------
 
 BENCH_BUILD   ?= build/bench
-BENCH_PERIODS ?= 13.2 12.7
+BENCH_PERIODS ?= 13.2 12.7 12.0
 BENCH_TIMEOUT ?= 120
 BENCH_RUNS    ?= $(shell python3 -c "import json, re; plusargs = json.load(open('design.json'))['bench']['plusargs']; assert all(re.fullmatch(r'\+test=\w+', arg) for arg in plusargs), plusargs; print(' '.join(arg[6:] for arg in plusargs))")
 
