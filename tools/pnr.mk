@@ -166,16 +166,21 @@ pnr-cases: $(PNR_DIR)/7_detail_place.odb
 # Each corner's timing view is written in a session of its own, from the
 # functional constraints at the stepping's period and the parasitics that its
 # clock report extracted. The slow session also writes the abstract and the
-# SDC of each mode.
+# SDC of each mode. The session leaves the model and the bounds of its reset
+# pins, and the view takes its name only once the reset arcs are rewritten.
 HANDOFF_DIR ?= build/handoff
 
 # $(call handoff_rule,STEPPING,FOLDER,PERIOD)
 define handoff_rule
-$(HANDOFF_DIR)/$(1)/rrp_%.lib: $(2)/reports/clocks_final_%_func.ok $(call stamp,flow/12_handoff.tcl) $(PNR_LATE)
+$(HANDOFF_DIR)/$(1)/rrp_%.lib: $(2)/reports/clocks_final_%_func.ok $(call stamp,flow/12_handoff.tcl \
+    scripts/fix_reset_arcs.py) $(PNR_LATE)
 	@mkdir -p $(2)/logs
+	rm -f $$@
 	$(PNR_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_func.sdc \
 	    CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(3) \
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*.log flow/12_handoff.tcl
+	python3 scripts/fix_reset_arcs.py $(HANDOFF_DIR)/$(1)/rrp_$$*_model.lib $(HANDOFF_DIR)/$(1)/rrp_$$*_resets.txt $$@
+	rm $(HANDOFF_DIR)/$(1)/rrp_$$*_model.lib
 
 $(HANDOFF_DIR)/$(1)/rrp.lef: $(HANDOFF_DIR)/$(1)/rrp_slow.lib
 

@@ -1,0 +1,106 @@
+# ==============================================================================
+# views.mk : hand-off timing views against flat block timing, with laypnr
+# ==============================================================================
+
+VIEW_CHECK_DIR     ?= build/views
+VIEW_CHECK_CORNERS  = slow fast
+ECO_C_DIR          ?= build/eco_c
+
+VIEW_CHECK_ENV = $(PNR_ENV) SDC_FILE=constraints/rrp_func.sdc
+VIEW_CHECK_PNR = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+
+# ------------------------------------------------------------------------------
+# Checks of each stepping
+# ------------------------------------------------------------------------------
+
+# Each corner takes two sessions, because linking the top replaces the block:
+# the flat block first, which leaves its figures and resolved SDC, then the
+# view at a top of its own. The stamp is written only when every figure holds.
+# $(call view_check_rule,STEPPING,LAYOUT_FOLDER,PERIOD,CORNER)
+define view_check_rule
+$(VIEW_CHECK_DIR)/$(1)/flat_$(4).tcl: $(2)/final.odb $(call stamp,flow/check_views.tcl) $(PNR_LATE)
+	@mkdir -p $(VIEW_CHECK_DIR)/$(1)/logs
+	$(VIEW_CHECK_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(VIEW_CHECK_DIR)/$(1)/reports CHECK_SIDE=flat CORNER=$(4) \
+	    CHECK_PERIOD=$(3) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(VIEW_CHECK_PNR) \
+	    -log $(VIEW_CHECK_DIR)/$(1)/logs/flat_$(4).log flow/check_views.tcl
+
+$(VIEW_CHECK_DIR)/$(1)/check_$(4).ok: $(VIEW_CHECK_DIR)/$(1)/flat_$(4).tcl $(HANDOFF_DIR)/$(1)/rrp_$(4).lib
+	rm -f $$@
+	$(VIEW_CHECK_ENV) RESULTS_DIR=$(VIEW_CHECK_DIR)/$(1) REPORTS_DIR=$(VIEW_CHECK_DIR)/$(1)/reports CHECK_SIDE=view \
+	    CORNER=$(4) CHECK_PERIOD=$(3) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(VIEW_CHECK_PNR) \
+	    -log $(VIEW_CHECK_DIR)/$(1)/logs/view_$(4).log flow/check_views.tcl
+	touch $$@
+endef
+
+# Stepping, layout folder and period
+VIEW_STEPPINGS = a:$(PNR_DIR):13.2 b:$(ECO_DIR):12.7 c:$(ECO_C_DIR):12.0
+view_field     = $(word $(1),$(subst :, ,$(2)))
+$(foreach stepping,$(VIEW_STEPPINGS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check_rule,$(call \
+    view_field,1,$(stepping)),$(call view_field,2,$(stepping)),$(call view_field,3,$(stepping)),$(corner)))))
+
+view_checks = $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(1)/check_$(corner).ok)
+
+.PHONY: views-check views-check-a views-check-b views-check-c views-check-case views-fix-case
+views-check-a: $(call view_checks,a)
+views-check-b: $(call view_checks,b)
+views-check-c: $(call view_checks,c)
+views-check:   views-check-a views-check-b views-check-c
+
+# ------------------------------------------------------------------------------
+# Failing cases
+# ------------------------------------------------------------------------------
+
+# Stepping A's slow view against the flat figures of its own check, once as it
+# stands and once with the late clock-to-output arc of req_valid made 20 %
+# slower. The case passes only if the copy, and not the view, fails on exactly
+# that pin and figure.
+VIEW_CASE_DIR   = $(VIEW_CHECK_DIR)/case
+VIEW_CASE_SCALE = 1.2
+
+views-check-case: $(VIEW_CHECK_DIR)/a/flat_slow.tcl $(HANDOFF_DIR)/a/rrp_slow.lib $(call stamp,scripts/make_view_case.tcl)
+	rm -rf $(VIEW_CASE_DIR)
+	@mkdir -p $(VIEW_CASE_DIR)/view/logs $(VIEW_CASE_DIR)/copy/logs
+	tclsh scripts/make_view_case.tcl $(HANDOFF_DIR)/a/rrp_slow.lib $(VIEW_CASE_DIR)/rrp_slow.lib req_valid clk $(VIEW_CASE_SCALE)
+	for run in view:$(HANDOFF_DIR)/a/rrp_slow.lib copy:$(VIEW_CASE_DIR)/rrp_slow.lib; do \
+	    folder=$(VIEW_CASE_DIR)/$${run%%:*}; \
+	    cp $(VIEW_CHECK_DIR)/a/flat_slow.tcl $(VIEW_CHECK_DIR)/a/flat_slow.sdc $$folder/; \
+	    $(VIEW_CHECK_ENV) RESULTS_DIR=$$folder REPORTS_DIR=$$folder/reports CHECK_SIDE=view CORNER=slow \
+	        CHECK_PERIOD=13.2 CHECK_DIR=$$folder VIEW_LIB=$${run#*:} $(VIEW_CHECK_PNR) \
+	        -log $$folder/logs/view_slow.log flow/check_views.tcl > /dev/null 2>&1; \
+	    echo "$$?" > $$folder/status; \
+	done
+	grep -E "^  req_valid " $(VIEW_CASE_DIR)/copy/check_slow.rpt
+	test "$$(cat $(VIEW_CASE_DIR)/copy/status)" -ne 0
+	test "$$(grep -cE '^  req_valid out_setup clk->clk: view' $(VIEW_CASE_DIR)/copy/check_slow.rpt)" -eq 1
+	test "$$(grep -cE '^  req_valid ' $(VIEW_CASE_DIR)/copy/check_slow.rpt)" -eq 1
+	test "$$(grep -cE '^  req_valid ' $(VIEW_CASE_DIR)/view/check_slow.rpt)" -eq 0
+	@echo "views check case: the slowed copy fails on req_valid out_setup alone"
+
+# Stepping A's slow view is rewritten from its own reset bounds three times:
+# as it stands, which must give the same file, without the bx_rst_n pin, and
+# with a letter in the first row of the s_axi_aresetn table. The case passes
+# only if each faulty copy fails with its own message and leaves no view.
+FIX_CASE_DIR = $(VIEW_CHECK_DIR)/fix_case
+FIX_RESETS   = $(HANDOFF_DIR)/a/rrp_slow_resets.txt
+
+views-fix-case: $(HANDOFF_DIR)/a/rrp_slow.lib $(call stamp,scripts/fix_reset_arcs.py)
+	rm -rf $(FIX_CASE_DIR)
+	@mkdir -p $(FIX_CASE_DIR)
+	python3 scripts/fix_reset_arcs.py $< $(FIX_RESETS) $(FIX_CASE_DIR)/same.lib
+	cmp $< $(FIX_CASE_DIR)/same.lib
+	sed '/^    pin("bx_rst_n") {$$/,/^    }$$/d' $< > $(FIX_CASE_DIR)/without_pin.lib
+	sed '/^    pin("s_axi_aresetn") {$$/,/^    }$$/s/values("/values("x/' $< > $(FIX_CASE_DIR)/bad_row.lib
+	for copy in without_pin bad_row; do \
+	    python3 scripts/fix_reset_arcs.py $(FIX_CASE_DIR)/$$copy.lib $(FIX_RESETS) $(FIX_CASE_DIR)/$${copy}_fixed.lib \
+	        2> $(FIX_CASE_DIR)/$$copy.err; \
+	    echo "$$?" > $(FIX_CASE_DIR)/$$copy.status; \
+	    cat $(FIX_CASE_DIR)/$$copy.err; \
+	done
+	test "$$(cat $(FIX_CASE_DIR)/without_pin.status)" -eq 1
+	test "$$(cat $(FIX_CASE_DIR)/bad_row.status)" -eq 1
+	grep -qx "fix_reset_arcs: $(FIX_CASE_DIR)/without_pin.lib: reset pin bx_rst_n is found 0 times, not once" \
+	    $(FIX_CASE_DIR)/without_pin.err
+	grep -qE '^fix_reset_arcs: $(FIX_CASE_DIR)/bad_row.lib:[0-9]+: not a list of numbers: "x[-0-9.,]+"$$' \
+	    $(FIX_CASE_DIR)/bad_row.err
+	test ! -e $(FIX_CASE_DIR)/without_pin_fixed.lib -a ! -e $(FIX_CASE_DIR)/bad_row_fixed.lib
+	@echo "views fix case: the view rewrites to itself, and both faulty copies fail with their own message"
