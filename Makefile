@@ -27,6 +27,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/eco.mk
 include tools/sim.mk
+include tools/views.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_DIR  ?= build/signoff

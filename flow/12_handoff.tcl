@@ -8,7 +8,8 @@ source $flow_dir/corners.tcl
 set corner      [setting_from_env CORNER slow]
 set view        [setting_from_env VIEW timing]
 set handoff_dir [setting_from_env HANDOFF_DIR build/handoff]
-set ::env(RRP_CLK_PERIOD) [setting_from_env HANDOFF_PERIOD $STEPPING_A_PERIOD]
+set period      [setting_from_env HANDOFF_PERIOD $STEPPING_A_PERIOD]
+set ::env(RRP_CLK_PERIOD) $period
 file mkdir $handoff_dir
 
 # ------------------------------------------------------------------------------
@@ -26,7 +27,37 @@ if {$view eq "sdc"} {
     set ::env(RRP_VIEW_WITHOUT_DRIVERS) 1
     load_corner_stage final [list $corner] 1
     read_spef $RESULTS_DIR/final_$corner.spef
-    write_timing_model $handoff_dir/rrp_$corner.lib
+    write_timing_model $handoff_dir/rrp_${corner}_model.lib
+
+    # The model writer times each reset pin as a recovery check that takes the
+    # clock latency as credit, ignoring the -ignore_clock_latency bound, and it
+    # drops the bound's ends in the scan-mode reset bypass. So each input that
+    # no clock launches is listed with the part of its bound that the block
+    # uses, over every end, and its arc in the model is rewritten to carry that.
+    set bounds [open $handoff_dir/rrp_${corner}_resets.txt w]
+    puts $bounds "# pin, block share of the [format %.3f $period] ns reset bound in ns, worst end"
+    set bounded 0
+    foreach port [all_inputs -no_clocks] {
+        set ends [find_timing_paths -from $port -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+        set unclocked [lsort -unique [lmap end $ends {expr {[get_property $end startpoint_clock] in {"" NULL}}}]]
+        if {$unclocked ne "1"} {
+            if {1 in $unclocked} {
+                error "[get_name $port] has clocked and unclocked paths, so no arc of the view can carry it"
+            }
+            continue
+        }
+        set worst [lindex [lsort -real -index 0 [lmap end $ends {
+            list [get_property $end slack] [get_full_name [get_property $end endpoint]]
+        }]] 0]
+        lassign $worst slack endpoint
+        puts $bounds [format "%-14s %9.5f  %s" [get_name $port] [expr {$period - $slack}] $endpoint]
+        incr bounded
+    }
+    close $bounds
+    if {$bounded == 0} {
+        error "no input is bounded without a clock, so the reset arcs cannot be rewritten"
+    }
+    puts "reset bounds: $bounded pins written to $handoff_dir/rrp_${corner}_resets.txt"
 
     # The abstract does not depend on the corner, so the slow session writes it.
     if {$corner eq "slow"} {
