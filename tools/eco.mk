@@ -5,7 +5,7 @@
 ECO_DIR      ?= build/eco
 ECO_C_DIR    ?= build/eco_c
 ECO_ROUNDS   ?= 0
-ECO_C_ROUNDS ?= 0 1
+ECO_C_ROUNDS ?= 0 1 2
 ECO_LAST      = $(lastword $(ECO_ROUNDS))
 ECO_C_LAST    = $(lastword $(ECO_C_ROUNDS))
 ECO_BASE      = $(ECO_DIR)/base_cells.txt
