@@ -250,6 +250,18 @@ foreach stepping [list $STEPPING_A_PERIOD $STEPPING_B_PERIOD 12.0] {
     report_checks -path_delay max -group_path_count 5 -format end > $REPORTS_DIR/${name}_setup_$tag.rpt
     report_checks -path_delay min -group_path_count 5 -format end > $REPORTS_DIR/${name}_hold_$tag.rpt
 }
+
+# ------------------------------------------------------------------------------
+# Electrical limits
+# ------------------------------------------------------------------------------
+
+# Pins over the slew, capacitance and fanout limits, with the constraints of
+# the last stepping read above.
+report_line $record ""
+report_line $record [format "%-24s%d" slew_violations [sta::max_slew_violation_count]]
+report_line $record [format "%-24s%d" capacitance_violations [sta::max_capacitance_violation_count]]
+report_line $record [format "%-24s%d" fanout_violations [sta::max_fanout_violation_count]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $REPORTS_DIR/${name}_electrical.rpt
 close $record
 
 if {[llength $failures] > 0} {

@@ -9,6 +9,7 @@ import sys
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
+LIMITS = ("slew", "capacitance", "fanout")
 ROW = re.compile(r"^(\d+\.\d+)\s+(\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*$")
 
 
@@ -33,6 +34,19 @@ def slack_row(report, period):
     return rows[period]
 
 
+def electrical(report):
+    """Pins over the slew, capacitance and fanout limits in one clock report."""
+    with open(report) as handle:
+        text = handle.read()
+    counts = []
+    for kind in LIMITS:
+        found = re.findall(rf"^{kind}_violations\s+(\d+)\s*$", text, re.MULTILINE)
+        if len(found) != 1:
+            raise SystemExit(f"{report}: {len(found)} lines of {kind} violations, not one")
+        counts.append(int(found[0]))
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--period", type=float, required=True)
@@ -51,6 +65,15 @@ def main():
             after = slack_row(f"{args.after}_{corner}_{mode}.rpt", args.period)
             values = [value for pair in zip(before, after) for value in pair]
             lines.append(f"{corner:<7}{mode:<7}" + "".join(f"{value:>11.3f}" for value in values))
+    lines += ["", "pins over the slew, capacitance and fanout limits, before and after", "",
+              f"{'corner':<7}{'mode':<7}" + "".join(f"{kind + '_' + when:>20}" for kind in LIMITS
+                                                    for when in ("before", "after"))]
+    for corner in CORNERS:
+        for mode in MODES:
+            before = electrical(f"{args.before}_{corner}_{mode}.rpt")
+            after = electrical(f"{args.after}_{corner}_{mode}.rpt")
+            values = [value for pair in zip(before, after) for value in pair]
+            lines.append(f"{corner:<7}{mode:<7}" + "".join(f"{value:>20d}" for value in values))
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
         handle.write(text)
