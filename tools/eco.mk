@@ -82,13 +82,21 @@ $(eval $(call handoff_rule,c,$(ECO_C_DIR),12.0))
 $(ECO_DIR)/rrp_routed.png $(ECO_C_DIR)/rrp_routed.png: %/rrp_routed.png: %/final.odb $(call stamp,flow/routed_image.tcl)
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) RESULTS_DIR=$* $(OPENROAD) -exit -no_splash flow/routed_image.tcl
 
+# Changed instances of stepping C over its routed layout, with the cells that
+# stepping A did not have in a second colour.
+$(ECO_C_DIR)/rrp_eco_changes.png: $(ECO_C_DIR)/final.odb $(filter %.lef,$(PNR_VIEWS)) $(call stamp,flow/eco_map.py)
+	$(KLAYOUT) -zz -r flow/eco_map.py -rd def_file=$(ECO_C_DIR)/final.def \
+	    -rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef" \
+	    -rd macro_lefs="$(filter %.lef,$(PNR_VIEWS))" \
+	    -rd touched=$(ECO_C_DIR)/round_$(ECO_C_LAST)_touched.txt -rd start_cells=$(ECO_BASE) -rd png=$@
+
 ECO_C_RECORDS = $(foreach round,$(filter-out 0,$(ECO_C_ROUNDS)), \
                     $(ECO_C_DIR)/reports/round_$(round)_timing.rpt $(ECO_C_DIR)/round_$(round).gds)
 
 .PHONY: eco eco-route eco-c eco-c-route eco-cap-case
 eco:         $(ECO_DIR)/final.gds $(ECO_DIR)/rrp_routed.png
 eco-route:   $(ECO_DIR)/final.odb $(call CLOCK_REPORTS,final,$(ECO_DIR))
-eco-c:       $(ECO_C_DIR)/final.gds $(ECO_C_DIR)/rrp_routed.png $(ECO_C_RECORDS)
+eco-c:       $(ECO_C_DIR)/final.gds $(ECO_C_DIR)/rrp_routed.png $(ECO_C_DIR)/rrp_eco_changes.png $(ECO_C_RECORDS)
 eco-c-route: $(ECO_C_DIR)/final.odb $(call CLOCK_REPORTS,final,$(ECO_C_DIR))
 
 # ------------------------------------------------------------------------------
