@@ -11,7 +11,9 @@ Region request pruner: review
 
 The plan was reviewed by reading, before any design work, by reviewers who
 had no part in it. A second reading of the plan and the requirements gave
-R14 to R17, and a reading of the stepping A repository gave R18 to R22. Each finding below gives the failing case, its severity, the fix
+R14 to R17, a reading of the stepping A repository gave R18 to R22, and
+the release 1.0 review with the stepping C plan review gave R23 to R31.
+Each finding below gives the failing case, its severity, the fix
 and the test or run that covers it. Run names are testbench runs
 (``+test=NAME``) or flow and check scripts.
 
@@ -192,3 +194,79 @@ and the test or run that covers it. Run names are testbench runs
        clock pins and the port registers, and the integration notes list it
        for each stepping and corner.
      - clock reports of the final run, integration notes section 2
+   * - R23
+     - The ECO stage records and writes views but has no edits,
+       legalization, rerouting or fill, and make builds round 0 alone.
+     - high
+     - A round runs its edit script, then legalizes, reroutes, repairs
+       antennas, refills and checks the router's DRC, and make has a rule
+       for every round of each stepping.
+     - stepping C round 1 (run 10)
+   * - R24
+     - The hand-off timing views were read back, but no path was timed on
+       them, so a view that is wrong at a port passes.
+     - medium
+     - Each view is timed at a small top level against the flat block at the
+       same budgets, per port, at the slow and fast corners.
+     - ``make views-check`` for each stepping, integration notes section 7
+   * - R25
+     - ``make signoff`` exits 0 while stepping B is OPEN, because the
+       command returns 0 for OPEN, so the log does not say which stepping
+       is signed off.
+     - low
+     - The target ends with one verdict line for each configuration and
+       fails unless each is SIGNOFF PASS.
+     - ``make signoff`` (run 11)
+   * - R26
+     - A gate sized up in place overlaps fill or a neighbour, and an added
+       buffer finds no free site.
+     - high
+     - A round removes the fill, legalizes every cell whose master or place
+       changed with all others locked and the clock tree held, counts the
+       neighbours that the repair pushed aside, repairs antennas, refills
+       and takes its cell list after the refill.
+     - placement check and router DRC of each round (run 10), sign-off
+       placement and DRC checks
+   * - R27
+     - A round that times its edits on the start's parasitics misses the
+       capacitance of the nets that the edits made or moved.
+     - high
+     - Each round is extracted at both corners after routing, its
+       after-figures come from that extraction, and the next round reads it.
+     - round timing table beside the sign-off figures (run 10)
+   * - R28
+     - A round that times only the functional mode at the slow corner misses
+       the worst hold, which is in shift mode at the fast corner.
+     - medium
+     - Each round is timed in four one-corner sessions, functional and
+       shift, slow and fast, at the stepping's period.
+     - four-session table of each round (run 10)
+   * - R29
+     - A shared ECO stage reruns stepping B's round 0 with stepping C's
+       steps after a change of the script, so stepping B's DEF no longer
+       equals stepping A's.
+     - medium
+     - A round without an edit script copies its start, edits are kept per
+       stepping, and each stepping's hand-off holds its own scripts.
+     - ``make eco-unchanged`` and stepping B's sign-off as at release 1.0
+       (run 11)
+   * - R30
+     - The cap counted as a net difference lets an instance changed and then
+       changed back escape the count.
+     - medium
+     - One list of every stepping A instance touched in any round, and of
+       every added instance, is held to 1,542 and recorded beside each
+       round's counts.
+     - round record, and ``make eco-cap-case``, which must stop on a list
+       one name over the cap
+   * - R31
+     - A capture register that a round moves can end far from its SRAM dout
+       pin, which drives only 27.6 fF. The ECO stage's own extraction reads
+       about 0.1 ns worse than the sign-off's, so fixing to it spends cap on
+       margin.
+     - low
+     - A round stops if a capture register lies over 150 um from its pin.
+       Round 1 aims at the ECO stage's own slack and is judged by the
+       sign-off.
+     - round record (capture distance), run 10
+

@@ -27,6 +27,8 @@ size bar of 70,000 cells is a ceiling at twice the estimate, because
 synthesis settings alone can move the count by half. Stepping A signs off at 13.2 ns (75.8 MHz). Stepping B
 signs off at 12.7 ns (78.7 MHz) from the frozen stepping A database by timing
 ECO alone, so the RTL and the floorplan aim at 12.7 ns from the first run.
+Stepping C signs off at 12.0 ns (83.3 MHz) from the routed stepping B
+database, again by timing ECO alone.
 Ports, data formats, registers and the behaviour at the ports are given in
 the interface document, "Region request pruner: interface".
 
@@ -297,14 +299,14 @@ the strap plan.
 Every port goes straight to or from a register beside its pin. The time
 left inside the block at each stepping is given below.
 
-=====================  ===============  ===========  ===========
-Interface              Outside          Inside, A    Inside, B
-=====================  ===============  ===========  ===========
-candidates, input      45 % of clk      7.26 ns      6.99 ns
-objects, input         50 % of clk      6.60 ns      6.35 ns
-requests, output       40 % of clk      7.92 ns      7.62 ns
-AXI4-Lite, both ways   50 % of clk_axi  13.20 ns     12.70 ns
-=====================  ===============  ===========  ===========
+=====================  ===============  ===========  ===========  ===========
+Interface              Outside          Inside, A    Inside, B    Inside, C
+=====================  ===============  ===========  ===========  ===========
+candidates, input      45 % of clk      7.26 ns      6.99 ns      6.60 ns
+objects, input         50 % of clk      6.60 ns      6.35 ns      6.00 ns
+requests, output       40 % of clk      7.92 ns      7.62 ns      7.20 ns
+AXI4-Lite, both ways   50 % of clk_axi  13.20 ns     12.70 ns     12.00 ns
+=====================  ===============  ===========  ===========  ===========
 
 6.2 SRAM reads
 --------------
@@ -313,7 +315,8 @@ The SRAMs give read data after the falling edge, so a read leaves half a
 cycle. The 1 kB macros take 0.53 ns from the falling edge to data and the
 2 kB table 0.58 ns (typical, with a 10 % derate). With 0.35 ns of
 uncertainty, 6.35 - 0.53 - 0.35 = 5.47 ns remain at stepping B for the wire
-and the setup of the capture register (5.42 ns for the table).
+and the setup of the capture register (5.42 ns for the table), and 5.12 ns
+at stepping C (5.07 ns for the table).
 
 6.3 Margin for stepping B
 -------------------------
@@ -372,3 +375,48 @@ standard cells. The macro places and orientations, the power grid, the
 keep-outs and the rows are held by the project's floorplan check, which is
 run on stepping B's routed layout against the same targets as stepping A's.
 Every round's netlist is proved equivalent to the RTL.
+
+8 Stepping C
+============
+
+8.1 Timing ECO
+--------------
+
+Stepping C runs the core clock at 12.0 ns and clk_axi at 24.0 ns, with the
+same latency of 120 cycles and one crossing every 96 cycles. It is made from
+the routed stepping B database (``build/eco/final``) by the same ECO stage,
+with its own rounds in ``build/eco_c`` and its own edit scripts in
+``eco/c``. Stepping B has none, so its rounds copy their start and its
+database stays equal to stepping A's. Round 0 of stepping C changes nothing,
+and the sign-off of stepping C's configuration on stepping B's layout gives
+the work list.
+
+A round reads its start with the parasitics that the round before
+extracted, runs its edit script, and then removes the fill, legalizes the
+cells that the edits changed with every other cell locked, routes every net
+of a changed cell again from incremental global routes, repairs antennas,
+refills and checks the router's DRC. Clock tree cells are held in place and
+size while the edits run, and the round stops if any of them changed, if the
+register count changed, or if an SRAM capture register lies more than
+150 um from its dout pin. Each round is then timed in four sessions, one for
+each corner and mode, each on its own extraction, and the next round reads
+that extraction.
+
+8.2 Change bound
+----------------
+
+The bound of section 7.2 covers steppings B and C together. Every round
+keeps a list of every stepping A instance that any round has changed, and of
+every added instance, and the stage stops when that list holds more than
+1,542 names. An instance that is changed twice counts once, and an instance
+that is changed back still counts.
+
+8.3 What is frozen
+------------------
+
+The sign-off configuration of stepping C (``signoff/rrp_c.toml``) holds the
+ports, the logic, the clock tree, the pins, their order and the outline to
+stepping B's routed DEF. The floorplan check is run on stepping C's routed
+layout against the same targets as stepping A's, and every round's netlist is
+proved equivalent to the RTL.
+

@@ -29,3 +29,18 @@ rrp_b,setup_slack_ns,0.495762
 rrp_b,synth_cells,27183
 rrp_b,timed_endpoints,43351
 rrp_b,wire_length_um,1.9397e+06
+rrp_c,bench_crossing_cycles,96
+rrp_c,bench_latency_cycles,120
+rrp_c,cell_area_um2,462470
+rrp_c,core_area_um2,3.91603e+06
+rrp_c,die_area_um2,4.04732e+06
+rrp_c,excepted_endpoints,950
+rrp_c,exceptions,11
+rrp_c,hold_slack_ns,0.084388
+rrp_c,max_delays_ns,12
+rrp_c,period_ns,12
+rrp_c,power_mw,105.502
+rrp_c,setup_slack_ns,0.146967
+rrp_c,synth_cells,27183
+rrp_c,timed_endpoints,43351
+rrp_c,wire_length_um,1.94072e+06
