@@ -24,7 +24,7 @@ The chip provides the following clocks and resets.
 ===============  ============================================================
 Signal           Requirement at the block boundary
 ===============  ============================================================
-clk              13.2 ns (stepping A) or 12.7 ns (stepping B), 25 MHz in scan
+clk              13.2 ns (A), 12.7 ns (B) or 12.0 ns (C), 25 MHz in scan
 bx_clk           40.08 MHz, asynchronous to clk
 rst_n            asynchronous, active low, released at any time
 bx_rst_n         asynchronous, active low
@@ -43,10 +43,11 @@ the late arrival of ``clk`` at the block's sinks, counted from the ``clk``
 pin. The table below gives it for the registers clocked by ``clk``, for the
 14 SRAM clock pins and for the 214 port registers on ``clk``, with the
 spread (skew) within each group, in ns. It comes from the clock reports of
-the final layout of each stepping in the functional mode (run 09). Stepping
-B's ECO changed no instance, so its figures equal stepping A's. The figures
-through the SRAM clock pins rest on the SRAMs' typical-only views, and are
-estimates.
+the final layout of each stepping in the functional mode (run 11). Stepping
+B's ECO changed no instance, so its figures equal stepping A's. Stepping C's
+ECO kept the clock tree and resized 6 registers, which moves its figures by
+3 ps at most. The figures through the SRAM clock pins rest on the SRAMs'
+typical-only views, and are estimates.
 
 ==========  ========  ===============  =====  =====  =====  =====
 Stepping    Corner    Sinks            Min    Mean   Max    Skew
@@ -60,6 +61,15 @@ A and B     typical   214 port regs    1.832  1.861  1.913  0.081
 A and B     fast      8,088 registers  1.217  1.244  1.289  0.072
 A and B     fast      14 SRAM pins     1.219  1.250  1.279  0.060
 A and B     fast      214 port regs    1.228  1.250  1.285  0.057
+C           slow      8,088 registers  3.294  3.362  3.455  0.161
+C           slow      14 SRAM pins     3.297  3.349  3.455  0.158
+C           slow      214 port regs    3.294  3.345  3.419  0.124
+C           typical   8,088 registers  1.825  1.858  1.914  0.089
+C           typical   14 SRAM pins     1.821  1.865  1.922  0.101
+C           typical   214 port regs    1.832  1.861  1.913  0.081
+C           fast      8,088 registers  1.219  1.244  1.289  0.071
+C           fast      14 SRAM pins     1.219  1.250  1.278  0.060
+C           fast      214 port regs    1.228  1.250  1.285  0.057
 ==========  ========  ===============  =====  =====  =====  =====
 
 An accept on ``bx_clk`` must precede the first candidate word of its
@@ -93,13 +103,14 @@ straps, and the chip grid feeds it at both ends of each horizontal met5
 strap, on the west and east edges (16 pin shapes for each supply). The
 block's share of the static IR-drop limit is 3 % of the supply on each rail,
 counted inside the block from those feed points, with 9 mW for each of the
-seven SRAM macros. The drops of run 09 are given below.
+seven SRAM macros. The drops of run 11 are given below.
 
 =========  ===========  ========  ========
 Stepping   Workload     VDD       VSS
 =========  ===========  ========  ========
 A          101.7 mW     0.87 %    0.64 %
 B          103.2 mW     0.88 %    0.65 %
+C          105.5 mW     0.90 %    0.66 %
 =========  ===========  ========  ========
 
 The chip grid's own drop to the feed points adds to the block's and must
@@ -118,8 +129,8 @@ straight from its pin.
 ================
 
 ``make handoff`` builds the views of each stepping into a folder of its own,
-``build/handoff/a`` (13.2 ns) and ``build/handoff/b`` (12.7 ns), as listed
-below.
+``build/handoff/a`` (13.2 ns), ``build/handoff/b`` (12.7 ns) and
+``build/handoff/c`` (12.0 ns), as listed below.
 
 ===========================  ===================================================================================
 File                         Contents
@@ -128,15 +139,236 @@ rrp.odb                      routed database
 rrp.gds                      layout, with the pin shapes on datatype 20 as well
 rrp.lef                      abstract of the block
 rrp_slow.lib and so on       timing view of each corner (slow, typical, fast), each written in a session with
-                             that corner alone, from the functional constraints without port drivers
+                             that corner alone, from the functional constraints without port drivers, with the
+                             reset arcs of section 7.2
+rrp_slow_resets.txt          block share of each reset bound, with its worst end, that the reset arcs carry,
+                             and the same for the other corners
 rrp_slow.spef and so on      parasitics of each corner
 rrp.v                        routed netlist, without fill
 rrp_func.sdc, rrp_shift.sdc  constraints of the two modes at the stepping's period, as read by the timer
-eco/                         stepping B only: the ECO scripts that made it from stepping A's database
+eco/                         steppings B and C: the ECO stage, and for C the edit scripts of its rounds
 ===========================  ===================================================================================
 
 Stepping A's views come from the layout that ``make`` builds from the
 committed files. Stepping B's come from the ECO stage (``eco/eco.tcl``,
-``tools/eco.mk``), which starts from that layout. Every timing figure
+``tools/eco.mk``), which starts from that layout, and stepping C's from the
+same stage, which starts from stepping B's layout and runs the edit scripts
+in ``eco/c``. Every timing figure
 through the SRAMs, in the views as in this document, rests on their
 typical-only views and is an estimate.
+
+7 Hand-off view check
+=====================
+
+Each timing view is checked against the routed block it was written from,
+at the slow and fast corners of each stepping (A at 13.2 ns, B at 12.7 ns
+and C at 12.0 ns).
+
+7.1 Method
+----------
+
+The block is timed flat, as its views were written, with the corner's
+extracted parasitics and the functional constraints at the stepping's
+period. The view is timed in a top level that instantiates ``rrp`` and joins
+every pin to a top port of the same name, with the same clocks, port
+drivers, loads, derates and exceptions. Two changes to the block's
+constraints make them readable at the top. ``clk_axi`` is generated on the
+``clk`` port beside ``clk``, because its clock gate lies inside the block.
+Each port budget, which counts from the clock arrival at a register inside
+the block, counts from the clock port instead, so an input delay grows by
+that register's arrival and an output delay shrinks by it (the late arrival
+for input setup and output hold, the early one for input hold and output
+setup). The 5 % derates apply at the top as in the block, because the
+view's delay arcs are nominal and only its setup and hold arcs already hold
+the block's derates. The resulting top constraints are those that the chip
+needs for the view.
+
+For every port and every pair of launch and capture clocks, the check takes
+the worst input-to-register setup and hold slack, the worst
+register-to-output setup and hold slack, and the slack of the reset bound
+(one core period on the wire from each reset pin to every end). A figure of
+the view must lie within 25 ps of the flat one, both for each port and for
+the worst port of each group. The view is a table model whose delays are
+interpolated in input transition and output load, and at the top each
+driver sees the pin's total capacitance where the flat block sees its wire.
+Both errors stay within a few picoseconds on these short port paths, and
+25 ps is half the 50 ps hold uncertainty that covers such errors at the
+chip. The flat figures are taken without clock reconvergence credit. That
+credit is for the clock path that a port register shares with the register
+that the budgets count from, and no view can carry it. With it the block's
+output figures are up to 0.28 ns better (AXI outputs at the slow corner),
+so the view is pessimistic there by that much.
+
+Both core clocks reach the view's single clock pin, so the top also times
+each arc against the clock that the port's registers do not use (the AXI
+inputs captured on ``clk`` read -5.95 ns at the slow corner of stepping A).
+Only the clock pairs that the flat block has are judged. At the chip,
+``clk`` and ``clk_axi`` must be kept apart on the ``s_axi_*`` ports, while
+``scan_in[3]`` and ``scan_out[2]`` are timed from ``clk`` to ``clk_axi``
+and back, since scan chain 3 starts and scan chain 2 ends at an AXI
+register.
+
+7.2 Reset pins
+--------------
+
+The reset pins ``rst_n``, ``bx_rst_n`` and ``s_axi_aresetn`` are asserted
+at any time and released through a synchronizer of each domain. The block
+bounds the wire from each of them to one core period with
+``set_max_delay -ignore_clock_latency`` and gives it no hold check. As
+written, the view turned each reset pin's recovery checks into a setup arc
+that counts the capture register's clock latency as time gained, and it had
+no arc for the bound's ends in the scan-mode reset bypass, where the
+functional case analysis stops the path and which give the worst figure of
+each pin. That view was 0.7 to 3.7 ns optimistic on the reset pins.
+
+The hand-off step therefore rewrites the setup arc of each reset pin before
+the view is named. The arc carries the block's share of the bound, which is
+the core period less the worst slack from the pin over every end, taken
+without a port driver. Every row of its table is the same, because the
+bound does not depend on the clock, and the value grows with the input
+transition as the written table did (by 0.22 ns at 0.5 ns for ``rst_n`` at
+the slow corner). The shares are kept beside each view, with the worst end,
+in ``rrp_slow_resets.txt`` and so on. They are given below in ns at zero
+input transition. They do not depend on the period, and they are the same
+for the three steppings to within 0.01 ps.
+
+=============  ======  =======  ======
+Pin            Slow    Typical  Fast
+=============  ======  =======  ======
+rst_n          1.383   0.688    0.440
+bx_rst_n       0.844   0.443    0.288
+s_axi_aresetn  1.109   0.545    0.346
+=============  ======  =======  ======
+
+The arc is the bound on the reset wire and not a clocked recovery check.
+It names ``clk`` or ``bx_clk`` as its related pin only because a Liberty
+constraint needs one. The chip must time each reset wire as the block does,
+with ``set_max_delay`` of one core period and ``-ignore_clock_latency``
+from the reset's source, and with no hold check. The slack then counts the
+chip's wire and the block's share together against the one period.
+Without ``-ignore_clock_latency``, the timer would take the clock latency
+at the block's clock pin as time gained, and a reset launched by a register
+on ``clk`` would be timed as a clocked path, which is not the block's
+requirement. The release of each reset is resolved by the block's own
+synchronizers, so the chip needs no recovery or removal check at these
+pins.
+
+7.3 Results
+-----------
+
+The results of the hand-off view check of stepping A at both corners (``make
+views-check-a`` in run 11, release 1.1) are given below, as the worst slack
+of each port group in ns. The group of others holds every remaining port but
+the clocks.
+
+========  =============  ===============  =========  =========  =========  =========
+Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
+========  =============  ===============  =========  =========  =========  =========
+cand_*    input setup    clk              3.885      3.886      5.954      5.954
+cand_*    input hold     clk              0.675      0.675      0.149      0.149
+obj_*     input setup    clk              3.578      3.579      5.386      5.386
+obj_*     input hold     clk              0.859      0.858      0.234      0.233
+req_*     output setup   clk              5.959      5.957      7.007      7.005
+req_*     output hold    clk              0.487      0.488      0.149      0.149
+s_axi_*   input setup    clk_axi          6.900      6.901      10.717     10.717
+s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
+s_axi_*   output setup   clk              4.534      4.532      5.621      5.619
+s_axi_*   output setup   clk_axi          10.329     10.323     11.770     11.768
+s_axi_*   output hold    clk              0.842      0.843      0.267      0.267
+s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
+s_axi_*   reset bound    none             12.033     12.023     12.834     12.831
+others    input setup    bx_clk           10.646     10.646     11.662     11.662
+others    input setup    clk              3.744      3.744      5.444      5.445
+others    input setup    clk to clk_axi   2.697      2.698      4.869      4.869
+others    input hold     bx_clk           0.494      0.495      0.124      0.124
+others    input hold     clk              0.532      0.531      0.167      0.166
+others    input hold     clk to clk_axi   1.802      1.801      0.541      0.541
+others    output setup   clk              3.088      3.081      5.140      5.139
+others    output setup   clk_axi to clk   3.003      2.997      5.137      5.135
+others    output hold    clk              1.260      1.261      0.389      0.390
+others    output hold    clk_axi to clk   2.158      2.159      0.683      0.683
+others    reset bound    none             11.765     11.757     12.742     12.740
+========  =============  ===============  =========  =========  =========  =========
+
+The results of stepping B (``make views-check-b`` in run 11) are given below
+in the same form. Stepping B's slow and fast views equal stepping A's,
+because its ECO changed no instance, so only the figures that count the
+period move.
+
+========  =============  ===============  =========  =========  =========  =========
+Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
+========  =============  ===============  =========  =========  =========  =========
+cand_*    input setup    clk              3.610      3.611      5.679      5.679
+cand_*    input hold     clk              0.675      0.675      0.149      0.149
+obj_*     input setup    clk              3.328      3.329      5.136      5.136
+obj_*     input hold     clk              0.859      0.858      0.234      0.233
+req_*     output setup   clk              5.659      5.657      6.707      6.705
+req_*     output hold    clk              0.487      0.488      0.149      0.149
+s_axi_*   input setup    clk_axi          6.400      6.401      10.217     10.217
+s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
+s_axi_*   output setup   clk              4.284      4.282      5.371      5.369
+s_axi_*   output setup   clk_axi          9.829      9.823      11.270     11.268
+s_axi_*   output hold    clk              0.842      0.843      0.267      0.267
+s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
+s_axi_*   reset bound    none             11.533     11.523     12.334     12.331
+others    input setup    bx_clk           10.646     10.646     11.662     11.662
+others    input setup    clk              3.494      3.494      5.194      5.195
+others    input setup    clk to clk_axi   2.447      2.448      4.619      4.619
+others    input hold     bx_clk           0.494      0.495      0.124      0.124
+others    input hold     clk              0.532      0.531      0.167      0.166
+others    input hold     clk to clk_axi   1.802      1.801      0.541      0.541
+others    output setup   clk              2.838      2.831      4.890      4.889
+others    output setup   clk_axi to clk   2.753      2.747      4.887      4.885
+others    output hold    clk              1.260      1.261      0.389      0.390
+others    output hold    clk_axi to clk   2.158      2.159      0.683      0.683
+others    reset bound    none             11.265     11.257     12.242     12.240
+========  =============  ===============  =========  =========  =========  =========
+
+The results of stepping C (``make views-check-c`` in run 11) are given below
+in the same form.
+
+========  =============  ===============  =========  =========  =========  =========
+Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
+========  =============  ===============  =========  =========  =========  =========
+cand_*    input setup    clk              3.227      3.228      5.295      5.295
+cand_*    input hold     clk              0.675      0.675      0.149      0.149
+obj_*     input setup    clk              2.978      2.979      4.786      4.786
+obj_*     input hold     clk              0.860      0.859      0.234      0.233
+req_*     output setup   clk              5.239      5.237      6.287      6.285
+req_*     output hold    clk              0.486      0.488      0.149      0.149
+s_axi_*   input setup    clk_axi          5.700      5.701      9.517      9.517
+s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
+s_axi_*   output setup   clk              3.934      3.931      5.021      5.019
+s_axi_*   output setup   clk_axi          9.129      9.123      10.570     10.568
+s_axi_*   output hold    clk              0.842      0.843      0.267      0.267
+s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
+s_axi_*   reset bound    none             10.833     10.823     11.634     11.631
+others    input setup    bx_clk           10.646     10.646     11.662     11.662
+others    input setup    clk              3.144      3.145      4.845      4.845
+others    input setup    clk to clk_axi   2.096      2.097      4.269      4.269
+others    input hold     bx_clk           0.494      0.495      0.124      0.124
+others    input hold     clk              0.532      0.531      0.167      0.166
+others    input hold     clk to clk_axi   1.803      1.802      0.541      0.541
+others    output setup   clk              2.488      2.482      4.541      4.539
+others    output setup   clk_axi to clk   2.404      2.398      4.537      4.535
+others    output hold    clk              1.260      1.261      0.390      0.390
+others    output hold    clk_axi to clk   2.157      2.158      0.682      0.683
+others    reset bound    none             10.565     10.557     11.542     11.540
+========  =============  ===============  =========  =========  =========  =========
+
+Every figure of every stepping passes. Every figure but the reset bounds
+lies within 6.5 ps of the flat block at the slow corner and within 2.2 ps
+at the fast one. The reset bounds lie within 17.3 ps at the slow corner
+(``bx_rst_n``) and 5.4 ps at the fast one, and the view is always the
+pessimistic side there.
+
+A copy of stepping A's slow view with the late clock-to-output arc of
+``req_valid`` made 20 % slower fails the check at that pin and figure alone
+(``make views-check-case``), and the unchanged view passes there. The
+rewrite of the reset arcs stops the hand-off with a message, and leaves no
+view, when a reset pin or its setup table is not found exactly once or a
+line of the view is not understood. Stepping A's slow view rewrites to an
+identical file, while a copy without the ``bx_rst_n`` pin and a copy with a
+letter in a row of the ``s_axi_aresetn`` table each fail with their own
+message (``make views-fix-case``). The typical corner and the scan shift
+mode were not checked.

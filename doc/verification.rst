@@ -15,7 +15,7 @@ from "Region request pruner: interface" alone, without the unit RTL. A run is
 chosen with ``+test=NAME`` and reads ``tests/cases/NAME.txt`` from the
 project's root. ``+period_ns`` sets the ``clk`` period (13.2 ns unless
 given), and ``bx_clk`` runs at 24.95 ns from an offset of 2.017 ns, so its
-edges never share a time step with a ``clk`` event at either stepping.
+edges never share a time step with a ``clk`` event at any stepping.
 
 Edges are counted from the first rising edge of ``clk`` (edge 0). In the
 cycle before edge n the bench drives the inputs for edge n at 20 % of the
@@ -332,8 +332,8 @@ The following are not checked by these runs.
 * In capture mode, a reset after power-on and the release edges of the
   resets, which the interface leaves open there.
 * Capture mode at another clock than 40 ns. The capture run keeps the test
-  clock whatever period the bench is given, so its runs at 13.2 and 12.7 ns
-  are the same run.
+  clock whatever period the bench is given, so its runs at 13.2, 12.7 and
+  12.0 ns are the same run.
 * The setup of ``bx_accept`` and ``bx_number`` in capture mode over the
   whole window of the interface. The window opens 40 % of the period before
   the sampling edge, while the shift constraints time these inputs from

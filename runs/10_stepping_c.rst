@@ -103,12 +103,12 @@ The instances that each round changed are given below, against its start.
 The touched list holds every stepping A instance that any round changed and
 every added one. Stepping B changed none.
 
-========  =====  =======  =======  =====  =========  ==========  ========  =======
+========  =====  =======  =======  =====  ==========  ==========  ========  =======
 Round     Added  Removed  Resized  Moved  Neighbours  Rerouted    Touched   Cap
-========  =====  =======  =======  =====  =========  ==========  ========  =======
-1         2      0        319      88     37         1,381 nets  358       1,542
-2         1      0        2        0      0          6 nets      360       1,542
-========  =====  =======  =======  =====  =========  ==========  ========  =======
+========  =====  =======  =======  =====  ==========  ==========  ========  =======
+1         2      0        319      88     37          1,381 nets  358       1,542
+2         1      0        2        0      0           6 nets      360       1,542
+========  =====  =======  =======  =====  ==========  ==========  ========  =======
 
 Against stepping A, 320 instances are resized after round 2, while 321
 resizes were made, because round 2 sized one cell of round 1 back. The touched

@@ -15,3 +15,6 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 10_c_round0,9a6ad1a,sign-off at 12.0 ns on the stepping B layout (slack failed),12.0,-0.204,-1.697,0.496,0.084,0,0,461714,38555,0.4932
 10_c_round1,9a6ad1a,ECO round 1: full adders of the window sums sized (sign-off: slew failed),12.0,0.157,0.000,,0.084,0,0,462465,38557,
 10_c_round2,044146d,ECO round 2: slew repair (SIGNOFF PASS with --record),12.0,0.147,0.000,,0.084,0,0,462470,38558,
+11_release_a,a9270cb,make signoff --release from a clean checkout (SIGNOFF PASS),13.2,0.996,0.000,0.496,0.084,0,0,461714,38555,0.4932
+11_release_b,a9270cb,make signoff --release from a clean checkout (SIGNOFF FAIL: frozen),12.7,0.496,0.000,0.496,0.084,0,0,461714,38555,0.4932
+11_release_c,a9270cb,make signoff --release from a clean checkout (SIGNOFF PASS),12.0,0.147,0.000,,0.084,0,0,462470,38558,
