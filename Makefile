@@ -88,19 +88,18 @@ ci: check-tools cases-check bench bench-four-state function lock-b lock-c synth 
 
 FINAL   := $(PNR_DIR)/final
 FINAL_B := $(ECO_DIR)/final
-FINAL_C := $(ECO_C_DIR)/final
 
-# The whole run of the sign-off command on each stepping, then the project's
-# own checks on the three routed layouts. Every step runs, and the target
-# fails if any of them failed. The command exits 0 for OPEN too, so the last
-# lines give each configuration's verdict from its log.
+# The whole run of the sign-off command on stepping A, and on stepping B's
+# ECO database at 12.7 ns and at 12.0 ns, then the project's own checks on
+# the two routed layouts. Every step runs, and the target fails if any of
+# them failed. The command exits 0 for OPEN too, so the last lines give each
+# configuration's verdict from its log.
 SIGNOFF_CONFIGS = rrp rrp_b rrp_c
 SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c \
                 equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
-                equiv-eco eco-unchanged scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
-                equiv-eco-c eco-cap-case scan-shift-final-c reset-sim-netlist-final-c sram-inputs-final-c floorplan-final-c
+                equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
 
-signoff: pnr-gds pnr-route eco eco-route eco-c eco-c-route
+signoff: pnr-gds pnr-route eco eco-route
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
@@ -125,33 +124,24 @@ signoff-run-b: $(FINAL_B).gds
 	@mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; $(SIGNOFF) run signoff/rrp_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_b 2>&1 | tee $(SIGNOFF_DIR)/rrp_b.log
 
-signoff-run-c: $(FINAL_C).gds $(FINAL_B).def
+signoff-run-c: $(FINAL_B).gds
 	@mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; $(SIGNOFF) run signoff/rrp_c.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_c 2>&1 | tee $(SIGNOFF_DIR)/rrp_c.log
 
-# Each stepping's configuration on the unchanged layout of the stepping
-# before, which gives the failing items that the ECO rounds work on.
+# Stepping B's configurations on stepping A's unchanged layout, which give
+# the failing items that the ECO rounds work on. Frozen refuses a layout
+# equal to its start, so it fails here.
 eco-worklist: $(FINAL).gds
 	$(SIGNOFF) run signoff/rrp_b.toml -D layout=$(FINAL) --out $(SIGNOFF_DIR)/rrp_b_round0
 
-eco-worklist-c: $(FINAL_B).gds
-	$(SIGNOFF) run signoff/rrp_c.toml -D layout=$(FINAL_B) --out $(SIGNOFF_DIR)/rrp_c_round0
+eco-worklist-c: $(FINAL).gds
+	$(SIGNOFF) run signoff/rrp_c.toml -D layout=$(FINAL) --out $(SIGNOFF_DIR)/rrp_c_round0
 
 lock-b:
 	$(SIGNOFF) run signoff/rrp_b.toml --only lock,design --out $(SIGNOFF_DIR)/lock_b
 
 lock-c:
 	$(SIGNOFF) run signoff/rrp_c.toml --only lock,design --out $(SIGNOFF_DIR)/lock_c
-
-# While the ECO has changed no instance, stepping B's DEF and netlist must
-# equal stepping A's byte for byte. This stands in for the sign-off command's
-# frozen check, which refuses a final layout equal to its start.
-.PHONY: eco-unchanged
-eco-unchanged: $(FINAL_B).odb
-	grep -E "^total_changed +0$$" $(ECO_DIR)/reports/round_$(ECO_LAST).rpt
-	cmp $(FINAL).def $(FINAL_B).def
-	cmp $(FINAL).v $(FINAL_B).v
-	@echo "stepping B equals stepping A"
 
 # ------------------------------------------------------------------------------
 # Checks of the routed layouts
@@ -195,51 +185,30 @@ sram-inputs-final-b: $(FINAL_B).odb
 floorplan-final-b: $(FINAL_B).odb
 	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-# Stepping C keeps the same scan chains. Each of its rounds is proved too.
-.PHONY: equiv-eco-c scan-shift-final-c reset-sim-netlist-final-c sram-inputs-final-c floorplan-final-c
-equiv-eco-c: $(FINAL_C).odb
-	@failed=0; \
-	for round in $(ECO_C_ROUNDS); do \
-	    $(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_C_DIR)/round_$$round.v || failed=$$((failed + 1)); \
-	done; \
-	test $$failed -eq 0
-
-scan-shift-final-c: $(FINAL_C).odb
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_C).v SIM_DIR=build/scan_c
-
-reset-sim-netlist-final-c: $(FINAL_C).odb
-	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_C).v SIM_DIR=build/scan_c
-
-sram-inputs-final-c: $(FINAL_C).odb
-	PLACED_DEF=$(FINAL_C).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
-
-floorplan-final-c: $(FINAL_C).odb
-	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_C).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
-
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each stepping gets a folder of its own. Steppings B and C also hold the ECO
-# scripts that made it from stepping A's database.
+# Each stepping gets a folder of its own. Stepping B's also holds the SDC of
+# each mode at 12.0 ns (in 12p0/) and the ECO scripts that made it from
+# stepping A's database. The timing views do not depend on the period.
 HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
 
-handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_C).gds $(foreach stepping,a b c,$(call handoff_views,$(stepping)))
-	@for pair in a:$(FINAL) b:$(FINAL_B) c:$(FINAL_C); do \
+handoff: $(FINAL).gds $(FINAL_B).gds $(foreach stepping,a b,$(call handoff_views,$(stepping))) \
+         $(HANDOFF_DIR)/b/12p0/rrp_func.sdc $(HANDOFF_DIR)/b/12p0/rrp_shift.sdc
+	@for pair in a:$(FINAL) b:$(FINAL_B); do \
 	    folder=$(HANDOFF_DIR)/$${pair%%:*}; layout=$${pair#*:}; \
 	    cp $$layout.odb $$folder/rrp.odb; \
 	    cp $$layout.gds $$folder/rrp.gds; \
 	    cp $$layout.v $$folder/rrp.v; \
 	    for corner in $(HANDOFF_CORNERS); do cp $${layout}_$$corner.spef $$folder/rrp_$$corner.spef; done; \
 	done
-	rm -rf $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/c/eco
-	mkdir -p $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/c/eco
-	cp eco/eco.tcl $(HANDOFF_DIR)/b/eco/
-	cp eco/eco.tcl $(HANDOFF_DIR)/c/eco/
-	cp eco/c/*.tcl $(HANDOFF_DIR)/c/eco/
-	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/c
+	rm -rf $(HANDOFF_DIR)/b/eco
+	mkdir -p $(HANDOFF_DIR)/b/eco
+	cp eco/eco.tcl eco/b/*.tcl $(HANDOFF_DIR)/b/eco/
+	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco
 
 clean:
-	rm -rf build/syn build/pnr build/eco build/eco_c build/bench build/signoff build/scan build/scan_b build/scan_c build/handoff build/stamps
+	rm -rf build/syn build/pnr build/eco build/bench build/signoff build/scan build/scan_b build/scan_c build/handoff build/stamps

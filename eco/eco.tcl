@@ -236,6 +236,17 @@ proc write_counts {record changes total_changes touched} {
     report_line $record "cap_instances           $::cap (4 %)"
     report_line $record "touched_instances       [llength $touched] (every base instance changed in any round, and every added one)"
     report_line $record "total_changed           [llength [changed_names $total_changes]]"
+
+    # Antenna diodes count against the cap like any other cell. The frozen
+    # check's moved figure does not count them, so they are given apart.
+    set diodes 0
+    foreach cell [dict get $total_changes moved] {
+        set inst [$::block findInst $cell]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $::ANTENNA_DIODE} {
+            incr diodes
+        }
+    }
+    report_line $record "moved_diodes            $diodes (antenna diodes among the total moved)"
 }
 
 proc write_touched {file names} {

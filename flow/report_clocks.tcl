@@ -231,7 +231,7 @@ report_clock_latency -digits 3 >> $REPORTS_DIR/${name}_skew.rpt
 # ------------------------------------------------------------------------------
 
 # The shift constraints keep their own clock period, and only their reset
-# bound follows the stepping. Stepping C runs the core clock at 12.0 ns.
+# bound follows the stepping. The 12.0 ns grade of stepping B is timed too.
 report_line $record ""
 report_line $record [format "%-8s %-8s %10s %10s %10s %10s" stepping period wns_ns tns_ns whs_ns ths_ns]
 foreach stepping [list $STEPPING_A_PERIOD $STEPPING_B_PERIOD 12.0] {

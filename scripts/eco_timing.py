@@ -50,6 +50,7 @@ def electrical(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--other-period", type=float, help="period of a second clock, slow functional setup only")
     parser.add_argument("--before", required=True, help="clock report prefix of the start")
     parser.add_argument("--after", required=True, help="clock report prefix of the round")
     parser.add_argument("--output", required=True)
@@ -65,6 +66,11 @@ def main():
             after = slack_row(f"{args.after}_{corner}_{mode}.rpt", args.period)
             values = [value for pair in zip(before, after) for value in pair]
             lines.append(f"{corner:<7}{mode:<7}" + "".join(f"{value:>11.3f}" for value in values))
+    if args.other_period is not None:
+        before = slack_row(f"{args.before}_slow_func.rpt", args.other_period)
+        after = slack_row(f"{args.after}_slow_func.rpt", args.other_period)
+        lines += ["", f"slow func setup at {args.other_period:.2f} ns: wns {before[0]:.3f} before, {after[0]:.3f} after, "
+                      f"tns {before[1]:.3f} before, {after[1]:.3f} after"]
     lines += ["", "pins over the slew, capacitance and fanout limits, before and after", "",
               f"{'corner':<7}{'mode':<7}" + "".join(f"{kind + '_' + when:>20}" for kind in LIMITS
                                                     for when in ("before", "after"))]

@@ -5,8 +5,9 @@
 include = ["signoff/rrp_b.limits.toml", "signoff/rrp_common.toml"]
 design  = "designs/rrp_b.json"
 
-# The timing ECO writes each round into build/eco. Round 0 reads stepping A's
-# routed layout unchanged (-D layout=build/pnr/final).
+# The timing ECO writes each round into build/eco, and its last round is
+# stepping B's database. That database is also signed off at 12.0 ns by
+# rrp_c.toml. The work list reads stepping A's layout (-D layout=build/pnr/final).
 [vars]
 layout = "build/eco/final"
 

@@ -1,14 +1,14 @@
 # ==============================================================================
-# rrp_c.toml : sign-off configuration of rrp, stepping C
+# rrp_c.toml : sign-off of stepping B's database at 12.0 ns
 # ==============================================================================
 
 include = ["signoff/rrp_c.limits.toml", "signoff/rrp_common.toml"]
 design  = "designs/rrp_c.json"
 
-# The timing ECO writes each round of stepping C into build/eco_c. Round 0
-# reads stepping B's routed layout unchanged (-D layout=build/eco/final).
+# The 12.0 ns grade of stepping B: the same ECO database as rrp_b.toml. The
+# work list reads stepping A's layout (-D layout=build/pnr/final).
 [vars]
-layout = "build/eco_c/final"
+layout = "build/eco/final"
 
 [files]
 synth = "build/syn/rrp.synth.v"
@@ -19,14 +19,14 @@ gds   = "$layout.gds"
 # Frozen design
 # ------------------------------------------------------------------------------
 
-# Stepping C keeps stepping B's RTL, pins, clock tree and outline. Standard
+# The grade keeps stepping A's RTL, pins, clock tree and outline. Standard
 # cells may be resized, buffered and moved, so placement is not held here.
 # Macro places, the power grid, keep-outs and rows are held by the project's
 # floorplan check on the ECO database.
 [frozen]
-start  = "build/eco/final.def"
+start  = "build/pnr/final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "stepping C is a timing ECO on the routed stepping B database"
+reason = "the 12.0 ns grade is stepping B's timing ECO on the routed stepping A database"
 
 # ------------------------------------------------------------------------------
 # Modes
