@@ -184,10 +184,15 @@ $(HANDOFF_DIR)/$(1)/rrp_%.lib: $(2)/reports/clocks_final_%_func.ok $(call stamp,
 
 $(HANDOFF_DIR)/$(1)/rrp.lef: $(HANDOFF_DIR)/$(1)/rrp_slow.lib
 
+$(call handoff_sdc_rule,$(1),$(2),$(3))
+endef
+
+# $(call handoff_sdc_rule,SUBFOLDER,FOLDER,PERIOD)
+define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)/rrp_%.sdc: $(2)/final.odb $(call stamp,flow/12_handoff.tcl) $(PNR_LATE)
 	@mkdir -p $(2)/logs
 	$(PNR_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_$$*.sdc \
 	    CORNER=slow VIEW=sdc HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(3) \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*_sdc.log flow/12_handoff.tcl
+	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*_$(subst /,_,$(1))_sdc.log flow/12_handoff.tcl
 endef
 $(eval $(call handoff_rule,a,$(PNR_DIR),13.2))

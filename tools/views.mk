@@ -4,7 +4,6 @@
 
 VIEW_CHECK_DIR     ?= build/views
 VIEW_CHECK_CORNERS  = slow fast
-ECO_C_DIR          ?= build/eco_c
 
 VIEW_CHECK_ENV = $(PNR_ENV) SDC_FILE=constraints/rrp_func.sdc
 VIEW_CHECK_PNR = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
@@ -16,35 +15,36 @@ VIEW_CHECK_PNR = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 # Each corner takes two sessions, because linking the top replaces the block:
 # the flat block first, which leaves its figures and resolved SDC, then the
 # view at a top of its own. The stamp is written only when every figure holds.
-# $(call view_check_rule,STEPPING,LAYOUT_FOLDER,PERIOD,CORNER)
+# $(call view_check_rule,CHECK,STEPPING,LAYOUT_FOLDER,PERIOD,CORNER)
 define view_check_rule
-$(VIEW_CHECK_DIR)/$(1)/flat_$(4).tcl: $(2)/final.odb $(call stamp,flow/check_views.tcl) $(PNR_LATE)
+$(VIEW_CHECK_DIR)/$(1)/flat_$(5).tcl: $(3)/final.odb $(call stamp,flow/check_views.tcl) $(PNR_LATE)
 	@mkdir -p $(VIEW_CHECK_DIR)/$(1)/logs
-	$(VIEW_CHECK_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(VIEW_CHECK_DIR)/$(1)/reports CHECK_SIDE=flat CORNER=$(4) \
-	    CHECK_PERIOD=$(3) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(VIEW_CHECK_PNR) \
-	    -log $(VIEW_CHECK_DIR)/$(1)/logs/flat_$(4).log flow/check_views.tcl
+	$(VIEW_CHECK_ENV) RESULTS_DIR=$(3) REPORTS_DIR=$(VIEW_CHECK_DIR)/$(1)/reports CHECK_SIDE=flat CORNER=$(5) \
+	    CHECK_PERIOD=$(4) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(2) $(VIEW_CHECK_PNR) \
+	    -log $(VIEW_CHECK_DIR)/$(1)/logs/flat_$(5).log flow/check_views.tcl
 
-$(VIEW_CHECK_DIR)/$(1)/check_$(4).ok: $(VIEW_CHECK_DIR)/$(1)/flat_$(4).tcl $(HANDOFF_DIR)/$(1)/rrp_$(4).lib
+$(VIEW_CHECK_DIR)/$(1)/check_$(5).ok: $(VIEW_CHECK_DIR)/$(1)/flat_$(5).tcl $(HANDOFF_DIR)/$(2)/rrp_$(5).lib
 	rm -f $$@
 	$(VIEW_CHECK_ENV) RESULTS_DIR=$(VIEW_CHECK_DIR)/$(1) REPORTS_DIR=$(VIEW_CHECK_DIR)/$(1)/reports CHECK_SIDE=view \
-	    CORNER=$(4) CHECK_PERIOD=$(3) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(VIEW_CHECK_PNR) \
-	    -log $(VIEW_CHECK_DIR)/$(1)/logs/view_$(4).log flow/check_views.tcl
+	    CORNER=$(5) CHECK_PERIOD=$(4) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(2) $(VIEW_CHECK_PNR) \
+	    -log $(VIEW_CHECK_DIR)/$(1)/logs/view_$(5).log flow/check_views.tcl
 	touch $$@
 endef
 
-# Stepping, layout folder and period
-VIEW_STEPPINGS = a:$(PNR_DIR):13.2 b:$(ECO_DIR):12.7 c:$(ECO_C_DIR):12.0
-view_field     = $(word $(1),$(subst :, ,$(2)))
-$(foreach stepping,$(VIEW_STEPPINGS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check_rule,$(call \
-    view_field,1,$(stepping)),$(call view_field,2,$(stepping)),$(call view_field,3,$(stepping)),$(corner)))))
+# Check, stepping, layout folder and period. Stepping B's views are checked
+# at both of its clocks.
+VIEW_CHECKS = a:a:$(PNR_DIR):13.2 b:b:$(ECO_DIR):12.7 b_12p0:b:$(ECO_DIR):12.0
+view_field  = $(word $(1),$(subst :, ,$(2)))
+$(foreach check,$(VIEW_CHECKS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check_rule,$(call \
+    view_field,1,$(check)),$(call view_field,2,$(check)),$(call view_field,3,$(check)),$(call \
+    view_field,4,$(check)),$(corner)))))
 
 view_checks = $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(1)/check_$(corner).ok)
 
-.PHONY: views-check views-check-a views-check-b views-check-c views-check-case views-fix-case
+.PHONY: views-check views-check-a views-check-b views-check-case views-fix-case
 views-check-a: $(call view_checks,a)
-views-check-b: $(call view_checks,b)
-views-check-c: $(call view_checks,c)
-views-check:   views-check-a views-check-b views-check-c
+views-check-b: $(call view_checks,b) $(call view_checks,b_12p0)
+views-check:   views-check-a views-check-b
 
 # ------------------------------------------------------------------------------
 # Failing cases
