@@ -12,7 +12,8 @@ Region request pruner: review
 The plan was reviewed by reading, before any design work, by reviewers who
 had no part in it. A second reading of the plan and the requirements gave
 R14 to R17, a reading of the stepping A repository gave R18 to R22, and
-the release 1.0 review with the stepping C plan review gave R23 to R31.
+the release 1.0 review with the stepping C plan review gave R23 to R31,
+and the release 1.1 review gave R32 to R34.
 Each finding below gives the failing case, its severity, the fix
 and the test or run that covers it. Run names are testbench runs
 (``+test=NAME``) or flow and check scripts.
@@ -249,7 +250,8 @@ and the test or run that covers it. Run names are testbench runs
      - A round without an edit script copies its start, edits are kept per
        stepping, and each stepping's hand-off holds its own scripts.
      - ``make eco-unchanged`` and stepping B's sign-off as at release 1.0
-       (run 11)
+       (run 11). Since R32, round 0 alone has no edit script, and its copy
+       of stepping A's database starts the rounds (run 12).
    * - R30
      - The cap counted as a net difference lets an instance changed and then
        changed back escape the count.
@@ -269,4 +271,31 @@ and the test or run that covers it. Run names are testbench runs
        Round 1 aims at the ECO stage's own slack and is judged by the
        sign-off.
      - round record (capture distance), run 10
-
+   * - R32
+     - Stepping B, on which the requirements close the job, is not signed
+       off: its ECO changed nothing, so its layout equals stepping A's and
+       the frozen check refuses it, while the 12.0 ns rounds are a second
+       ECO database on that same layout.
+     - high
+     - Stepping B carries the rounds that close 12.0 ns, timed at 12.0 ns,
+       in one ECO database that is signed off at 12.7 ns (``rrp_b``) and at
+       12.0 ns (``rrp_c``), both with the frozen start at stepping A's
+       routed DEF. The tool row and ``make eco-unchanged`` are removed.
+     - stepping B's sign-off with frozen passing, 3 added, 320 resized and
+       86 moved (runs 12 and 13)
+   * - R33
+     - The README names release tags that the repository as landed does not
+       carry.
+     - low
+     - Each release is named by its commit in the README and in its run
+       record, and no tag is claimed.
+     - README status, run records 09, 11 and 13
+   * - R34
+     - The frozen check counts 86 moved cells where the round record counts
+       88 against the same start, and the cause was not looked into.
+     - low
+     - The two are the antenna diodes ANTENNA_1 and ANTENNA_3, which round 1
+       moved. The round record counts them, as the bound counts every
+       standard cell but taps and fill, and the frozen figure does not. The
+       record now gives the moved diodes apart.
+     - round record beside the frozen figures (run 12)

@@ -24,7 +24,7 @@ The chip provides the following clocks and resets.
 ===============  ============================================================
 Signal           Requirement at the block boundary
 ===============  ============================================================
-clk              13.2 ns (A), 12.7 ns (B) or 12.0 ns (C), 25 MHz in scan
+clk              13.2 ns (A), 12.7 ns (B) or 12.0 ns (B), 25 MHz in scan
 bx_clk           40.08 MHz, asynchronous to clk
 rst_n            asynchronous, active low, released at any time
 bx_rst_n         asynchronous, active low
@@ -43,33 +43,33 @@ the late arrival of ``clk`` at the block's sinks, counted from the ``clk``
 pin. The table below gives it for the registers clocked by ``clk``, for the
 14 SRAM clock pins and for the 214 port registers on ``clk``, with the
 spread (skew) within each group, in ns. It comes from the clock reports of
-the final layout of each stepping in the functional mode (run 11). Stepping
-B's ECO changed no instance, so its figures equal stepping A's. Stepping C's
-ECO kept the clock tree and resized 6 registers, which moves its figures by
-3 ps at most. The figures through the SRAM clock pins rest on the SRAMs'
-typical-only views, and are estimates.
+the final layout of each stepping in the functional mode (runs 11 and 12).
+Stepping B's ECO kept the clock tree and resized 6 registers, which moves
+its figures by 3 ps at most. The figures do not depend on the period, so
+they hold for stepping B at 12.7 ns and at 12.0 ns. The figures through the
+SRAM clock pins rest on the SRAMs' typical-only views, and are estimates.
 
 ==========  ========  ===============  =====  =====  =====  =====
 Stepping    Corner    Sinks            Min    Mean   Max    Skew
 ==========  ========  ===============  =====  =====  =====  =====
-A and B     slow      8,088 registers  3.294  3.362  3.455  0.161
-A and B     slow      14 SRAM pins     3.297  3.349  3.456  0.158
-A and B     slow      214 port regs    3.295  3.345  3.419  0.125
-A and B     typical   8,088 registers  1.822  1.857  1.914  0.092
-A and B     typical   14 SRAM pins     1.821  1.865  1.922  0.101
-A and B     typical   214 port regs    1.832  1.861  1.913  0.081
-A and B     fast      8,088 registers  1.217  1.244  1.289  0.072
-A and B     fast      14 SRAM pins     1.219  1.250  1.279  0.060
-A and B     fast      214 port regs    1.228  1.250  1.285  0.057
-C           slow      8,088 registers  3.294  3.362  3.455  0.161
-C           slow      14 SRAM pins     3.297  3.349  3.455  0.158
-C           slow      214 port regs    3.294  3.345  3.419  0.124
-C           typical   8,088 registers  1.825  1.858  1.914  0.089
-C           typical   14 SRAM pins     1.821  1.865  1.922  0.101
-C           typical   214 port regs    1.832  1.861  1.913  0.081
-C           fast      8,088 registers  1.219  1.244  1.289  0.071
-C           fast      14 SRAM pins     1.219  1.250  1.278  0.060
-C           fast      214 port regs    1.228  1.250  1.285  0.057
+A           slow      8,088 registers  3.294  3.362  3.455  0.161
+A           slow      14 SRAM pins     3.297  3.349  3.456  0.158
+A           slow      214 port regs    3.295  3.345  3.419  0.125
+A           typical   8,088 registers  1.822  1.857  1.914  0.092
+A           typical   14 SRAM pins     1.821  1.865  1.922  0.101
+A           typical   214 port regs    1.832  1.861  1.913  0.081
+A           fast      8,088 registers  1.217  1.244  1.289  0.072
+A           fast      14 SRAM pins     1.219  1.250  1.279  0.060
+A           fast      214 port regs    1.228  1.250  1.285  0.057
+B           slow      8,088 registers  3.294  3.362  3.455  0.161
+B           slow      14 SRAM pins     3.297  3.349  3.455  0.158
+B           slow      214 port regs    3.294  3.345  3.419  0.124
+B           typical   8,088 registers  1.825  1.858  1.914  0.089
+B           typical   14 SRAM pins     1.821  1.865  1.922  0.101
+B           typical   214 port regs    1.832  1.861  1.913  0.081
+B           fast      8,088 registers  1.219  1.244  1.289  0.071
+B           fast      14 SRAM pins     1.219  1.250  1.278  0.060
+B           fast      214 port regs    1.228  1.250  1.285  0.057
 ==========  ========  ===============  =====  =====  =====  =====
 
 An accept on ``bx_clk`` must precede the first candidate word of its
@@ -129,8 +129,8 @@ straight from its pin.
 ================
 
 ``make handoff`` builds the views of each stepping into a folder of its own,
-``build/handoff/a`` (13.2 ns), ``build/handoff/b`` (12.7 ns) and
-``build/handoff/c`` (12.0 ns), as listed below.
+``build/handoff/a`` (13.2 ns) and ``build/handoff/b`` (12.7 ns and 12.0 ns),
+as listed below.
 
 ===========================  ===================================================================================
 File                         Contents
@@ -146,23 +146,23 @@ rrp_slow_resets.txt          block share of each reset bound, with its worst end
 rrp_slow.spef and so on      parasitics of each corner
 rrp.v                        routed netlist, without fill
 rrp_func.sdc, rrp_shift.sdc  constraints of the two modes at the stepping's period, as read by the timer
-eco/                         steppings B and C: the ECO stage, and for C the edit scripts of its rounds
+12p0/                        stepping B: the constraints of the two modes at 12.0 ns
+eco/                         stepping B: the ECO stage and the edit scripts of its rounds
 ===========================  ===================================================================================
 
 Stepping A's views come from the layout that ``make`` builds from the
 committed files. Stepping B's come from the ECO stage (``eco/eco.tcl``,
-``tools/eco.mk``), which starts from that layout, and stepping C's from the
-same stage, which starts from stepping B's layout and runs the edit scripts
-in ``eco/c``. Every timing figure
-through the SRAMs, in the views as in this document, rests on their
-typical-only views and is an estimate.
+``tools/eco.mk``), which starts from that layout and runs the edit scripts
+in ``eco/b``. A timing view does not depend on the period, so stepping B has
+one set for both clocks. Every timing figure through the SRAMs, in the views
+as in this document, rests on their typical-only views and is an estimate.
 
 7 Hand-off view check
 =====================
 
 Each timing view is checked against the routed block it was written from,
 at the slow and fast corners of each stepping (A at 13.2 ns, B at 12.7 ns
-and C at 12.0 ns).
+and at 12.0 ns).
 
 7.1 Method
 ----------
@@ -290,42 +290,42 @@ others    output hold    clk_axi to clk   2.158      2.159      0.683      0.683
 others    reset bound    none             11.765     11.757     12.742     12.740
 ========  =============  ===============  =========  =========  =========  =========
 
-The results of stepping B (``make views-check-b`` in run 11) are given below
-in the same form. Stepping B's slow and fast views equal stepping A's,
-because its ECO changed no instance, so only the figures that count the
-period move.
+The results of stepping B at 12.7 ns (``make views-check-b`` in run 12) are
+given below in the same form. Stepping B's views are written from its ECO
+database, whose slow and fast views equal the 12.0 ns grade's of run 11.
 
 ========  =============  ===============  =========  =========  =========  =========
 Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
 ========  =============  ===============  =========  =========  =========  =========
-cand_*    input setup    clk              3.610      3.611      5.679      5.679
+cand_*    input setup    clk              3.612      3.613      5.680      5.680
 cand_*    input hold     clk              0.675      0.675      0.149      0.149
 obj_*     input setup    clk              3.328      3.329      5.136      5.136
-obj_*     input hold     clk              0.859      0.858      0.234      0.233
+obj_*     input hold     clk              0.860      0.859      0.234      0.233
 req_*     output setup   clk              5.659      5.657      6.707      6.705
-req_*     output hold    clk              0.487      0.488      0.149      0.149
+req_*     output hold    clk              0.486      0.488      0.149      0.149
 s_axi_*   input setup    clk_axi          6.400      6.401      10.217     10.217
 s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
-s_axi_*   output setup   clk              4.284      4.282      5.371      5.369
+s_axi_*   output setup   clk              4.284      4.281      5.371      5.369
 s_axi_*   output setup   clk_axi          9.829      9.823      11.270     11.268
 s_axi_*   output hold    clk              0.842      0.843      0.267      0.267
 s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
 s_axi_*   reset bound    none             11.533     11.523     12.334     12.331
 others    input setup    bx_clk           10.646     10.646     11.662     11.662
-others    input setup    clk              3.494      3.494      5.194      5.195
-others    input setup    clk to clk_axi   2.447      2.448      4.619      4.619
+others    input setup    clk              3.494      3.495      5.195      5.195
+others    input setup    clk to clk_axi   2.446      2.447      4.619      4.619
 others    input hold     bx_clk           0.494      0.495      0.124      0.124
 others    input hold     clk              0.532      0.531      0.167      0.166
-others    input hold     clk to clk_axi   1.802      1.801      0.541      0.541
-others    output setup   clk              2.838      2.831      4.890      4.889
-others    output setup   clk_axi to clk   2.753      2.747      4.887      4.885
-others    output hold    clk              1.260      1.261      0.389      0.390
-others    output hold    clk_axi to clk   2.158      2.159      0.683      0.683
+others    input hold     clk to clk_axi   1.803      1.802      0.541      0.541
+others    output setup   clk              2.838      2.832      4.891      4.889
+others    output setup   clk_axi to clk   2.754      2.748      4.887      4.885
+others    output hold    clk              1.260      1.261      0.390      0.390
+others    output hold    clk_axi to clk   2.157      2.158      0.682      0.683
 others    reset bound    none             11.265     11.257     12.242     12.240
 ========  =============  ===============  =========  =========  =========  =========
 
-The results of stepping C (``make views-check-c`` in run 11) are given below
-in the same form.
+The results of stepping B at 12.0 ns, from the same views (``make
+views-check-b`` in run 12), are given below in the same form. They equal
+those of the 12.0 ns rounds in run 11.
 
 ========  =============  ===============  =========  =========  =========  =========
 Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
@@ -356,7 +356,7 @@ others    output hold    clk_axi to clk   2.157      2.158      0.682      0.683
 others    reset bound    none             10.565     10.557     11.542     11.540
 ========  =============  ===============  =========  =========  =========  =========
 
-Every figure of every stepping passes. Every figure but the reset bounds
+Every figure of every stepping and clock passes. Every figure but the reset bounds
 lies within 6.5 ps of the flat block at the slow corner and within 2.2 ps
 at the fast one. The reset bounds lie within 17.3 ps at the slow corner
 (``bx_rst_n``) and 5.4 ps at the fast one, and the view is always the

@@ -27,8 +27,8 @@ size bar of 70,000 cells is a ceiling at twice the estimate, because
 synthesis settings alone can move the count by half. Stepping A signs off at 13.2 ns (75.8 MHz). Stepping B
 signs off at 12.7 ns (78.7 MHz) from the frozen stepping A database by timing
 ECO alone, so the RTL and the floorplan aim at 12.7 ns from the first run.
-Stepping C signs off at 12.0 ns (83.3 MHz) from the routed stepping B
-database, again by timing ECO alone.
+The same stepping B database also signs off at 12.0 ns (83.3 MHz), as the
+12.0 ns grade.
 Ports, data formats, registers and the behaviour at the ports are given in
 the interface document, "Region request pruner: interface".
 
@@ -297,10 +297,10 @@ the strap plan.
 ---------
 
 Every port goes straight to or from a register beside its pin. The time
-left inside the block at each stepping is given below.
+left inside the block at each clock is given below.
 
 =====================  ===============  ===========  ===========  ===========
-Interface              Outside          Inside, A    Inside, B    Inside, C
+Interface              Outside          A, 13.2 ns   B, 12.7 ns   B, 12.0 ns
 =====================  ===============  ===========  ===========  ===========
 candidates, input      45 % of clk      7.26 ns      6.99 ns      6.60 ns
 objects, input         50 % of clk      6.60 ns      6.35 ns      6.00 ns
@@ -316,7 +316,7 @@ cycle. The 1 kB macros take 0.53 ns from the falling edge to data and the
 2 kB table 0.58 ns (typical, with a 10 % derate). With 0.35 ns of
 uncertainty, 6.35 - 0.53 - 0.35 = 5.47 ns remain at stepping B for the wire
 and the setup of the capture register (5.42 ns for the table), and 5.12 ns
-at stepping C (5.07 ns for the table).
+at 12.0 ns (5.07 ns for the table).
 
 6.3 Margin for stepping B
 -------------------------
@@ -335,14 +335,27 @@ record reports the slack at 12.7 ns beside the slack at 13.2 ns.
 
 Stepping B is made from the routed stepping A database (``build/pnr/final``)
 by the ECO stage in ``eco/``, which works on a copy in ``build/eco`` and
-leaves stepping A's build as it is. Each round reads the database with the
-parasitics of its clock reports and the functional constraints at 12.7 ns,
-and fixes one class of failing items of the sign-off at its cause. A round
-may only resize, buffer or move standard cells. It adds no flop and touches
-no clock tree cell, macro, pin or strap. Round 0 changes nothing, and the
-sign-off of stepping B's configuration on stepping A's unchanged layout
-gives the work list of the later rounds. A round is added only for a
-failing item or for a margin that this document states.
+leaves stepping A's build as it is. Its database is signed off at 12.7 ns,
+and the same database is signed off at 12.0 ns as the 12.0 ns grade
+(section 8). The rounds are therefore timed at 12.0 ns, the tighter of the
+two clocks, and each round's record also gives the slow-corner functional
+setup slack at 12.7 ns. Round 0 changes nothing, and the sign-off of both
+configurations on stepping A's unchanged layout gives the work list of the
+later rounds. A round is added only for a failing item or for a margin that
+this document states. The edit scripts of the rounds are in ``eco/b``.
+
+A round reads its start with the parasitics that the round before
+extracted, runs its edit script, and then removes the fill, legalizes the
+cells that the edits changed with every other cell locked, routes every net
+of a changed cell again from incremental global routes, repairs antennas,
+refills and checks the router's DRC. A round may only resize, buffer or move
+standard cells. It adds no flop and touches no clock tree cell, macro, pin
+or strap. Clock tree cells are held in place and size while the edits run,
+and the round stops if any of them changed, if the register count changed,
+or if an SRAM capture register lies more than 150 um from its dout pin. Each
+round is then timed in four sessions, one for each corner and mode, each on
+its own extraction, and the next round reads that extraction. A round
+without an edit script copies its start unchanged.
 
 7.2 Change bound
 ----------------
@@ -365,58 +378,30 @@ Base of the bound                           38,555
 Bound, 4 % of the base (rounded down)       1,542
 ==========================================  ========
 
+Every round keeps a list of every stepping A instance that any round has
+changed, and of every added instance, and the stage stops when that list
+holds more than 1,542 names. An instance that is changed twice counts once,
+and an instance that is changed back still counts. The record gives the
+moved antenna diodes apart, because the sign-off command's frozen figure of
+moved cells does not count them.
+
 7.3 What is frozen
 ------------------
 
-The sign-off configuration of stepping B (``signoff/rrp_b.toml``) holds the
-ports, the logic, the clock tree, the pins, their order and the outline to
-stepping A's database. Placement is not held, because a round may move
-standard cells. The macro places and orientations, the power grid, the
-keep-outs and the rows are held by the project's floorplan check, which is
-run on stepping B's routed layout against the same targets as stepping A's.
-Every round's netlist is proved equivalent to the RTL.
+Both sign-off configurations of stepping B (``signoff/rrp_b.toml`` at
+12.7 ns and ``signoff/rrp_c.toml`` at 12.0 ns) hold the ports, the logic,
+the clock tree, the pins, their order and the outline to stepping A's routed
+DEF. Placement is not held, because a round may move standard cells. The
+macro places and orientations, the power grid, the keep-outs and the rows
+are held by the project's floorplan check, which is run on stepping B's
+routed layout against the same targets as stepping A's. Every round's
+netlist is proved equivalent to the RTL.
 
-8 Stepping C
-============
+8 The 12.0 ns grade
+===================
 
-8.1 Timing ECO
---------------
-
-Stepping C runs the core clock at 12.0 ns and clk_axi at 24.0 ns, with the
-same latency of 120 cycles and one crossing every 96 cycles. It is made from
-the routed stepping B database (``build/eco/final``) by the same ECO stage,
-with its own rounds in ``build/eco_c`` and its own edit scripts in
-``eco/c``. Stepping B has none, so its rounds copy their start and its
-database stays equal to stepping A's. Round 0 of stepping C changes nothing,
-and the sign-off of stepping C's configuration on stepping B's layout gives
-the work list.
-
-A round reads its start with the parasitics that the round before
-extracted, runs its edit script, and then removes the fill, legalizes the
-cells that the edits changed with every other cell locked, routes every net
-of a changed cell again from incremental global routes, repairs antennas,
-refills and checks the router's DRC. Clock tree cells are held in place and
-size while the edits run, and the round stops if any of them changed, if the
-register count changed, or if an SRAM capture register lies more than
-150 um from its dout pin. Each round is then timed in four sessions, one for
-each corner and mode, each on its own extraction, and the next round reads
-that extraction.
-
-8.2 Change bound
-----------------
-
-The bound of section 7.2 covers steppings B and C together. Every round
-keeps a list of every stepping A instance that any round has changed, and of
-every added instance, and the stage stops when that list holds more than
-1,542 names. An instance that is changed twice counts once, and an instance
-that is changed back still counts.
-
-8.3 What is frozen
-------------------
-
-The sign-off configuration of stepping C (``signoff/rrp_c.toml``) holds the
-ports, the logic, the clock tree, the pins, their order and the outline to
-stepping B's routed DEF. The floorplan check is run on stepping C's routed
-layout against the same targets as stepping A's, and every round's netlist is
-proved equivalent to the RTL.
-
+The 12.0 ns grade runs stepping B's database with the core clock at 12.0 ns
+(83.3 MHz) and clk_axi at 24.0 ns, with the same port percentages, the same
+40 ns shift clock, the same latency of 120 cycles and one crossing every 96
+cycles. It has no layout of its own. Its sign-off configuration keeps the
+name ``rrp_c``, which its locked limits carry.

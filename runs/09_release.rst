@@ -15,8 +15,7 @@ synthesized the RTL, took stepping A through every layout stage to GDS, ran
 the stepping B ECO (round 0 alone) on a copy of stepping A's routed
 database, ran the sign-off command with its release bars on both
 configurations, and then the project's own checks on both routed layouts.
-It took 48.1 minutes, and the hand-off 20 s. Commit d5907fa is release 1.0
-(tag ``v1.0``).
+It took 48.1 minutes, and the hand-off 20 s. Commit d5907fa is release 1.0.
 
 2 Verdicts
 ==========

@@ -17,7 +17,7 @@ a copy of stepping A's database) and stepping C's ECO (rounds 0 to 2 from
 stepping B's database), ran the sign-off command with its release bars on
 the three configurations, and then the project's own checks on the three
 routed layouts. It took 68.6 minutes, the hand-off 33 s and the view checks
-53 s. Commit a9270cb is release 1.1 (tag ``v1.1``).
+53 s. Commit a9270cb is release 1.1.
 
 2 Verdicts
 ==========

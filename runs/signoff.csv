@@ -16,19 +16,19 @@ rrp,timed_endpoints,43351
 rrp,wire_length_um,1.9397e+06
 rrp_b,bench_crossing_cycles,96
 rrp_b,bench_latency_cycles,120
-rrp_b,cell_area_um2,461714
+rrp_b,cell_area_um2,462470
 rrp_b,core_area_um2,3.91603e+06
 rrp_b,die_area_um2,4.04732e+06
 rrp_b,excepted_endpoints,950
 rrp_b,exceptions,11
-rrp_b,hold_slack_ns,0.083694
+rrp_b,hold_slack_ns,0.084388
 rrp_b,max_delays_ns,12.7
 rrp_b,period_ns,12.7
-rrp_b,power_mw,103.181
-rrp_b,setup_slack_ns,0.495762
+rrp_b,power_mw,103.183
+rrp_b,setup_slack_ns,0.846968
 rrp_b,synth_cells,27183
 rrp_b,timed_endpoints,43351
-rrp_b,wire_length_um,1.9397e+06
+rrp_b,wire_length_um,1.94072e+06
 rrp_c,bench_crossing_cycles,96
 rrp_c,bench_latency_cycles,120
 rrp_c,cell_area_um2,462470
