@@ -16,10 +16,11 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 STAMP_DIR := build/stamps
 stamp = $(foreach file,$(1),$(STAMP_DIR)/$(file).md5)
 
+# The scratch file carries the shell's process number, so that two make
+# calls in one tree do not race on it.
 $(STAMP_DIR)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 FORCE:
 
