@@ -53,12 +53,15 @@ def figure(report, check, name):
 
 def rows(report):
     values = {}
+    # The run's own slack figures of each mode and corner, which hold recovery
+    # and output setup with setup, and removal and output hold with hold.
     for mode in MODES:
         for corner in CORNERS:
             for kind in ("setup", "hold"):
-                name = f"{kind}/{mode}/{corner}"
-                values[f"{kind}, {mode}, {corner}"] = \
-                    f"{leading_number(item(report, 'slack', name), name):+.3f} ns"
+                name = f"{kind}_slack_{mode}_{corner}_ns"
+                if name not in report.get("figures", {}):
+                    raise SystemExit(f"no figure {name} in the report")
+                values[f"{kind}, {mode}, {corner}"] = f"{report['figures'][name]:+.3f} ns"
     for mode in MODES:
         for corner in ("ss_100C_1v60", "ff_n40C_1v95"):
             values[f"slew, {mode}, {corner}"] = slew(report, mode, corner)
