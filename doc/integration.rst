@@ -43,7 +43,8 @@ the late arrival of ``clk`` at the block's sinks, counted from the ``clk``
 pin. The table below gives it for the registers clocked by ``clk``, for the
 14 SRAM clock pins and for the 214 port registers on ``clk``, with the
 spread (skew) within each group, in ns. It comes from the clock reports of
-the final layout of each stepping in the functional mode (runs 11 and 12).
+the final layout of each stepping in the functional mode (run 13, release
+1.2).
 Stepping B's ECO kept the clock tree and resized 6 registers, which moves
 its figures by 3 ps at most. The figures do not depend on the period, so
 they hold for stepping B at 12.7 ns and at 12.0 ns. The figures through the
@@ -103,15 +104,16 @@ straps, and the chip grid feeds it at both ends of each horizontal met5
 strap, on the west and east edges (16 pin shapes for each supply). The
 block's share of the static IR-drop limit is 3 % of the supply on each rail,
 counted inside the block from those feed points, with 9 mW for each of the
-seven SRAM macros. The drops of run 11 are given below.
+seven SRAM macros. The drops of run 13 are given below, with the workload
+run at each clock.
 
-=========  ===========  ========  ========
-Stepping   Workload     VDD       VSS
-=========  ===========  ========  ========
-A          101.7 mW     0.87 %    0.64 %
-B          103.2 mW     0.88 %    0.65 %
-C          105.5 mW     0.90 %    0.66 %
-=========  ===========  ========  ========
+================  ===========  ========  ========
+Stepping          Workload     VDD       VSS
+================  ===========  ========  ========
+A, 13.2 ns        101.7 mW     0.87 %    0.64 %
+B, 12.7 ns        103.2 mW     0.88 %    0.65 %
+B, 12.0 ns        105.5 mW     0.90 %    0.66 %
+================  ===========  ========  ========
 
 The chip grid's own drop to the feed points adds to the block's and must
 be budgeted at the chip level. Power and IR drop
@@ -257,7 +259,7 @@ pins.
 -----------
 
 The results of the hand-off view check of stepping A at both corners (``make
-views-check-a`` in run 11, release 1.1) are given below, as the worst slack
+views-check-a`` in run 13, release 1.2) are given below, as the worst slack
 of each port group in ns. The group of others holds every remaining port but
 the clocks.
 
@@ -290,9 +292,10 @@ others    output hold    clk_axi to clk   2.158      2.159      0.683      0.683
 others    reset bound    none             11.765     11.757     12.742     12.740
 ========  =============  ===============  =========  =========  =========  =========
 
-The results of stepping B at 12.7 ns (``make views-check-b`` in run 12) are
+The results of stepping B at 12.7 ns (``make views-check-b`` in run 13) are
 given below in the same form. Stepping B's views are written from its ECO
-database, whose slow and fast views equal the 12.0 ns grade's of run 11.
+database, and its slow and fast views equal those of the 12.0 ns rounds in
+run 11.
 
 ========  =============  ===============  =========  =========  =========  =========
 Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
@@ -324,7 +327,7 @@ others    reset bound    none             11.265     11.257     12.242     12.24
 ========  =============  ===============  =========  =========  =========  =========
 
 The results of stepping B at 12.0 ns, from the same views (``make
-views-check-b`` in run 12), are given below in the same form. They equal
+views-check-b`` in run 13), are given below in the same form. They equal
 those of the 12.0 ns rounds in run 11.
 
 ========  =============  ===============  =========  =========  =========  =========

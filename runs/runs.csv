@@ -21,3 +21,6 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 12_b_round1,282230e,stepping B ECO round 1 at 12.0 ns on stepping A's layout (own timing; repeats run 10),12.0,0.072,0.000,0.772,0.080,0,0,,38557,
 12_b_round2,282230e,stepping B ECO round 2 (own timing; repeats run 10),12.0,0.062,0.000,0.762,0.080,0,0,,38558,
 12_b_signoff,282230e,sign-off of rrp_b on the ECO database with --record (SIGNOFF PASS),12.7,0.847,0.000,0.847,0.084,0,0,462470,38558,
+13_release_a,74f04c0,make signoff --release from a clean checkout (SIGNOFF PASS),13.2,0.996,0.000,0.496,0.084,0,0,461714,38555,0.4932
+13_release_b,74f04c0,make signoff --release from a clean checkout (SIGNOFF PASS),12.7,0.847,0.000,0.847,0.084,0,0,462470,38558,
+13_release_c,74f04c0,make signoff --release from a clean checkout: rrp_c on stepping B's database (SIGNOFF PASS),12.0,0.147,0.000,0.847,0.084,0,0,462470,38558,
