@@ -24,6 +24,12 @@ $(STAMP_DIR)/%.md5: % FORCE
 
 FORCE:
 
+# Stepping D's sources: the released ones with the patches of eco/d applied
+ECO_D_DIR     := build/eco_d
+ECO_D_SRC     := $(ECO_D_DIR)/src
+ECO_D_PATCHES := $(sort $(wildcard eco/d/*.patch))
+ECO_D_RTL     := $(addprefix $(ECO_D_SRC)/,$(RTL_FILES))
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/eco.mk
@@ -76,6 +82,37 @@ sram-inputs-case: $(PLACED).odb
 	    status=$$?; cat $(PNR_DIR)/cases/sram_input.log | grep -E "^(PASS|FAIL|    )|check:"; \
 	    test $$status -ne 0 && grep -q "^FAIL u_objects.u_table.u_macro" $(PNR_DIR)/cases/sram_input.log \
 	    && grep -q "6 passed, 1 failed" $(PNR_DIR)/cases/sram_input.log
+
+# ------------------------------------------------------------------------------
+# Stepping D sources
+# ------------------------------------------------------------------------------
+
+# Stepping D's RTL, model, case generator and testbench are the released files
+# with the patches of eco/d applied, in a copy under build/eco_d. A patch that
+# does not apply exactly stops the build. The copy's generator writes every
+# case again from the patched model, and the patched testbench reads them from
+# build/eco_d/cases, so tests/cases keeps the released cases.
+$(ECO_D_SRC)/patched.ok: $(call stamp,$(ECO_D_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/cells/*.v))
+	rm -rf $(ECO_D_SRC)
+	mkdir -p $(ECO_D_SRC)
+	cp -r rtl model tb $(ECO_D_SRC)/
+	test -n "$(ECO_D_PATCHES)"
+	for patch in $(ECO_D_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_D_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_D_DIR)/cases/objects.txt: $(ECO_D_SRC)/patched.ok
+	rm -rf $(ECO_D_DIR)/cases
+	mkdir -p $(ECO_D_DIR)/cases
+	python3 $(ECO_D_SRC)/model/gen_cases.py --out $(ECO_D_DIR)/cases
+	python3 $(ECO_D_SRC)/model/test_model.py
+	set -o pipefail; python3 scripts/count_changed_words.py tests/cases $(ECO_D_DIR)/cases | tee $(ECO_D_DIR)/changed_words.txt
+
+.PHONY: eco-d-source eco-d-cases
+eco-d-source: $(ECO_D_SRC)/patched.ok
+eco-d-cases: $(ECO_D_DIR)/cases/objects.txt
 
 # ------------------------------------------------------------------------------
 # Continuous integration
