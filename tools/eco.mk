@@ -108,3 +108,40 @@ eco-cap-case: $(ECO_DIR)/round_0.odb $(ECO_DIR)/reports/clocks_round_0_slow_func
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(ECO_CASE_DIR)/logs/round_9.log eco/eco.tcl; \
 	    status=$$?; test $$status -ne 0 && grep -q "over the cap of 1542" $(ECO_CASE_DIR)/logs/round_9.log
 	@echo "the round stops on a touched list over the cap"
+
+# ------------------------------------------------------------------------------
+# Stepping D
+# ------------------------------------------------------------------------------
+
+# Stepping D is a functional ECO on stepping B's database, timed at 12.7 ns.
+# Round 1 starts from stepping B's final database and writes its cell list as
+# the base of stepping D's counts. The 1 % bound of stepping D counts every
+# instance changed against stepping B over the rounds, against stepping A's
+# 38,555 instances.
+ECO_D_ROUNDS ?= 1
+ECO_D_LAST    = $(lastword $(ECO_D_ROUNDS))
+ECO_D_PERIOD  = 12.7
+ECO_D_BASE    = $(ECO_D_DIR)/base_cells.txt
+eco_d_start   = $(if $(filter 1,$(1)),$(ECO_DIR)/final,$(ECO_D_DIR)/round_$(word $(1),0 $(ECO_D_ROUNDS)))
+
+$(foreach round,$(ECO_D_ROUNDS),$(eval $(call eco_round,$(ECO_D_DIR),$(round),$(call eco_d_start,$(round)),$(ECO_D_PERIOD),eco/d, \
+    $(if $(filter 1,$(round)),,$(ECO_D_DIR)/round_$(word $(round),0 $(ECO_D_ROUNDS))_touched.txt), \
+    ECO_BASE=$(ECO_D_BASE) $(if $(filter 1,$(round)),ECO_WRITE_BASE=1))))
+$(foreach round,$(ECO_D_ROUNDS),$(foreach corner,slow fast,$(foreach mode,$(CLOCK_MODES), \
+    $(eval $(call clock_report,$(ECO_D_DIR),round_$(round),$(corner),$(mode))))))
+$(foreach round,$(ECO_D_ROUNDS),$(eval $(call eco_timing,$(ECO_D_DIR),$(round), \
+    $(call eco_d_start,$(round)),$(ECO_D_PERIOD),12.0)))
+$(foreach round,$(ECO_D_ROUNDS),$(eval $(call gds_rule,$(ECO_D_DIR),round_$(round))))
+
+$(ECO_D_DIR)/final.odb: $(ECO_D_DIR)/round_$(ECO_D_LAST).odb
+	for view in odb def v; do cp $(ECO_D_DIR)/round_$(ECO_D_LAST).$$view $(ECO_D_DIR)/final.$$view; done
+
+$(eval $(call gds_rule,$(ECO_D_DIR)))
+$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
+    $(eval $(call clock_report,$(ECO_D_DIR),final,$(corner),$(mode)))))
+
+ECO_D_RECORDS = $(foreach round,$(ECO_D_ROUNDS),$(ECO_D_DIR)/reports/round_$(round)_timing.rpt $(ECO_D_DIR)/round_$(round).gds)
+
+.PHONY: eco-d eco-d-route
+eco-d:       $(ECO_D_DIR)/final.gds $(ECO_D_RECORDS)
+eco-d-route: $(ECO_D_DIR)/final.odb $(call CLOCK_REPORTS,final,$(ECO_D_DIR))

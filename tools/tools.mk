@@ -34,6 +34,18 @@ $(SYN_DIR)/rrp.synth.v: $(call stamp,$(RTL_FILES) constraints/rrp_func.sdc tools
 	grep -h "\[FLOW-040\]" $(SYN_DIR)/synth.log
 	cat $(SYN_DIR)/counts.rpt
 
+# Stepping D's patched RTL copy is synthesized as it stands. Its netlist is
+# the reference of stepping D's equivalence proofs and sign-off.
+ECO_D_SYN_DIR ?= $(ECO_D_DIR)/syn
+
+$(ECO_D_SYN_DIR)/rrp.synth.v: $(ECO_D_SRC)/patched.ok $(call stamp,constraints/rrp_func.sdc tools/synth.tcl)
+	mkdir -p $(ECO_D_SYN_DIR)
+	rm -rf $(ECO_D_SYN_DIR)/stages
+	RRP_CLK_PERIOD=$(SYN_PERIOD) $(GATESYN) tools/synth.tcl $(ECO_D_SYN_DIR) $(SYN_THREADS) $(ECO_D_RTL) \
+	    > $(ECO_D_SYN_DIR)/synth.log 2>&1 || { tail -20 $(ECO_D_SYN_DIR)/synth.log; exit 1; }
+	grep -h "\[FLOW-040\]" $(ECO_D_SYN_DIR)/synth.log
+	cat $(ECO_D_SYN_DIR)/counts.rpt
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
