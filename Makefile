@@ -118,7 +118,7 @@ eco-d-cases: $(ECO_D_DIR)/cases/objects.txt
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-tools cases-check bench bench-four-state function lock-b lock-c synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases
+ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -126,18 +126,21 @@ ci: check-tools cases-check bench bench-four-state function lock-b lock-c synth 
 
 FINAL   := $(PNR_DIR)/final
 FINAL_B := $(ECO_DIR)/final
+FINAL_D := $(ECO_D_DIR)/final
 
-# The whole run of the sign-off command on stepping A, and on stepping B's
-# ECO database at 12.7 ns and at 12.0 ns, then the project's own checks on
-# the two routed layouts. Every step runs, and the target fails if any of
-# them failed. The command exits 0 for OPEN too, so the last lines give each
-# configuration's verdict from its log.
-SIGNOFF_CONFIGS = rrp rrp_b rrp_c
-SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c \
+# The whole run of the sign-off command on stepping A, on stepping B's ECO
+# database at 12.7 ns and at 12.0 ns, and on stepping D's database, then the
+# project's own checks on the three routed layouts. Every step runs, and the
+# target fails if any of them failed. The command exits 0 for OPEN too, so
+# the last lines give each configuration's verdict from its log.
+SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d
+SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d \
                 equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
-                equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
+                equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
+                equiv-eco-d eco-d-cap eco-d-cap-case negative-proofs negative-proof-cases \
+                scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d
 
-signoff: pnr-gds pnr-route eco eco-route
+signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
@@ -150,7 +153,7 @@ signoff: pnr-gds pnr-route eco eco-route
 	done; \
 	test $$failed -eq 0
 
-.PHONY: signoff-run-b signoff-run-c eco-worklist eco-worklist-c lock-b lock-c
+.PHONY: signoff-run-b signoff-run-c signoff-run-d eco-worklist eco-worklist-c lock-b lock-c lock-d
 # SIGNOFF_FLAGS takes --record after a change of the figures, or --release.
 SIGNOFF_FLAGS ?=
 
@@ -166,6 +169,10 @@ signoff-run-c: $(FINAL_B).gds
 	@mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; $(SIGNOFF) run signoff/rrp_c.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_c 2>&1 | tee $(SIGNOFF_DIR)/rrp_c.log
 
+signoff-run-d: $(FINAL_D).gds $(ECO_D_DIR)/cases/objects.txt $(ECO_D_SYN_DIR)/rrp.synth.v
+	@mkdir -p $(SIGNOFF_DIR)
+	set -o pipefail; $(SIGNOFF) run signoff/rrp_d.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_d 2>&1 | tee $(SIGNOFF_DIR)/rrp_d.log
+
 # Stepping B's configurations on stepping A's unchanged layout, which give
 # the failing items that the ECO rounds work on. Frozen refuses a layout
 # equal to its start, so it fails here.
@@ -180,6 +187,10 @@ lock-b:
 
 lock-c:
 	$(SIGNOFF) run signoff/rrp_c.toml --only lock,design --out $(SIGNOFF_DIR)/lock_c
+
+# Stepping D's patched sources, design description and testbench
+lock-d: $(ECO_D_DIR)/cases/objects.txt
+	$(SIGNOFF) run signoff/rrp_d.toml --only lock,design,bench --out $(SIGNOFF_DIR)/lock_d
 
 # ------------------------------------------------------------------------------
 # Checks of the routed layouts
@@ -223,6 +234,35 @@ sram-inputs-final-b: $(FINAL_B).odb
 floorplan-final-b: $(FINAL_B).odb
 	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# Stepping D keeps stepping B's scan chains. Its rounds are proved against
+# the patched RTL (equiv-eco-d), and every instance that they added, changed
+# or rewired counts against 1 % of stepping A's instances.
+.PHONY: eco-d-cap eco-d-cap-case scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d
+ECO_D_CAP = python3 scripts/check_eco_cap.py --base $(ECO_BASE) --percent 1
+
+eco-d-cap: $(FINAL_D).odb
+	$(ECO_D_CAP) --touched $(ECO_D_DIR)/round_$(ECO_D_LAST)_touched.txt --netlists $(FINAL_B).v $(FINAL_D).v
+
+# A touched list one name over the cap must fail.
+eco-d-cap-case: $(FINAL_D).odb
+	@mkdir -p $(ECO_D_DIR)/cap_case
+	seq -f "case_cell_%.0f" 1 $$(( $$(wc -l < $(ECO_BASE)) / 100 + 1 )) > $(ECO_D_DIR)/cap_case/touched.txt
+	$(ECO_D_CAP) --touched $(ECO_D_DIR)/cap_case/touched.txt > $(ECO_D_DIR)/cap_case/check.log 2>&1; \
+	    status=$$?; cat $(ECO_D_DIR)/cap_case/check.log; test $$status -ne 0 && grep -q "over the cap by 1" $(ECO_D_DIR)/cap_case/check.log
+	@echo "the cap check fails on a touched list one over the cap"
+
+scan-shift-final-d: $(FINAL_D).odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_D).v SIM_DIR=build/scan_d
+
+reset-sim-netlist-final-d: $(FINAL_D).odb
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_D).v SIM_DIR=build/scan_d
+
+sram-inputs-final-d: $(FINAL_D).odb
+	PLACED_DEF=$(FINAL_D).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
+
+floorplan-final-d: $(FINAL_D).odb
+	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_D).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -234,19 +274,20 @@ HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
 
-handoff: $(FINAL).gds $(FINAL_B).gds $(foreach stepping,a b,$(call handoff_views,$(stepping))) \
+handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(foreach stepping,a b d,$(call handoff_views,$(stepping))) \
          $(HANDOFF_DIR)/b/12p0/rrp_func.sdc $(HANDOFF_DIR)/b/12p0/rrp_shift.sdc
-	@for pair in a:$(FINAL) b:$(FINAL_B); do \
+	@for pair in a:$(FINAL) b:$(FINAL_B) d:$(FINAL_D); do \
 	    folder=$(HANDOFF_DIR)/$${pair%%:*}; layout=$${pair#*:}; \
 	    cp $$layout.odb $$folder/rrp.odb; \
 	    cp $$layout.gds $$folder/rrp.gds; \
 	    cp $$layout.v $$folder/rrp.v; \
 	    for corner in $(HANDOFF_CORNERS); do cp $${layout}_$$corner.spef $$folder/rrp_$$corner.spef; done; \
 	done
-	rm -rf $(HANDOFF_DIR)/b/eco
-	mkdir -p $(HANDOFF_DIR)/b/eco
+	rm -rf $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d/eco
+	mkdir -p $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d/eco
 	cp eco/eco.tcl eco/b/*.tcl $(HANDOFF_DIR)/b/eco/
-	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco
+	cp eco/eco.tcl eco/d/*.tcl eco/d/*.patch $(HANDOFF_DIR)/d/eco/
+	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco
 
 clean:
-	rm -rf build/syn build/pnr build/eco build/bench build/signoff build/scan build/scan_b build/scan_c build/handoff build/stamps
+	rm -rf build/syn build/pnr build/eco build/eco_d build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/handoff build/stamps
