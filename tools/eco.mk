@@ -140,6 +140,8 @@ $(eval $(call gds_rule,$(ECO_D_DIR)))
 $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
     $(eval $(call clock_report,$(ECO_D_DIR),final,$(corner),$(mode)))))
 
+$(eval $(call handoff_rule,d,$(ECO_D_DIR),12.7))
+
 ECO_D_RECORDS = $(foreach round,$(ECO_D_ROUNDS),$(ECO_D_DIR)/reports/round_$(round)_timing.rpt $(ECO_D_DIR)/round_$(round).gds)
 
 .PHONY: eco-d eco-d-route

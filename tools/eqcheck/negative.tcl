@@ -1,0 +1,229 @@
+# ==============================================================================
+# negative.tcl : eqcheck job that must find stepping D's change
+# ==============================================================================
+#
+# tclsh tools/eqcheck/negative.tcl NETLIST WORK SOURCES..
+# Compares a netlist of rrp with RTL of the other stepping (stepping B's
+# netlist with the patched RTL, or stepping D's with the released RTL).
+# Exits 0 only when eqcheck has decided every compare point and the points
+# that differ are one or more bits of the narrowing unit's result register,
+# all in its empty, phi and row fields. A proof, an undecided point, a point
+# elsewhere, a tool that does not start or a job that is refused exits 1.
+
+package require json
+
+if {[llength $argv] < 3} {
+    puts stderr "usage: negative.tcl NETLIST WORK SOURCES.."
+    exit 2
+}
+lassign $argv netlist work
+set sources [lrange $argv 2 end]
+
+set register u_narrow.result_data
+# empty (46), phi (45:41) and rows (39:0); narrowed (40) must not differ
+set allowed_bits {}
+for {set bit 0} {$bit <= 46} {incr bit} {
+    if {$bit != 40} {
+        lappend allowed_bits $bit
+    }
+}
+
+proc fail {message} {
+    puts stderr "negative.tcl: FAIL $message"
+    exit 1
+}
+
+# eqcheck refuses paths through a symbolic link, and build/ is one
+file mkdir $work
+set work [exec realpath $work]
+set job_dir $work/eq
+file mkdir $job_dir
+foreach old [glob -nocomplain $job_dir/*] {
+    file delete -force $old
+}
+
+set ref_dir    $env(PDK_ROOT)/sky130A/libs.ref
+set cell_lib   $ref_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_names {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set gatesyn [expr {[info exists env(GATESYN)] ? $env(GATESYN) : "gatesyn"}]
+set eqcheck [expr {[info exists env(EQCHECK)] ? $env(EQCHECK) : "eqcheck"}]
+
+proc run {args} {
+    if {[catch {exec {*}$args >@stdout 2>@stderr} message options]} {
+        set error_code [dict get $options -errorcode]
+        if {[lindex $error_code 0] eq "CHILDSTATUS"} {
+            return [lindex $error_code 2]
+        }
+        puts stderr "negative.tcl: $message"
+        return 5
+    }
+    return 0
+}
+
+# ------------------------------------------------------------------------------
+# Reference and netlist copy
+# ------------------------------------------------------------------------------
+
+# As for the proofs of each stepping: SRAMs are black boxes compared at
+# their pins, and scan_out leaves both sides.
+set box_words {}
+foreach name $sram_names {
+    lappend box_words --blackbox $name $ref_dir/sky130_sram_macros/verilog/$name.v
+}
+set status [run $gatesyn ref --top rrp --lib $cell_lib {*}$box_words --remove-port scan_out \
+    --findings $job_dir/rrp.ref.findings -o $job_dir/rrp.ref.v {*}$sources]
+if {$status != 0 || ![file exists $job_dir/rrp.ref.v]} {
+    fail "the reference was not written (gatesyn ref exit $status)"
+}
+
+if {[catch {open $netlist} netlist_file]} {
+    fail "cannot read $netlist"
+}
+set text [read $netlist_file]
+close $netlist_file
+if {![regexp -indices {module\s+rrp\s*\(([^;]*)\)\s*;} $text header ports]} {
+    fail "no module rrp header in $netlist"
+}
+set port_names [lsearch -all -inline -not -exact [lmap name [split [string range $text {*}$ports] ","] {string trim $name}] scan_out]
+set text [string replace $text {*}$header "module rrp ([join $port_names {, }]);"]
+if {![regsub {\n(\s*)output(\s+\[7:0\]\s+)scan_out\s*;} $text "\n\\1wire\\2scan_out;" text]} {
+    fail "no scan_out output in $netlist"
+}
+set copy_file [open $job_dir/rrp.net.v w]
+puts -nonewline $copy_file $text
+close $copy_file
+
+# ------------------------------------------------------------------------------
+# Job
+# ------------------------------------------------------------------------------
+
+# Registers are paired by name and each compare point (a register's next
+# state or an output) is decided on its own. A difference cannot be traced
+# from reset here, since a pair without z reaches the result register only
+# after a crossing has been histogrammed, so eqcheck ends such a job as
+# INCONCLUSIVE with the points that differ, which are what this check reads.
+set job [open $job_dir/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['eq/rrp.ref.v', 'eq/rrp.ref.v.boxes'\]"
+puts $job "  - \['eq/rrp.net.v', 'eq/rrp.ref.v.boxes'\]"
+puts $job "verilog_design1_top: 'rrp'"
+puts $job "verilog_design2_top: 'rrp'"
+puts $job "liberty_files: \['$cell_lib'\]"
+puts $job "registers: paired"
+puts $job "search: points"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \['clk', 'bx_clk'\]"
+puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
+puts $job "threads: 4"
+puts $job "budget_wall_s: 1800"
+puts $job "max_reported_differences: 100"
+puts $job "report_json: 'eq/report.json'"
+puts $job "log_file: 'eq/eqcheck.log'"
+close $job
+
+cd $work
+set status [run $eqcheck --config eq/job.yaml]
+puts "negative.tcl: eqcheck exit $status"
+
+# ------------------------------------------------------------------------------
+# Points
+# ------------------------------------------------------------------------------
+
+if {![file exists $job_dir/report.json]} {
+    fail "eqcheck wrote no report (exit $status)"
+}
+set channel [open $job_dir/report.json]
+set report [json::json2dict [read $channel]]
+close $channel
+set verdict [dict get $report verdict]
+if {$status == 0 || $verdict eq "EQUIVALENT"} {
+    fail "$netlist is equivalent to the RTL, so the change is missing"
+}
+
+# Points come from a decided sweep (exit 2, one points-left reason with
+# nothing undecided) or from a found difference (exit 1).
+set points {}
+if {$status == 2} {
+    set reasons [dict get $report reasons]
+    if {[llength $reasons] != 1 || [dict get [lindex $reasons 0] code] ne "points-left"} {
+        fail "eqcheck ended without a sweep of the points: [dict get $report why]"
+    }
+    set reason [lindex $reasons 0]
+    if {![regexp {(\d+) compare points seem to differ and (\d+) are not decided} [dict get $reason detail] -> differ open]} {
+        fail "unread sweep result: [dict get $reason detail]"
+    }
+    if {$open != 0} {
+        fail "$open compare points are not decided"
+    }
+    foreach object [dict get $reason objects] {
+        if {![regexp {^differs (\S+)$} $object -> point]} {
+            fail "unread point: $object"
+        }
+        lappend points $point
+    }
+    if {[llength $points] != $differ || [dict get $reason objects_count] != $differ} {
+        fail "$differ points differ, [llength $points] listed"
+    }
+} elseif {$status == 1} {
+    set comparison [dict get $report comparison]
+    if {[dict get $comparison differences_truncated]} {
+        fail "the list of differences is cut off"
+    }
+    foreach difference [dict get $comparison differences] {
+        if {[llength $difference] == 1} {
+            lappend points $difference
+        } elseif {[dict exists $difference point]} {
+            lappend points [dict get $difference point]
+        } else {
+            fail "unread difference: $difference"
+        }
+    }
+} else {
+    fail "eqcheck exit $status: [dict get $report why]"
+}
+if {[llength $points] == 0} {
+    fail "no point differs"
+}
+
+# A point names a register of the reference, a word cell whose Q net is the
+# RTL's register, and a bit of it.
+set q_nets [dict create]
+set channel [open $job_dir/rrp.ref.v]
+set cell ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*\)\s+(\S+)\s+\($} $line -> name]} {
+        set cell $name
+    } elseif {$cell ne "" && [regexp {^\s*\.Q\(\\?(\S+)\s*\),?$} $line -> q_net]} {
+        dict set q_nets $cell $q_net
+        set cell ""
+    }
+}
+close $channel
+
+set outside 0
+set bits {}
+foreach point $points {
+    if {![regexp {^(\S+)\[(\d+)\]:data$} $point -> cell bit]} {
+        puts "outside    $point"
+        incr outside
+        continue
+    }
+    if {![dict exists $q_nets $cell]} {
+        fail "no register $cell in the reference"
+    }
+    set q_net [dict get $q_nets $cell]
+    if {$q_net ne $register || $bit ni $allowed_bits} {
+        puts "outside    $point ($q_net\[$bit\])"
+        incr outside
+        continue
+    }
+    puts "point      $point ($q_net\[$bit\])"
+    lappend bits $bit
+}
+if {$outside > 0} {
+    fail "$outside of [llength $points] points lie outside the empty, phi and row fields of $register"
+}
+puts "negative.tcl: PASS [llength $points] points differ, all in $register: bits [lsort -integer $bits]"
+exit 0
