@@ -241,7 +241,8 @@ floorplan-final-b: $(FINAL_B).odb
 ECO_D_CAP = python3 scripts/check_eco_cap.py --base $(ECO_BASE) --percent 1
 
 eco-d-cap: $(FINAL_D).odb
-	$(ECO_D_CAP) --touched $(ECO_D_DIR)/round_$(ECO_D_LAST)_touched.txt --netlists $(FINAL_B).v $(FINAL_D).v
+	$(ECO_D_CAP) --touched $(ECO_D_DIR)/round_$(ECO_D_LAST)_touched.txt --netlists $(FINAL_B).v $(FINAL_D).v \
+	    --rewired $(ECO_D_DIR)/rewired.txt
 
 # A touched list one name over the cap must fail.
 eco-d-cap-case: $(FINAL_D).odb

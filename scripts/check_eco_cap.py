@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--percent", type=float, required=True)
     parser.add_argument("--netlists", nargs=2, metavar=("BEFORE", "AFTER"),
                         help="netlists of the start and of the last round")
+    parser.add_argument("--rewired", help="file to list the rewired instances in")
     args = parser.parse_args()
 
     base = names(args.base, "base cell list")
@@ -56,6 +57,9 @@ def main():
         after = connections(args.netlists[1])
         rewired = sorted(cell for cell in before.keys() & after.keys() if before[cell] != after[cell])
         print(f"rewired {len(rewired)}: {' '.join(rewired)}")
+        if args.rewired:
+            with open(args.rewired, "w") as handle:
+                handle.write("".join(f"{cell}\n" for cell in rewired))
         touched |= set(rewired)
     cap = math.floor(args.percent / 100 * len(base))
     print(f"touched {len(touched)} of a cap of {cap} ({args.percent:g} % of {len(base)} base instances)")
