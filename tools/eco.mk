@@ -145,5 +145,20 @@ $(eval $(call handoff_rule,d,$(ECO_D_DIR),12.7))
 ECO_D_RECORDS = $(foreach round,$(ECO_D_ROUNDS),$(ECO_D_DIR)/reports/round_$(round)_timing.rpt $(ECO_D_DIR)/round_$(round).gds)
 
 .PHONY: eco-d eco-d-route
-eco-d:       $(ECO_D_DIR)/final.gds $(ECO_D_RECORDS)
+eco-d:       $(ECO_D_DIR)/final.gds $(ECO_D_DIR)/rrp_eco_changes.png $(ECO_D_DIR)/rrp_eco_zoom.png $(ECO_D_RECORDS)
 eco-d-route: $(ECO_D_DIR)/final.odb $(call CLOCK_REPORTS,final,$(ECO_D_DIR))
+
+# Stepping D's added cells over the routed layout, and a close view of the
+# narrowing unit's patch with the stepping B cells that it rewired.
+$(ECO_D_DIR)/rrp_eco_changes.png: $(ECO_D_DIR)/final.odb $(filter %.lef,$(PNR_VIEWS)) $(call stamp,flow/eco_map.py)
+	$(KLAYOUT) -zz -r flow/eco_map.py -rd def_file=$(ECO_D_DIR)/final.def \
+	    -rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef" \
+	    -rd macro_lefs="$(filter %.lef,$(PNR_VIEWS))" \
+	    -rd touched=$(ECO_D_DIR)/round_$(ECO_D_LAST)_touched.txt -rd start_cells=$(ECO_D_BASE) -rd png=$@
+
+$(ECO_D_DIR)/rrp_eco_zoom.png: $(ECO_D_DIR)/final.odb $(call stamp,flow/eco_zoom.py scripts/check_eco_cap.py)
+	$(MAKE) --no-print-directory eco-d-cap
+	$(KLAYOUT) -zz -r flow/eco_zoom.py -rd def_file=$(ECO_D_DIR)/final.def \
+	    -rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef" \
+	    -rd prefix=eco_d_ -rd rewired=$(ECO_D_DIR)/rewired.txt -rd png=$@
+
