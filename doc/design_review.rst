@@ -9,11 +9,15 @@ Region request pruner: review
 1 Findings
 ==========
 
-The plan was reviewed by reading, before any design work, by reviewers who
-had no part in it. A second reading of the plan and the requirements gave
-R14 to R17, a reading of the stepping A repository gave R18 to R22, and
-the release 1.0 review with the stepping C plan review gave R23 to R31,
-and the release 1.1 review gave R32 to R34.
+The plan was read before any design work in three parts (ordinary
+operation, limits with errors and mode changes, and budgets), which gave
+R1 to R13. A second reading of the plan and the requirements gave R14 to
+R17, a reading of the stepping A repository gave R18 to R22, the release
+1.0 review with the stepping C plan review gave R23 to R31, and the release
+1.1 review gave R32 to R34. The stepping D plan review read the plan's
+section on stepping D with the requirements and the released project. It
+found no fault in the change itself and gave E1 to E3, which concern how
+stepping D is verified and signed off.
 Each finding below gives the failing case, its severity, the fix
 and the test or run that covers it. Run names are testbench runs
 (``+test=NAME``) or flow and check scripts.
@@ -299,3 +303,40 @@ and the test or run that covers it. Run names are testbench runs
        standard cell but taps and fill, and the frozen figure does not. The
        record now gives the moved diodes apart.
      - round record beside the frozen figures (run 12)
+   * - E1
+     - The released cases keep the released expected words. Object 6 of the
+       ``objects`` crossing at edge 2420 (z_lo 800, z_hi 700) meets vertices
+       at bins 0, 125 and 62. Its word at edge 2546 is expected empty, and
+       stepping D gives rows 8 to 9 on every layer with phi 7. One random
+       object in ten has z_lo above z_hi, so words of the ``normal``,
+       ``workload`` and ``capture`` runs change too.
+     - high
+     - The patched generator writes every case of the copy again from the
+       patched model into ``build/eco_d/cases``, and the patched testbench
+       reads them there. ``tests/cases`` keeps the released cases, which CI
+       compares.
+     - ``make eco-d-cases`` with the count of changed words (69 changed and
+       64 added), and the patched bench on the patched RTL and on stepping
+       D's netlist (``rrp_d`` bench and gate-level simulation, run 14)
+   * - E2
+     - The bench holds twelve runs at most, and the released bench has
+       twelve. A thirteenth run for the change fails the bench item of the
+       design check, so ``rrp_d`` could never pass.
+     - high
+     - The crossings of the change join the copy's ``objects`` run, after
+       its last crossing.
+     - ``rrp_d`` design and bench checks with twelve runs (run 14), and the
+       two crossings appended to the copy's ``objects`` run
+   * - E3
+     - The proof script exits non-zero when a patch does not apply, when the
+       reference is not written, when the tool does not start and on a
+       time-out. A proof that must fail, judged by its exit status, then
+       passes with nothing compared.
+     - medium
+     - A negative proof passes only when points differ, none is left
+       undecided, and every one that differs lies in the empty, phi and row
+       fields of the narrowing unit's result register. Any other outcome
+       fails.
+     - ``make negative-proofs`` (46 points in each of the two proofs) and
+       ``make negative-proof-cases``, which must fail on a proof, on a point
+       outside the result register and on a missing netlist (run 14)

@@ -222,8 +222,21 @@ every reset.
 ------------
 
 Pair (v, o) is empty when vertex v was not found, object o was not stored,
-or ``lo > hi``, where ``lo = max(z_lo, window low)`` and
-``hi = min(z_hi, window high)``. Otherwise, for each layer l,
+or ``lo > hi``. Window low and window high are the ends of the z range of
+vertex v (section 4.3). In steppings A and B, ``lo = max(z_lo, window low)``
+and ``hi = min(z_hi, window high)`` for every object, so a pair whose object
+has ``z_lo > z_hi`` is always empty.
+
+The trigger-object link marks an object without a z measurement (a
+calorimeter object) with ``z_lo > z_hi``. In stepping D, ``lo`` is window
+low and ``hi`` is window high for every pair of such an object, so the pair
+is empty only when vertex v was not found or object o was not stored. For
+an object with ``z_lo <= z_hi``, stepping D forms ``lo`` and ``hi`` as
+steppings A and B do. An object with ``z_lo = z_hi`` is a range of one unit
+in every stepping. Stepping D differs from steppings A and B in this rule
+alone.
+
+In every stepping, a pair that is not empty gives, for each layer l,
 
 * ``low = lo + least(l, eta_lo) + 512`` and
   ``high = hi + greatest(l, eta_hi) + 512``, in signed arithmetic,
@@ -232,7 +245,8 @@ or ``lo > hi``, where ``lo = max(z_lo, window low)`` and
 
 where ``least`` and ``greatest`` are the two offsets of table word
 ``{l, eta}``. ``narrowed`` is 1 when ``[lo, hi]`` differs from the vertex
-window's z range.
+window's z range, so it is 0 for an object without a z measurement in
+stepping D.
 
 Word k of a processed crossing is at the outputs at edge 120 + k
 (``req_valid`` at 1, ``req_first`` at 1 for k = 0, ``req_last`` at 1 for

@@ -29,6 +29,9 @@ signs off at 12.7 ns (78.7 MHz) from the frozen stepping A database by timing
 ECO alone, so the RTL and the floorplan aim at 12.7 ns from the first run.
 The same stepping B database also signs off at 12.0 ns (83.3 MHz), as the
 12.0 ns grade.
+Stepping D is stepping B with one change of function, for trigger objects
+without a z measurement, made by functional ECO on stepping B's routed
+database and signed off at 12.7 ns (section 9).
 Ports, data formats, registers and the behaviour at the ports are given in
 the interface document, "Region request pruner: interface".
 
@@ -405,3 +408,142 @@ The 12.0 ns grade runs stepping B's database with the core clock at 12.0 ns
 40 ns shift clock, the same latency of 120 cycles and one crossing every 96
 cycles. It has no layout of its own. Its sign-off configuration keeps the
 name ``rrp_c``, which its locked limits carry.
+
+9 Stepping D
+============
+
+9.1 The change
+--------------
+
+Stepping D is stepping B with one change of function. It runs at the clocks
+of stepping B in section 2.1 (12.7 ns on ``clk``, 25.4 ns on ``clk_axi`` and
+40 ns in shift mode), with the same port percentages, and signs off at
+12.7 ns.
+
+An object whose z_lo is at most its z_hi is narrowed as in steppings A and B
+(section 4.6 of the interface document). The trigger-object link marks an
+object that carries no z measurement (a calorimeter object) with z_lo
+greater than z_hi. Up to stepping B every pair of such an object is empty,
+because the overlap ``[max(z_lo, window low), min(z_hi, window high)]`` is
+then always empty. In stepping D, pair (v, o) of such an object takes the
+whole window of vertex v. Its lo and hi are the window low and window high,
+narrowed is 0, and the rows follow from the formulas of the interface
+document as before. The pair is still empty when vertex v was not found or
+object o was not stored. An object with z_lo equal to z_hi is an ordinary
+range of one unit. Ports, fields, registers, the latency of 120 cycles, the
+throughput of one crossing every 96 cycles and the reset behaviour are those
+of stepping B.
+
+In ``rrp_narrow`` the change is one comparison of the fetched ends,
+``no_z = fetch_z_lo > fetch_z_hi``, which clears both cut selects
+(``low_cut`` and ``high_cut``). The overlap is then the window, and narrowed
+is 0. No flop, port or register field is added. The comparison lies in a
+stage that had +1.518 ns of setup slack in stepping B's sign-off at 12.7 ns
+(slow corner, ``fetch_z_hi`` to ``result_data[19]``) and +1.836 ns from
+``fetch_z_lo``.
+
+9.2 Functional ECO
+------------------
+
+The released RTL, model, testbench and cases stay as they are, so that
+steppings A and B rebuild unchanged. Stepping D's sources are five patches
+in ``eco/d`` (``rrp_narrow.v.patch``, ``rrp_model.py.patch``,
+``gen_cases.py.patch``, ``rrp_tb.sv.patch`` and ``test_model.py.patch``),
+which make applies without fuzz to a copy of the sources in
+``build/eco_d/src``. A patch that does not apply exactly stops the build.
+The copy's generator writes every case again from the patched model into
+``build/eco_d/cases``, where the patched testbench reads them, and
+``tests/cases`` keeps the released cases. The copy's RTL is synthesized as
+it stands (``build/eco_d/syn/rrp.synth.v``), and that netlist is the
+reference of the proofs and of the sign-off.
+
+The change is made by one round (``eco/d/round_1.tcl``) of the ECO stage of
+section 7.1, which starts from stepping B's final routed database and works
+in ``build/eco_d``. The round adds 43 cells, each named with the prefix
+``eco_d_``:
+
+* a 10-bit comparator that forms ``no_z`` from the fetch registers, with
+  three copies of its last level,
+* two gates that clear the cut selects, where in stepping B's netlist the
+  low cut enters the and2 ``_26263_`` through net ``_05225_`` and the high
+  cut is net ``_05201_`` into ``rebuffer5320``,
+* four gates that give z_lo = 0 and z_hi = 1023, which cut nothing, to the
+  four pins at which synthesis let z be read outside the comparators where
+  no cut select masks it.
+
+These nets and pins were found by ``scripts/find_eco_pins.py``, which
+simulates the narrowing unit in stepping B's netlist. Five stepping B cells
+are rewired (``_26219_``, ``_26263_``, ``_26294_``, ``_26297_`` and
+``rebuffer5320``), and none is moved, removed or resized.
+
+The round legalizes the new cells alone, with every other cell locked, and
+routes the 66 nets that it touched again. It leaves no overflow and no
+router violation, and needs no antenna repair. On the round's own extraction
+at 12.7 ns, the worst functional setup slack at the slow corner falls from
++0.762 ns before the round to +0.380 ns after it, and hold does not change.
+The round adds no flop and changes no port, register field, clock tree cell,
+macro, pin or power strap, so stepping D keeps the eight scan chains of
+stepping B.
+
+9.3 Change bound
+----------------
+
+The instances that stepping D adds, removes, resizes, moves or rewires are
+counted against stepping B's routed database. A stepping B cell with a pin
+moved to another net counts as changed. The bound is 1 % of the base of
+section 7.2, and ``scripts/check_eco_cap.py`` (``make eco-d-cap``) fails
+when the count is above it. The figures of round 1 are given below.
+
+==========================================  ========
+Instances of stepping D, round 1            Count
+==========================================  ========
+Base of the bound, stepping A (run 06)      38,555
+Bound, 1 % of the base (rounded down)       385
+Cells added                                 43
+Stepping B cells rewired                    5
+Stepping B cells moved, removed or resized  0
+Changed against stepping B                  48
+==========================================  ========
+
+``make eco-d-cap-case`` shows the check failing on a list one name over the
+bound.
+
+9.4 What is frozen and proved
+-----------------------------
+
+The sign-off configuration of stepping D (``signoff/rrp_d.toml``) has the
+limits of stepping B. Its design is the patched RTL copy, its reference
+netlist the synthesis of that copy, and its testbench the patched one with
+the copy's cases. It holds the ports, the clock tree, the pins, their order,
+the outline and the placement to stepping B's routed DEF, since the round
+adds cells and moves no stepping B cell. The logic is not held, because the
+function changes. The macro places, the power grid, the keep-outs and the
+rows are held by the project's floorplan check, as for stepping B.
+
+Every round's netlist is proved equivalent to the patched RTL
+(``make equiv-eco-d``). Two negative proofs (``make negative-proofs``) show
+that the change is present. The first compares stepping B's netlist with
+the patched RTL, and the second stepping D's netlist with the released RTL.
+In each, registers are paired by name and every compare point is decided on
+its own. The checker cannot trace such a difference from reset through the
+histogram, so it leaves the proof as a whole undecided, and the check reads
+the points instead. A negative proof passes only when points differ, none
+is left undecided, and every point that differs is one of the empty, phi
+and row bits of ``u_narrow.result_data``. Any other outcome fails.
+
+Each of the two proofs ends with 46 points that differ and none undecided,
+which are bits 0 to 39 (rows), 41 to 45 (phi) and 46 (empty) of
+``u_narrow.result_data``. Bit 40 (narrowed) does not differ, because it is 0
+for an object without z in both steppings. ``make negative-proof-cases``
+shows the check failing on a proof that passes (stepping D's netlist against
+the patched RTL), on stepping D's netlist with one gate of the register read
+data swapped, which gives one point outside the result register
+(``u_regs.s_axi_rdata[18]``), and on a netlist that is missing.
+
+In run 14, a development sign-off of stepping D, every check of the sign-off
+command passed except the record row, which a recording run adds. The setup
+slack was +0.698 ns and the hold slack +0.085 ns at 12.7 ns, and the power
+103.21 mW. The project's own checks passed on stepping D's layout: the scan
+shift simulation through all eight chains (8,339 flops), the four-state
+reset simulation of the netlist, the SRAM input check and the floorplan
+check.

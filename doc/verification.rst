@@ -300,6 +300,84 @@ rises on odd edges, as the RTL does now. With another latency the run still
 checks every read against its own edge, but may miss the two edges, which
 ``+trace`` shows.
 
+4.1 Stepping D
+--------------
+
+Stepping D's bench, model and generator are the released files with the
+patches of ``eco/d`` applied to a copy in ``build/eco_d/src``
+("Region request pruner: specification", section 9.2). The copy's generator
+writes every case again from the patched model into ``build/eco_d/cases``,
+and the patched bench reads its cases there. ``tests/cases`` keeps the
+released cases, which CI compares with the released generator. The bench
+holds twelve runs at most, so the crossings written for the change are
+appended to the copy's ``objects`` run after its last crossing, where the
+earlier words keep their edges. ``make eco-d-cases`` writes the cases, runs
+the model's unit tests and counts the changed words.
+
+Before the new crossings the run writes a new part of the table (eta codes
+120 to 127) while ``CTRL.ENABLE`` is 0. Each object reads its own eta code,
+whose offsets put the ends of one pair's range on the first z of a row on
+some layers and one unit below it on the others, so that an end one unit off
+moves a row. These ranges are the whole windows of vertex 62 for objects 0
+and 1, of vertex 0 for objects 2 and 3 and of vertex 125 for objects 4 and
+7, and the one-unit ranges at 500 and 0 for objects 5 and 6. The two
+crossings are listed below, with the objects as (z_lo, z_hi).
+
+.. list-table:: Crossings of stepping D in the objects run
+   :header-rows: 1
+   :widths: 6 18 30 46
+
+   * - Crossing
+     - Vertices
+     - Objects
+     - Checks
+   * - 1
+     - bins 62, 0 and 125, a fourth not found
+     - (520,500), (500,499), (1023,0), (1,0), (1023,1022), (500,500),
+       (0,0), (24,23), and a ninth (600,599)
+     - whole windows in the middle and at both ends of the z range, z_lo one
+       above z_hi, z_lo 1023 with z_hi 0, equal ends as ranges of one unit
+       that are narrowed, empty pairs of the vertex not found, and a ninth
+       object without z that is not stored and is read back in
+       ``ERR_OBJECT``
+   * - 2
+     - bin 100 (window 784 to 823)
+     - (520,500), (1023,0), (784,783)
+     - an object without z whose z_lo is the window low, and empty pairs of
+       the three vertices not found and the five objects not stored after a
+       crossing that filled every object and three vertices
+
+The generator gives one random object in ten z_lo above z_hi, and the
+``objects`` run holds reversed ranges, so expected words of the released
+crossings change on purpose. ``scripts/count_changed_words.py`` compares the
+copy's cases with the released ones and gives the counts below.
+
+===========  ==============
+Run          Changed words
+===========  ==============
+normal       18
+workload     36
+objects      3
+capture      12
+other runs   0
+total        69
+===========  ==============
+
+The ``objects`` run also gains the 64 request words of the two crossings and
+35 response rows (the table part, two writes of ``CTRL`` and the read of
+``ERR_OBJECT``), and 10 rows of its final reads change because those reads
+come later.
+
+The patched ``model/test_model.py`` adds seven unit tests of the rule
+(class ``ObjectsWithoutZ``): windows at the low and the high end, z_lo one
+above z_hi, z_lo 1023 with z_hi 0, equal ends as a range of one unit, a
+vertex not found and an object not stored. Its test of empty pairs takes an
+ordinary range that misses the window in place of a reversed one.
+
+The patched bench passes all twelve runs on the patched RTL, and on stepping
+D's netlist in the sign-off of run 14. On the released RTL the ``objects``,
+``normal``, ``workload`` and ``capture`` runs fail.
+
 5 Running
 =========
 
