@@ -24,7 +24,9 @@ $(STAMP_DIR)/%.md5: % FORCE
 
 FORCE:
 
-# Stepping D's sources: the released ones with the patches of eco/d applied
+# Stepping B's ECO database, and stepping D's sources: the released ones
+# with the patches of eco/d applied
+ECO_DIR       ?= build/eco
 ECO_D_DIR     := build/eco_d
 ECO_D_SRC     := $(ECO_D_DIR)/src
 ECO_D_PATCHES := $(sort $(wildcard eco/d/*.patch))
