@@ -104,8 +104,8 @@ straps, and the chip grid feeds it at both ends of each horizontal met5
 strap, on the west and east edges (16 pin shapes for each supply). The
 block's share of the static IR-drop limit is 3 % of the supply on each rail,
 counted inside the block from those feed points, with 9 mW for each of the
-seven SRAM macros. The drops of run 13 are given below, with the workload
-run at each clock.
+seven SRAM macros. The drops of run 13 (steppings A and B) and run 14
+(stepping D) are given below, with the workload run at each clock.
 
 ================  ===========  ========  ========
 Stepping          Workload     VDD       VSS
@@ -113,6 +113,7 @@ Stepping          Workload     VDD       VSS
 A, 13.2 ns        101.7 mW     0.87 %    0.64 %
 B, 12.7 ns        103.2 mW     0.88 %    0.65 %
 B, 12.0 ns        105.5 mW     0.90 %    0.66 %
+D, 12.7 ns        103.2 mW     0.88 %    0.65 %
 ================  ===========  ========  ========
 
 The chip grid's own drop to the feed points adds to the block's and must
@@ -131,8 +132,8 @@ straight from its pin.
 ================
 
 ``make handoff`` builds the views of each stepping into a folder of its own,
-``build/handoff/a`` (13.2 ns) and ``build/handoff/b`` (12.7 ns and 12.0 ns),
-as listed below.
+``build/handoff/a`` (13.2 ns), ``build/handoff/b`` (12.7 ns and 12.0 ns)
+and ``build/handoff/d`` (12.7 ns), as listed below.
 
 ===========================  ===================================================================================
 File                         Contents
@@ -149,15 +150,18 @@ rrp_slow.spef and so on      parasitics of each corner
 rrp.v                        routed netlist, without fill
 rrp_func.sdc, rrp_shift.sdc  constraints of the two modes at the stepping's period, as read by the timer
 12p0/                        stepping B: the constraints of the two modes at 12.0 ns
-eco/                         stepping B: the ECO stage and the edit scripts of its rounds
+eco/                         stepping B: the ECO stage and the edit scripts of its rounds; stepping D: the
+                             ECO stage, the edit script of its round and the patches of its sources
 ===========================  ===================================================================================
 
 Stepping A's views come from the layout that ``make`` builds from the
 committed files. Stepping B's come from the ECO stage (``eco/eco.tcl``,
 ``tools/eco.mk``), which starts from that layout and runs the edit scripts
 in ``eco/b``. A timing view does not depend on the period, so stepping B has
-one set for both clocks. Every timing figure through the SRAMs, in the views
-as in this document, rests on their typical-only views and is an estimate.
+one set for both clocks. Stepping D's come from its functional ECO on
+stepping B's database (``eco/d``), and its LEF and SDC equal stepping B's.
+Every timing figure through the SRAMs, in the views as in this document,
+rests on their typical-only views and is an estimate.
 
 7 Hand-off view check
 =====================
@@ -359,6 +363,39 @@ others    output hold    clk_axi to clk   2.157      2.158      0.682      0.683
 others    reset bound    none             10.565     10.557     11.542     11.540
 ========  =============  ===============  =========  =========  =========  =========
 
+The results of stepping D at 12.7 ns (``make views-check-d`` in run 14) are
+given below in the same form. They lie within 5 ps of stepping B's, because
+the change adds cells inside the narrowing unit only.
+
+========  =============  ===============  =========  =========  =========  =========
+Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
+========  =============  ===============  =========  =========  =========  =========
+cand_*    input setup    clk              3.607      3.608      5.680      5.680
+cand_*    input hold     clk              0.680      0.680      0.149      0.149
+obj_*     input setup    clk              3.323      3.324      5.136      5.136
+obj_*     input hold     clk              0.862      0.861      0.233      0.233
+req_*     output setup   clk              5.663      5.661      6.707      6.705
+req_*     output hold    clk              0.482      0.483      0.149      0.149
+s_axi_*   input setup    clk_axi          6.400      6.401      10.217     10.217
+s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
+s_axi_*   output setup   clk              4.288      4.286      5.371      5.369
+s_axi_*   output setup   clk_axi          9.829      9.823      11.270     11.268
+s_axi_*   output hold    clk              0.837      0.839      0.267      0.267
+s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
+s_axi_*   reset bound    none             11.533     11.523     12.334     12.331
+others    input setup    bx_clk           10.646     10.646     11.662     11.662
+others    input setup    clk              3.489      3.490      5.195      5.195
+others    input setup    clk to clk_axi   2.441      2.442      4.619      4.619
+others    input hold     bx_clk           0.494      0.495      0.124      0.124
+others    input hold     clk              0.537      0.536      0.167      0.166
+others    input hold     clk to clk_axi   1.807      1.807      0.541      0.541
+others    output setup   clk              2.843      2.837      4.891      4.889
+others    output setup   clk_axi to clk   2.759      2.752      4.887      4.885
+others    output hold    clk              1.255      1.257      0.390      0.390
+others    output hold    clk_axi to clk   2.152      2.153      0.682      0.683
+others    reset bound    none             11.265     11.257     12.242     12.240
+========  =============  ===============  =========  =========  =========  =========
+
 Every figure of every stepping and clock passes. Every figure but the reset bounds
 lies within 6.5 ps of the flat block at the slow corner and within 2.2 ps
 at the fast one. The reset bounds lie within 17.3 ps at the slow corner
@@ -375,3 +412,25 @@ identical file, while a copy without the ``bx_rst_n`` pin and a copy with a
 letter in a row of the ``s_axi_aresetn`` table each fail with their own
 message (``make views-fix-case``). The typical corner and the scan shift
 mode were not checked.
+
+8 Stepping D
+============
+
+Stepping D is stepping B with one change of function, made by functional
+ECO on stepping B's routed database and signed off at 12.7 ns. Its pins,
+LEF abstract, constraints, port budgets, clocks, resets, scan chains and
+power grid equal stepping B's, so a chip built for stepping B takes
+stepping D in the same place. Its views are in ``build/handoff/d``.
+
+The change is in the request words. An object that the trigger-object link
+marks as having no z measurement (``z_lo`` above ``z_hi``, a calorimeter
+object) gave an empty word for every vertex up to stepping B. In stepping D
+it gives, for each found vertex, the rows of that vertex's whole window on
+each layer, with ``narrowed`` at 0 (interface, section 4.6). A crossing
+still gives 32 words at a latency of 120 cycles, but more of them carry rows
+when such objects are present, so the readout behind the block receives
+more requests per crossing.
+
+Stepping D is a 12.7 ns part only. Its round timing at 12.0 ns, with the ECO
+stage's own extraction, misses by 0.320 ns in the narrowing unit, and it has
+no 12.0 ns sign-off.

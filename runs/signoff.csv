@@ -44,3 +44,18 @@ rrp_c,setup_slack_ns,0.146967
 rrp_c,synth_cells,27183
 rrp_c,timed_endpoints,43351
 rrp_c,wire_length_um,1.94072e+06
+rrp_d,bench_crossing_cycles,96
+rrp_d,bench_latency_cycles,120
+rrp_d,cell_area_um2,462721
+rrp_d,core_area_um2,3.91603e+06
+rrp_d,die_area_um2,4.04732e+06
+rrp_d,excepted_endpoints,950
+rrp_d,exceptions,11
+rrp_d,hold_slack_ns,0.084581
+rrp_d,max_delays_ns,12.7
+rrp_d,period_ns,12.7
+rrp_d,power_mw,103.21
+rrp_d,setup_slack_ns,0.697921
+rrp_d,synth_cells,27193
+rrp_d,timed_endpoints,43351
+rrp_d,wire_length_um,1.9421e+06
