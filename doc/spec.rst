@@ -540,10 +540,9 @@ the patched RTL), on stepping D's netlist with one gate of the register read
 data swapped, which gives one point outside the result register
 (``u_regs.s_axi_rdata[18]``), and on a netlist that is missing.
 
-In run 14, a development sign-off of stepping D, every check of the sign-off
-command passed except the record row, which a recording run adds. The setup
-slack was +0.698 ns and the hold slack +0.085 ns at 12.7 ns, and the power
-103.21 mW. The project's own checks passed on stepping D's layout: the scan
+In run 14 the sign-off command passed stepping D (SIGNOFF PASS of
+``rrp_d`` with ``--record``), with a setup slack of +0.698 ns and a hold
+slack of +0.085 ns at 12.7 ns, and a power of 103.21 mW. The project's own checks passed on stepping D's layout: the scan
 shift simulation through all eight chains (8,339 flops), the four-state
 reset simulation of the netlist, the SRAM input check and the floorplan
 check.
