@@ -104,8 +104,8 @@ straps, and the chip grid feeds it at both ends of each horizontal met5
 strap, on the west and east edges (16 pin shapes for each supply). The
 block's share of the static IR-drop limit is 3 % of the supply on each rail,
 counted inside the block from those feed points, with 9 mW for each of the
-seven SRAM macros. The drops of run 13 (steppings A and B) and run 14
-(stepping D) are given below, with the workload run at each clock.
+seven SRAM macros. The drops of run 15 (release 1.3) are given below, with
+the workload run at each clock.
 
 ================  ===========  ========  ========
 Stepping          Workload     VDD       VSS

@@ -2,9 +2,9 @@
 .. 14_stepping_d.rst : stepping D by functional ECO on stepping B
 .. =============================================================================
 
-=================================================
+==================================================
 Run 14: stepping D by functional ECO on stepping B
-=================================================
+==================================================
 
 1 Change
 ========

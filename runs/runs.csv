@@ -26,3 +26,7 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 13_release_c,74f04c0,make signoff --release from a clean checkout: rrp_c on stepping B's database (SIGNOFF PASS),12.0,0.147,0.000,0.847,0.084,0,0,462470,38558,
 14_d_round1,06586ba,stepping D functional ECO round 1 on stepping B's database (own timing),12.7,0.380,0.000,0.380,0.080,0,0,,38601,
 14_d_signoff,8e30595,sign-off of rrp_d on stepping D's database with --record (SIGNOFF PASS),12.7,0.698,0.000,0.698,0.085,0,0,462721,38601,
+15_release_a,ea06de1,make signoff --release from a clean checkout (SIGNOFF PASS),13.2,0.996,0.000,0.496,0.084,0,0,461714,38555,0.4932
+15_release_b,ea06de1,make signoff --release from a clean checkout (SIGNOFF PASS),12.7,0.847,0.000,0.847,0.084,0,0,462470,38558,
+15_release_c,ea06de1,make signoff --release from a clean checkout: rrp_c on stepping B's database (SIGNOFF PASS),12.0,0.147,0.000,0.847,0.084,0,0,462470,38558,
+15_release_d,ea06de1,make signoff --release from a clean checkout: rrp_d on stepping D's database (SIGNOFF PASS),12.7,0.698,0.000,0.698,0.085,0,0,462721,38601,
