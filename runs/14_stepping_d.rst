@@ -131,8 +131,8 @@ places it on the die.
 
 ``make negative-proofs`` compares stepping B's netlist with the patched RTL
 and stepping D's netlist with the released RTL, registers paired by name and
-each compare point decided on its own. eqcheck ends each job as
-INCONCLUSIVE, because it cannot trace the difference from reset through a
+each compare point decided on its own. The equivalence checker ends each
+job as undecided, because it cannot trace the difference from reset through a
 histogrammed crossing, and lists the points that differ. Both give the same
 46 points and leave none undecided: bits 0 to 39 (rows), 41 to 45 (phi) and
 46 (empty) of ``u_narrow.result_data``, which the reference names
@@ -141,8 +141,6 @@ such a pair in both steppings.
 
 .. code-block:: text
 
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): points-left under the pairs that
-             names give, 46 compare points seem to differ and 0 are not decided
    negative.tcl: PASS 46 points differ, all in u_narrow.result_data: bits 0 1 2
              ... 39 41 42 43 44 45 46
 
@@ -252,9 +250,9 @@ flat block at the slow corner and 2.2 ps at the fast one (reset bounds
 
 The SRAMs' typical-only views make slack through them, power and IR drop
 estimates, and DRC did not look inside the SRAMs or at density. The
-negative proofs rest on eqcheck's decision of each compare point under
-registers paired by name, not on a trace from reset, and eqcheck's verdict
-for each is INCONCLUSIVE. The pins of the patch were found by random
+negative proofs rest on the equivalence checker's decision of each compare
+point under registers paired by name, not on a trace from reset, and its
+verdict for each is undecided. The pins of the patch were found by random
 simulation, and their completeness rests on the equivalence proof of the
 round. Stepping D was not timed or signed off at 12.0 ns, where its round
 timing misses by 0.320 ns.

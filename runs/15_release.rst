@@ -123,7 +123,7 @@ faulty views (integration notes, section 7).
 As before, the SRAMs' typical-only views make slack through them, power and
 IR drop estimates, and DRC did not look inside the SRAMs or at density. The
 view check covers the slow and fast corners in the functional mode, not the
-typical corner or the shift mode. The negative proofs pass on eqcheck's
-list of points under registers paired by name, and its verdict for each is
-INCONCLUSIVE. Stepping D was not signed off at 12.0 ns. CI does not run
+typical corner or the shift mode. The negative proofs pass on the equivalence
+checker's list of points under registers paired by name, and its verdict
+for each is undecided. Stepping D was not signed off at 12.0 ns. CI does not run
 this target.
