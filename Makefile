@@ -308,13 +308,13 @@ floorplan-final-e: $(FINAL_E).odb
 	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_E).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
-# Released steppings against release 1.3
+# Released steppings against release 1.4
 # ------------------------------------------------------------------------------
 
-# Release 1.3 is built from its own commit in a folder of its own, and the
+# Release 1.4 is built from its own commit in a folder of its own, and the
 # layouts, extraction and hand-off views of steppings A, B and D must equal
 # this commit's. The GDS may differ only in their record dates.
-RELEASE_BASE     ?= ea06de1
+RELEASE_BASE     ?= 8162491
 RELEASE_BASE_DIR := build/base_$(RELEASE_BASE)
 
 .PHONY: release-compare release-compare-case
