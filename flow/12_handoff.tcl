@@ -36,7 +36,7 @@ if {$view eq "sdc"} {
     # uses, over every end, and its arc in the model is rewritten to carry that.
     set bounds [open $handoff_dir/rrp_${corner}_resets.txt w]
     puts $bounds "# pin, block share of the [format %.3f $period] ns reset bound in ns, worst end"
-    set bounded 0
+    set bounded {}
     foreach port [all_inputs -no_clocks] {
         set ends [find_timing_paths -from $port -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
         set unclocked [lsort -unique [lmap end $ends {expr {[get_property $end startpoint_clock] in {"" NULL}}}]]
@@ -51,13 +51,45 @@ if {$view eq "sdc"} {
         }]] 0]
         lassign $worst slack endpoint
         puts $bounds [format "%-14s %9.5f  %s" [get_name $port] [expr {$period - $slack}] $endpoint]
-        incr bounded
+        lappend bounded $port
     }
     close $bounds
-    if {$bounded == 0} {
+    if {[llength $bounded] == 0} {
         error "no input is bounded without a clock, so the reset arcs cannot be rewritten"
     }
-    puts "reset bounds: $bounded pins written to $handoff_dir/rrp_${corner}_resets.txt"
+    puts "reset bounds: [llength $bounded] pins written to $handoff_dir/rrp_${corner}_resets.txt"
+
+    # Reset arcs by edge and input transition
+    # The written arc times the rising edge only, with the slew cost of the
+    # model's recovery arcs, while a bound's worst end can be reached by the
+    # falling edge (the scan-mode reset bypass). Where the settings list input
+    # transitions, the share is timed on each edge at each of them, and the
+    # view gets a table for each edge.
+    set tables_file $handoff_dir/rrp_${corner}_reset_tables.txt
+    file delete $tables_file
+    if {[info exists RESET_ARC_SLEWS]} {
+        set tables [open $tables_file w]
+        puts $tables "# pin, edge, input transition and block share of the [format %.3f $period] ns reset bound in ns"
+        foreach port $bounded {
+            foreach edge {rise fall} {
+                foreach slew $RESET_ARC_SLEWS {
+                    set_input_transition -$edge $slew $port
+                    set slacks [lmap end [find_timing_paths -${edge}_from $port -path_delay max \
+                                             -group_path_count 1000000 -endpoint_path_count 1] {
+                        get_property $end slack
+                    }]
+                    if {[llength $slacks] == 0} {
+                        error "[get_name $port] has no bounded path on its $edge edge"
+                    }
+                    set share [expr {$period - [tcl::mathfunc::min {*}$slacks]}]
+                    puts $tables [format "%-14s %-4s %8.5f %9.5f" [get_name $port] $edge $slew $share]
+                }
+                set_input_transition -$edge 0 $port
+            }
+        }
+        close $tables
+        puts "reset arcs: [llength $bounded] pins timed on both edges at [llength $RESET_ARC_SLEWS] transitions"
+    }
 
     # The abstract does not depend on the corner, so the slow session writes it.
     if {$corner eq "slow"} {

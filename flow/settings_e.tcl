@@ -18,3 +18,13 @@ set FLOORPLAN_ARRANGEMENT compact
 # lane channel straddles the table's halo in front of its addr0, csb0 and
 # web0 pins. At 90 um that pair stands 15 um clear of the halo.
 set TABLE_GAP             90.0
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# s_axi_aresetn enters about 100 um from its first buffer (14 fF), where the
+# rising arc of the model, with its slew cost, overstates the bound that the
+# falling edge sets. Each reset pin's share is therefore timed on both edges
+# at these input transitions (ns), and the view carries a table for each.
+set RESET_ARC_SLEWS       {0 0.01 0.028173 0.07937 0.223607 0.5}
