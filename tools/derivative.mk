@@ -17,7 +17,7 @@ $(eval $(call pnr_stages,$(E_DIR),$(E_NETLIST),$(E_ENV),$(E_SETTINGS)))
 $(eval $(call gds_rule,$(E_DIR)))
 $(foreach stage,8_clock_tree final,$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
     $(eval $(call clock_report,$(E_DIR),$(stage),$(corner),$(mode),$(E_ENV))))))
-$(eval $(call handoff_rule,e,$(E_DIR),$(E_PERIOD)))
+$(eval $(call handoff_rule,e,$(E_DIR),$(E_PERIOD),$(E_ENV),$(E_SETTINGS)))
 
 .PHONY: pnr-e-floorplan pnr-e-global-place pnr-e-place pnr-e-image pnr-e-cts pnr-e-route pnr-e-gds
 pnr-e-floorplan:    $(E_DIR)/3_scan_replace.odb

@@ -177,16 +177,19 @@ pnr-cases: $(PNR_DIR)/7_detail_place.odb
 # pins, and the view takes its name only once the reset arcs are rewritten.
 HANDOFF_DIR ?= build/handoff
 
-# $(call handoff_rule,STEPPING,FOLDER,PERIOD)
+# The session writes the reset arcs' tables by edge only where the settings
+# ask for them, and the rewrite then takes them.
+# $(call handoff_rule,STEPPING,FOLDER,PERIOD[,MORE_ENV,SETTINGS])
 define handoff_rule
 $(HANDOFF_DIR)/$(1)/rrp_%.lib: $(2)/reports/clocks_final_%_func.ok $(call stamp,flow/12_handoff.tcl \
-    scripts/fix_reset_arcs.py) $(PNR_LATE)
+    scripts/fix_reset_arcs.py $(5)) $(PNR_LATE)
 	@mkdir -p $(2)/logs
 	rm -f $$@
-	$(PNR_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_func.sdc \
+	$(PNR_ENV) $(4) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_func.sdc \
 	    CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(3) \
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*.log flow/12_handoff.tcl
-	python3 scripts/fix_reset_arcs.py $(HANDOFF_DIR)/$(1)/rrp_$$*_model.lib $(HANDOFF_DIR)/$(1)/rrp_$$*_resets.txt $$@
+	python3 scripts/fix_reset_arcs.py $(HANDOFF_DIR)/$(1)/rrp_$$*_model.lib $(HANDOFF_DIR)/$(1)/rrp_$$*_resets.txt $$@ \
+	    $$$$(find $(HANDOFF_DIR)/$(1) -maxdepth 1 -name rrp_$$*_reset_tables.txt)
 	rm $(HANDOFF_DIR)/$(1)/rrp_$$*_model.lib
 
 $(HANDOFF_DIR)/$(1)/rrp.lef: $(HANDOFF_DIR)/$(1)/rrp_slow.lib

@@ -81,12 +81,18 @@ views-check-case: $(VIEW_CHECK_DIR)/a/flat_slow.tcl $(HANDOFF_DIR)/a/rrp_slow.li
 
 # Stepping A's slow view is rewritten from its own reset bounds three times:
 # as it stands, which must give the same file, without the bx_rst_n pin, and
-# with a letter in the first row of the s_axi_aresetn table. The case passes
-# only if each faulty copy fails with its own message and leaves no view.
+# with a letter in the first row of the s_axi_aresetn table. Derivative E's
+# slow view, whose arcs have a table for each edge, is rewritten from its
+# bounds and tables twice: as they stand, which must give the same file, and
+# without the falling edge of s_axi_aresetn. The case passes only if each
+# faulty copy fails with its own message and leaves no view.
 FIX_CASE_DIR = $(VIEW_CHECK_DIR)/fix_case
 FIX_RESETS   = $(HANDOFF_DIR)/a/rrp_slow_resets.txt
+FIX_E_VIEW   = $(HANDOFF_DIR)/e/rrp_slow.lib
+FIX_E_RESETS = $(HANDOFF_DIR)/e/rrp_slow_resets.txt
+FIX_E_TABLES = $(HANDOFF_DIR)/e/rrp_slow_reset_tables.txt
 
-views-fix-case: $(HANDOFF_DIR)/a/rrp_slow.lib $(call stamp,scripts/fix_reset_arcs.py)
+views-fix-case: $(HANDOFF_DIR)/a/rrp_slow.lib $(FIX_E_VIEW) $(call stamp,scripts/fix_reset_arcs.py)
 	rm -rf $(FIX_CASE_DIR)
 	@mkdir -p $(FIX_CASE_DIR)
 	python3 scripts/fix_reset_arcs.py $< $(FIX_RESETS) $(FIX_CASE_DIR)/same.lib
@@ -106,4 +112,15 @@ views-fix-case: $(HANDOFF_DIR)/a/rrp_slow.lib $(call stamp,scripts/fix_reset_arc
 	grep -qE '^fix_reset_arcs: $(FIX_CASE_DIR)/bad_row.lib:[0-9]+: not a list of numbers: "x[-0-9.,]+"$$' \
 	    $(FIX_CASE_DIR)/bad_row.err
 	test ! -e $(FIX_CASE_DIR)/without_pin_fixed.lib -a ! -e $(FIX_CASE_DIR)/bad_row_fixed.lib
-	@echo "views fix case: the view rewrites to itself, and both faulty copies fail with their own message"
+	python3 scripts/fix_reset_arcs.py $(FIX_E_VIEW) $(FIX_E_RESETS) $(FIX_CASE_DIR)/same_e.lib $(FIX_E_TABLES)
+	cmp $(FIX_E_VIEW) $(FIX_CASE_DIR)/same_e.lib
+	grep -v '^s_axi_aresetn  *fall ' $(FIX_E_TABLES) > $(FIX_CASE_DIR)/without_fall.txt
+	python3 scripts/fix_reset_arcs.py $(FIX_E_VIEW) $(FIX_E_RESETS) $(FIX_CASE_DIR)/without_fall_fixed.lib \
+	    $(FIX_CASE_DIR)/without_fall.txt 2> $(FIX_CASE_DIR)/without_fall.err; \
+	echo "$$?" > $(FIX_CASE_DIR)/without_fall.status
+	cat $(FIX_CASE_DIR)/without_fall.err
+	test "$$(cat $(FIX_CASE_DIR)/without_fall.status)" -eq 1
+	grep -qx "fix_reset_arcs: $(FIX_CASE_DIR)/without_fall.txt: pin s_axi_aresetn fall has no table from zero transition" \
+	    $(FIX_CASE_DIR)/without_fall.err
+	test ! -e $(FIX_CASE_DIR)/without_fall_fixed.lib
+	@echo "views fix case: both views rewrite to themselves, and the three faulty copies fail with their own message"
