@@ -151,6 +151,8 @@ rrp_slow.lib and so on       timing view of each corner (slow, typical, fast), e
                              reset arcs of section 7.2
 rrp_slow_resets.txt          block share of each reset bound, with its worst end, that the reset arcs carry,
                              and the same for the other corners
+rrp_slow_reset_tables.txt    derivative E: the same share on each edge at each input transition, from which
+                             its reset arcs are written, and the same for the other corners
 rrp_slow.spef and so on      parasitics of each corner
 rrp.v                        routed netlist, without fill
 rrp_func.sdc, rrp_shift.sdc  constraints of the two modes at the stepping's period, as read by the timer
@@ -246,6 +248,23 @@ in ``rrp_slow_resets.txt`` and so on. They are given below in ns at zero
 input transition. They do not depend on the period, and they are the same
 for steppings A, B and D to within 0.01 ps. Derivative E has a layout of
 its own, so its shares are its own and are kept beside its views.
+
+A table taken from the model's rising arc holds only where the bound's worst
+end is reached by the rising edge and the port's wire is short. Neither is
+true of ``s_axi_aresetn`` in derivative E. Its worst end (the scan-mode reset
+bypass) is reached by the falling edge, and its pin enters about 100 um from
+its first buffer, so the view gives it 14 fF. Derivative E's arcs therefore
+carry a rise and a fall table, each timed on its own edge at each input
+transition of the table (``RESET_ARC_SLEWS`` in its settings). Its shares
+at zero input transition are given below in ns, as rise and fall.
+
+=============  =============  =============
+Pin            Slow           Fast
+=============  =============  =============
+rst_n          1.081, 1.159   0.383, 0.379
+bx_rst_n       0.682, 0.738   0.255, 0.260
+s_axi_aresetn  1.150, 1.480   0.417, 0.480
+=============  =============  =============
 
 =============  ======  =======  ======
 Pin            Slow    Typical  Fast
@@ -411,16 +430,12 @@ within 2.2 ps at the fast one. The reset bounds lie within 17.3 ps at the
 slow corner (``bx_rst_n``) and 5.4 ps at the fast one, and the view is
 always the pessimistic side there.
 
-Derivative E's views were checked at 12.7 ns (``make views-check-e``).
-The fast view passes every figure. The slow view passes every figure but
-the reset bound of ``s_axi_aresetn``, which reads 11.065 ns on the view
-against 11.101 ns flat. The view is 35.2 ps pessimistic there, past the
-25 ps tolerance, so the check fails on that figure. Every other figure
-agrees within 9 ps. In the derivative this port drives a clkbuf_4, and its
-pin capacitance in the view is 14 fF against 4.8 fF in stepping D's view.
-The tolerance stays as it is, and derivative E's slow view is listed as
-failing the check. A chip that times the reset wire of ``s_axi_aresetn``
-on the slow view reads its slack about 35 ps low, which is the safe side.
+Derivative E's views were checked at 12.7 ns (``make views-check-e``), and
+both pass every figure. The reset bound of ``s_axi_aresetn`` reads 11.099 ns
+on the slow view against 11.101 ns flat, and that of the other resets
+11.486 ns against 11.487 ns. With a rising table alone, as for the
+steppings, the slow view read 11.065 ns there and failed the check by
+35.2 ps (section 7.2). Every other figure agrees within 9 ps.
 
 A copy of stepping A's slow view with the late clock-to-output arc of
 ``req_valid`` made 20 % slower fails the check at that pin and figure alone
@@ -430,7 +445,9 @@ view, when a reset pin or its setup table is not found exactly once or a
 line of the view is not understood. Stepping A's slow view rewrites to an
 identical file, while a copy without the ``bx_rst_n`` pin and a copy with a
 letter in a row of the ``s_axi_aresetn`` table each fail with their own
-message (``make views-fix-case``). The typical corner and the scan shift
+message (``make views-fix-case``). Derivative E's slow view rewrites from
+its own tables to an identical file, and a copy of the tables without the
+falling edge of ``s_axi_aresetn`` fails with its message. The typical corner and the scan shift
 mode were not checked.
 
 8 Stepping D
