@@ -5,6 +5,12 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 4_global_place
 
+# Spare clusters are placed before stitching, so that their flops join the
+# chains. Only a layout whose settings give a spare grid has them.
+if {[info exists SPARE_PITCH]} {
+    source $flow_dir/spares.tcl
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 

@@ -20,6 +20,24 @@ set FLOORPLAN_ARRANGEMENT compact
 set TABLE_GAP             90.0
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Clusters stand on a grid of this pitch over the standard-cell area, each
+# clear of halos, dout1 strips, capture regions and soft-blocked channels by
+# the clearance. Each list is one row of a cluster, west to east.
+set SPARE_PITCH          100.0
+set SPARE_CLEARANCE      5.0
+set SPARE_PREFIX         spare_
+set SPARE_TIE            conb_1
+set SPARE_FLOP           sdfrtp_1
+set SPARE_ROWS {
+    {sdfrtp_1 mux2_2 a21oi_2}
+    {xor2_1 xor2_1 xnor2_1 xnor2_1 o21ai_2 diode_2 diode_2}
+    {inv_2 inv_2 nand2_2 nand2_2 conb_1 nor2_2 nor2_2 buf_4 buf_4}
+}
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
