@@ -14,6 +14,9 @@ FINAL_E    := $(E_DIR)/final
 PLACED_E   := $(E_DIR)/7_detail_place
 
 $(eval $(call pnr_stages,$(E_DIR),$(E_NETLIST),$(E_ENV),$(E_SETTINGS)))
+
+# The stitching stage places the derivative's spare clusters first.
+$(E_DIR)/5_scan_stitch.odb: $(call stamp,flow/spares.tcl)
 $(eval $(call gds_rule,$(E_DIR)))
 $(foreach stage,8_clock_tree final,$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
     $(eval $(call clock_report,$(E_DIR),$(stage),$(corner),$(mode),$(E_ENV))))))
