@@ -289,8 +289,8 @@ early-e: $(PLACED_E).odb $(ECO_D_DIR)/cases/objects.txt
 pnr-e-check: $(PLACED_E).odb
 	$(E_CHECK_ENV) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-# The derivative's check must fail on stepping A's placed layout and on its
-# own layout with one macro moved.
+# The derivative's check must fail on stepping A's placed layout, on its own
+# layout with one macro moved and on each spare cluster fault.
 floorplan-e-cases: $(PLACED_E).odb $(PLACED).odb
 	$(E_CHECK_ENV) OPENROAD="$(OPENROAD)" PLACED_A=$(PLACED).def SCAN_A=$(PNR_DIR)/3_scan_replace.def \
 	    bash tests/run_floorplan_cases_e.sh

@@ -43,6 +43,9 @@ set pin_sides {
 }
 set side_layers {west met3 east met3 north met2 south met2}
 
+# Spare clusters, held only where a targets file gives a pitch
+set spare_pitch             {}
+
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
@@ -211,6 +214,37 @@ check scan_replaced [expr {$plain_flops == 0}] "$plain_flops plain flops left af
 set start_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 odb::dbChip_destroy [[ord::get_db] getChip]
+
+# Spares as the spare stage placed them, before any later stage could change
+# them: master, place, orientation and the net of each pin.
+proc spare_snapshot {block prefix} {
+    set snapshot [dict create]
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] != 0} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $snapshot
+}
+
+if {$spare_pitch ne ""} {
+    set spare_def [input_path SPARE_DEF $results_dir/5_scan_stitch.def]
+    if {![file readable $spare_def]} {
+        puts "FAIL input: $spare_def cannot be read"
+        exit 1
+    }
+    read_def $spare_def
+    set placed_spares [spare_snapshot [ord::get_db_block] $spare_prefix]
+    odb::dbChip_destroy [[ord::get_db] getChip]
+}
 
 # ------------------------------------------------------------------------------
 # Placed layout
@@ -626,6 +660,287 @@ check chain_count [expr {[llength $lengths] == $target_chains && [llength $chain
 check chain_balance [expr {$longest - $shortest <= 1}] "lengths $lengths, inverting chains $parities"
 check chain_cover [expr {[array size visited] == $scan_flops && $scan_flops > 0}] \
     "[array size visited] of $scan_flops scan flops on chains"
+
+# ------------------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------------------
+
+proc overlaps {box rect} {
+    lassign $rect x0 y0 x1 y1
+    return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+# Halos, the dout1 strip of each macro, soft blockages and capture regions
+proc spare_keepouts {block macros} {
+    set core [$block getCoreArea]
+    set halo [ord::microns_to_dbu $::flow::MACRO_HALO]
+    set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set keepouts {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        lappend keepouts [list halo [list $x0 [expr {[$box yMin] - $halo}] $x1 [expr {[$box yMax] + $halo}]]]
+        if {([$box yMin] + [$box yMax]) / 2 > $center_y} {
+            lappend keepouts [list strip [list $x0 [$box yMax] $x1 [$core yMax]]]
+        } else {
+            lappend keepouts [list strip [list $x0 [$core yMin] $x1 [$box yMin]]]
+        }
+    }
+    # A channel runs on between the strips of its macros to the core edge.
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            set box [$blockage getBBox]
+            if {([$box yMin] + [$box yMax]) / 2 > $center_y} {
+                lappend keepouts [list channel [list [$box xMin] [$box yMin] [$box xMax] [$core yMax]]]
+            } else {
+                lappend keepouts [list channel [list [$box xMin] [$core yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend keepouts [list capture [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+    return $keepouts
+}
+
+# The standard-cell regions lie in three bands: the south macro row, the
+# channel between the rows and the north macro row.
+proc spare_band {y south_top north_bottom} {
+    if {$y < $south_top} {
+        return south_row
+    } elseif {$y > $north_bottom} {
+        return north_row
+    }
+    return channel
+}
+
+if {$spare_pitch ne ""} {
+    set halo [ord::microns_to_dbu $flow::MACRO_HALO]
+    set south_top [$core yMin]
+    set north_bottom [$core yMax]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {([$box yMin] + [$box yMax]) / 2 > $core_center_y} {
+            set north_bottom [expr {min($north_bottom, [$box yMin] - $halo)}]
+        } else {
+            set south_top [expr {max($south_top, [$box yMax] + $halo)}]
+        }
+    }
+    set keepouts [spare_keepouts $block $macros]
+
+    # Names and mix
+    set name_pattern "^[string map {_ \\_} $spare_prefix]c(\[0-9\]+)_(\[a-z0-9\]+_\[0-9\]+)_(\[0-9\]+)\$"
+    set clusters [dict create]
+    set bad_names {}
+    set spare_area 0.0
+    set spare_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first $spare_prefix $name] != 0} {
+            continue
+        }
+        incr spare_cells
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [area $master]}]
+        if {![regexp $name_pattern $name -> cluster cell index] || [$master getName] ne "sky130_fd_sc_hd__$cell"} {
+            lappend bad_names $name
+            continue
+        }
+        dict lappend clusters $cluster $inst
+    }
+    set bad_nets {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[string first $spare_prefix $name] == 0 &&
+            !([regexp "^[string map {_ \\_} $spare_prefix]c(\[0-9\]+)_" $name -> cluster] && [dict exists $clusters $cluster])} {
+            lappend bad_nets $name
+        }
+    }
+    check spare_names [expr {[llength $bad_names] == 0 && [llength $bad_nets] == 0 && [dict size $clusters] > 0}] \
+        "[llength $bad_names] cells and [llength $bad_nets] nets outside a cluster [lrange [concat $bad_names $bad_nets] 0 4]"
+
+    set wrong_mix {}
+    dict for {cluster members} $clusters {
+        set counts [dict create]
+        foreach inst $members {
+            dict incr counts [[$inst getMaster] getName]
+        }
+        set found {}
+        foreach master [lsort [dict keys $counts]] {
+            lappend found $master [dict get $counts $master]
+        }
+        set wanted {}
+        foreach master [lsort [dict keys $spare_mix]] {
+            lappend wanted $master [dict get $spare_mix $master]
+        }
+        if {$found ne $wanted} {
+            lappend wrong_mix "c$cluster"
+        }
+    }
+    check spare_mix [expr {[llength $wrong_mix] == 0}] \
+        "[dict size $clusters] clusters, [llength $wrong_mix] with another mix [lrange $wrong_mix 0 9]"
+
+    # Keep-outs
+    set inside {}
+    dict for {cluster members} $clusters {
+        foreach inst $members {
+            foreach keepout $keepouts {
+                lassign $keepout kind rect
+                if {[overlaps [$inst getBBox] $rect]} {
+                    lappend inside "[$inst getName] in a $kind"
+                }
+            }
+        }
+    }
+    check spare_keepouts [expr {[llength $inside] == 0}] [join [lrange [lsort -unique $inside] 0 4] ", "]
+
+    # Grid: one cluster at most on each grid point, within the tolerance, and
+    # every cluster on one.
+    set pitch [ord::microns_to_dbu $spare_pitch]
+    set tolerance [ord::microns_to_dbu $spare_tolerance]
+    set centers [dict create]
+    set off_grid {}
+    set taken [dict create]
+    dict for {cluster members} $clusters {
+        set x0 {}
+        foreach inst $members {
+            set box [$inst getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            }
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        dict set centers $cluster [list $x $y]
+        set column [expr {round(($x - [$core xMin] - $pitch / 2) / double($pitch))}]
+        set row [expr {round(($y - [$core yMin] - $pitch / 2) / double($pitch))}]
+        set grid_x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
+        set grid_y [expr {[$core yMin] + $pitch / 2 + $row * $pitch}]
+        if {abs($x - $grid_x) > $tolerance || abs($y - $grid_y) > $tolerance || [dict exists $taken $column,$row]} {
+            lappend off_grid "c$cluster at [format %.1f,%.1f [microns $x] [microns $y]]"
+        }
+        dict set taken $column,$row $cluster
+    }
+    check spare_grid [expr {[llength $off_grid] == 0}] \
+        [format "pitch %.0f um, tolerance %.0f um %s" $spare_pitch $spare_tolerance [lrange $off_grid 0 4]]
+
+    # Regions: every site of the free standard-cell area, sampled on a fine
+    # grid, must lie within the reach of a cluster in its own band, and each
+    # band holds clusters in proportion to its free area.
+    set step [ord::microns_to_dbu $spare_sample]
+    set reach [ord::microns_to_dbu $spare_reach]
+    set free [dict create channel 0 north_row 0 south_row 0]
+    set held [dict create channel 0 north_row 0 south_row 0]
+    set far_points {}
+    dict for {cluster center} $centers {
+        dict incr held [spare_band [lindex $center 1] $south_top $north_bottom]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {([$box yMin] - [$core yMin]) % $step >= [$box dy]} {
+            continue
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set band [spare_band $y $south_top $north_bottom]
+        for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+            set point_free 1
+            foreach keepout $keepouts {
+                lassign [lindex $keepout 1] kx0 ky0 kx1 ky1
+                if {$x >= $kx0 && $x < $kx1 && $y >= $ky0 && $y < $ky1} {
+                    set point_free 0
+                    break
+                }
+            }
+            if {!$point_free} {
+                continue
+            }
+            dict incr free $band
+            set nearest {}
+            dict for {cluster center} $centers {
+                lassign $center cx cy
+                set distance [expr {hypot($cx - $x, $cy - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest eq "" || $nearest > $reach} {
+                lappend far_points [format "%.0f,%.0f %s" [microns $x] [microns $y] \
+                    [expr {$nearest eq "" ? "none" : [format "%.0f um" [microns [expr {round($nearest)}]]]}]]
+            }
+        }
+    }
+    set shares {}
+    set short {}
+    set sample_area [expr {pow($spare_sample, 2)}]
+    dict for {band points} $free {
+        set share [expr {$points * $sample_area / pow($spare_pitch, 2)}]
+        set count [dict get $held $band]
+        lappend shares [format "%s %d of %.1f" $band $count $share]
+        lassign $spare_share_band share_min share_max
+        if {$count < floor($share_min * $share) || $count > ceil($share_max * $share)} {
+            lappend short $band
+        }
+    }
+    check spare_regions [expr {[llength $short] == 0 && [llength $far_points] == 0}] \
+        "[join $shares {, }] grid points, [llength $far_points] free sites beyond $spare_reach um [lrange $far_points 0 2]"
+
+    # Later stages may not remove, resize, move or reconnect a spare. Scan
+    # inputs and outputs, the clock and the scan enable of a spare flop may be
+    # buffered by later stages, so there only a connection is needed.
+    set changed {}
+    set now [spare_snapshot $block $spare_prefix]
+    dict for {name entry} $placed_spares {
+        if {![dict exists $now $name]} {
+            lappend changed "$name removed"
+            continue
+        }
+        lassign $entry master location orient pins
+        lassign [dict get $now $name] now_master now_location now_orient now_pins
+        if {$now_master ne $master || $now_location ne $location || $now_orient ne $orient} {
+            lappend changed "$name is $now_master at $now_location $now_orient"
+            continue
+        }
+        set free_pins {}
+        if {[regexp {sd[a-z]+_[0-9]+_[0-9]+$} $name]} {
+            set free_pins {CLK SCD SCE Q}
+        }
+        foreach {pin net} $pins {
+            if {![dict exists $now_pins $pin]} {
+                lappend changed "$name/$pin open"
+            } elseif {$pin ni $free_pins && [dict get $now_pins $pin] ne $net} {
+                lappend changed "$name/$pin on [dict get $now_pins $pin]"
+            }
+        }
+        foreach {pin net} $now_pins {
+            if {![dict exists $pins $pin]} {
+                lappend changed "$name/$pin connected to $net"
+            }
+        }
+    }
+    dict for {name entry} $now {
+        if {![dict exists $placed_spares $name]} {
+            lappend changed "$name added"
+        }
+    }
+    check spare_kept [expr {[dict size $placed_spares] > 0 && [llength $changed] == 0}] \
+        "[dict size $placed_spares] spares of the spare stage, [llength $changed] changed [lrange $changed 0 4]"
+
+    lassign $spare_cluster_band clusters_min clusters_max
+    check spare_count [expr {[dict size $clusters] >= $clusters_min && [dict size $clusters] <= $clusters_max}] \
+        "[dict size $clusters] clusters, target $clusters_min to $clusters_max"
+
+    set spare_share [expr {$spare_area / $core_area}]
+    check spare_area [expr {$spare_share <= $spare_share_max}] \
+        [format "%d cells, %.0f um2, %.4f of the core beside a starting utilization of %.4f, limit %.4f" \
+            $spare_cells $spare_area $spare_share $starting $spare_share_max]
+}
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -56,3 +56,28 @@ lassign [$high getLocation] high_x high_y
 move_macro $low $high_x $high_y
 move_macro $high $low_x $low_y
 write_def $cases_dir/layout_macro_places.def
+
+# One spare cluster loses its second xor2.
+set block [fresh_block]
+odb::dbInst_destroy [$block findInst ${SPARE_PREFIX}c017_xor2_1_1]
+write_def $cases_dir/layout_spare_mix.def
+
+# A spare inverter is renamed out of the cluster pattern.
+set block [fresh_block]
+[$block findInst ${SPARE_PREFIX}c017_inv_2_0] rename ${SPARE_PREFIX}c017_inverter
+write_def $cases_dir/layout_spare_names.def
+
+# A spare buffer moves into the halo of the lane 3 SRAM.
+set block [fresh_block]
+set lane [find_macro $block {g_lane*3*u_macro}]
+set buffer [$block findInst ${SPARE_PREFIX}c017_buf_4_0]
+$buffer setPlacementStatus PLACED
+$buffer setLocation [expr {[[$lane getBBox] xMax] + round([ord::microns_to_dbu 1.38])}] \
+    [expr {[[$lane getBBox] yMax] - round([ord::microns_to_dbu 27.2])}]
+write_def $cases_dir/layout_spare_keepouts.def
+
+# A spare nand2 input leaves the low tie net for the high one.
+set block [fresh_block]
+set nand [$block findInst ${SPARE_PREFIX}c017_nand2_2_0]
+[$nand findITerm A] connect [$block findNet ${SPARE_PREFIX}c017_hi]
+write_def $cases_dir/layout_spare_kept.def
