@@ -187,8 +187,31 @@ The 218 spare diodes are the new cells that only load a net. The spare
 gates drive nothing and add no compare point. The proof prints these as
 counts, not by instance.
 
-6 Not run and open
+6 Sign-off
+==========
+
+A whole sign-off run of ``rrp_e`` on the layout with spares (16 minutes,
+without ``--record``) passed 29 items and failed the record item alone.
+
+.. code-block:: text
+
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 4.8679e+05, recorded as 4.7059e+05 (within 9.41e+03)
+           fail wire_length_um: 1.9968e+06, recorded as 1.937e+06 (within 3.87e+04)
+   SIGNOFF FAIL rrp_e (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The recorded figures are those of run 17, without spares. The spares and
+the wiring to their flops and tie cells add 16,200 um2 of cells (3.4 %)
+and 59,800 um of wire (3.1 %), both beyond the record's 2 % tolerance. The
+record is to be written again with ``--record`` once the spare plan is
+fixed by the trial mapping of stepping F's patch. The run gave 0.789 % of
+IR drop and 104.5 mW of workload power (102.6 mW in run 17).
+
+7 Not run and open
 ==================
+
+- ``rrp_e`` is not signed off on the layout with spares until its record is
+  written again (section 6).
 
 - The patch of stepping F has not been mapped onto the spares here, and the
   spare plan is judged by that mapping.
