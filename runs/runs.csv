@@ -39,6 +39,6 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 18_release_c,8162491,make signoff --release from a clean checkout: rrp_c on stepping B's database (SIGNOFF PASS),12.0,0.147,0.000,0.847,0.084,0,0,462470,38558,
 18_release_d,8162491,make signoff --release from a clean checkout: rrp_d on stepping D's database (SIGNOFF PASS),12.7,0.698,0.000,0.698,0.085,0,0,462721,38601,
 18_release_e,8162491,make signoff --release from a clean checkout: rrp_e on derivative E's layout (SIGNOFF PASS),12.7,0.792,0.000,0.792,0.030,0,0,470594,39428,
-19_e_spares_place,64059de,derivative E detailed placement with spare clusters,12.7,0.913,0.000,0.913,,,,455868,38380,0.6350
-19_e_spares_groute,64059de,derivative E global route with spare clusters,12.7,0.559,0.000,0.559,0.150,0,,486688,41436,0.6453
-19_e_spares_route,64059de,derivative E detailed route with spare clusters (extracted),12.7,0.527,0.000,0.527,0.055,0,0,486791,41469,0.6453
+20_e_spares_place,6e81387,derivative E detailed placement with spare clusters,12.7,0.913,0.000,0.913,,,,455868,38380,0.6350
+20_e_spares_groute,6e81387,derivative E global route with spare clusters,12.7,0.559,0.000,0.559,0.150,0,,486688,41436,0.6453
+20_e_spares_route,6e81387,derivative E detailed route with spare clusters (extracted),12.7,0.527,0.000,0.527,0.055,0,0,486791,41469,0.6453

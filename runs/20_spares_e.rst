@@ -1,9 +1,9 @@
 .. =============================================================================
-.. 19_spares_e.rst : spare clusters in derivative E
+.. 20_spares_e.rst : spare clusters in derivative E
 .. =============================================================================
 
 =======================================
-Run 19: spare clusters in derivative E
+Run 20: spare clusters in derivative E
 =======================================
 
 1 Run
