@@ -1,32 +1,51 @@
 # ==============================================================================
-# negative.tcl : eqcheck job that must find stepping D's change
+# negative.tcl : eqcheck job that must find a stepping's change
 # ==============================================================================
 #
-# tclsh tools/eqcheck/negative.tcl NETLIST WORK SOURCES..
-# Compares a netlist of rrp with RTL of the other stepping (stepping B's
-# netlist with the patched RTL, or stepping D's with the released RTL).
-# Exits 0 only when eqcheck has decided every compare point and the points
-# that differ are one or more bits of the narrowing unit's result register,
-# all in its empty, phi and row fields. A proof, an undecided point, a point
-# elsewhere, a tool that does not start or a job that is refused exits 1.
+# tclsh tools/eqcheck/negative.tcl [-register NAME -bits FIRST:LAST] NETLIST WORK SOURCES..
+# Compares a netlist of rrp with RTL of another stepping (stepping B's
+# netlist with stepping D's RTL, stepping D's with the released RTL, and the
+# like for stepping F). Exits 0 only when eqcheck has decided every compare
+# point and the points that differ are one or more bits of the changed
+# register: by default the narrowing unit's result register, all in its
+# empty, phi and row fields, or else bits FIRST to LAST of register NAME. A
+# proof, an undecided point, a point elsewhere, a tool that does not start
+# or a job that is refused exits 1.
 
 package require json
 
-if {[llength $argv] < 3} {
-    puts stderr "usage: negative.tcl NETLIST WORK SOURCES.."
-    exit 2
-}
-lassign $argv netlist work
-set sources [lrange $argv 2 end]
+set usage "usage: negative.tcl \[-register NAME -bits FIRST:LAST\] NETLIST WORK SOURCES.."
 
+# Stepping D's change: empty (46), phi (45:41) and rows (39:0) of the result
+# register; narrowed (40) must not differ
 set register u_narrow.result_data
-# empty (46), phi (45:41) and rows (39:0); narrowed (40) must not differ
+set fields "the empty, phi and row fields of"
 set allowed_bits {}
 for {set bit 0} {$bit <= 46} {incr bit} {
     if {$bit != 40} {
         lappend allowed_bits $bit
     }
 }
+
+if {[lindex $argv 0] eq "-register"} {
+    if {[lindex $argv 2] ne "-bits" || ![regexp {^(\d+):(\d+)$} [lindex $argv 3] -> first last] || $first > $last} {
+        puts stderr $usage
+        exit 2
+    }
+    set register [lindex $argv 1]
+    set fields "bits $first to $last of"
+    set allowed_bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend allowed_bits $bit
+    }
+    set argv [lrange $argv 4 end]
+}
+if {[llength $argv] < 3} {
+    puts stderr $usage
+    exit 2
+}
+lassign $argv netlist work
+set sources [lrange $argv 2 end]
 
 proc fail {message} {
     puts stderr "negative.tcl: FAIL $message"
@@ -53,9 +72,9 @@ copy_netlist $netlist $job_dir
 # ------------------------------------------------------------------------------
 
 # Registers are paired by name and each compare point (a register's next
-# state or an output) is decided on its own. A difference cannot be traced
-# from reset here, since a pair without z reaches the result register only
-# after a crossing has been histogrammed, so eqcheck ends such a job as
+# state or an output) is decided on its own. A difference may not be traced
+# from reset here (a pair without z reaches the result register only after
+# a crossing has been histogrammed), so eqcheck can end such a job as
 # INCONCLUSIVE with the points that differ, which are what this check reads.
 write_job $job_dir "
     registers: paired
@@ -170,7 +189,7 @@ foreach point $points {
     lappend bits $bit
 }
 if {$outside > 0} {
-    fail "$outside of [llength $points] points lie outside the empty, phi and row fields of $register"
+    fail "$outside of [llength $points] points lie outside $fields $register"
 }
 puts "negative.tcl: PASS [llength $points] points differ, all in $register: bits [lsort -integer $bits]"
 exit 0
