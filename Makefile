@@ -32,10 +32,17 @@ ECO_D_SRC     := $(ECO_D_DIR)/src
 ECO_D_PATCHES := $(sort $(wildcard eco/d/*.patch))
 ECO_D_RTL     := $(addprefix $(ECO_D_SRC)/,$(RTL_FILES))
 
+# Stepping F's sources: stepping D's copy with the patches of eco/f on top
+ECO_F_DIR     := build/eco_f
+ECO_F_SRC     := $(ECO_F_DIR)/src
+ECO_F_PATCHES := $(sort $(wildcard eco/f/*.patch))
+ECO_F_RTL     := $(addprefix $(ECO_F_SRC)/,$(RTL_FILES))
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/derivative.mk
 include tools/eco.mk
+include tools/eco_f.mk
 include tools/sim.mk
 include tools/views.mk
 
@@ -118,10 +125,69 @@ eco-d-source: $(ECO_D_SRC)/patched.ok
 eco-d-cases: $(ECO_D_DIR)/cases/objects.txt
 
 # ------------------------------------------------------------------------------
+# Stepping F sources
+# ------------------------------------------------------------------------------
+
+# Stepping F's copy takes the patches of eco/d, then those of eco/f, under
+# build/eco_f. Its generator writes every case again, and must tell stepping
+# D's threshold rule from stepping F's (the model fault threshold_met). The
+# words that differ from stepping D's cases are counted.
+$(ECO_F_SRC)/patched.ok: $(call stamp,$(ECO_D_PATCHES) $(ECO_F_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/cells/*.v))
+	rm -rf $(ECO_F_SRC)
+	mkdir -p $(ECO_F_SRC)
+	cp -r rtl model tb $(ECO_F_SRC)/
+	test -n "$(ECO_D_PATCHES)" && test -n "$(ECO_F_PATCHES)"
+	for patch in $(ECO_D_PATCHES) $(ECO_F_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_F_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_F_DIR)/cases/objects.txt: $(ECO_F_SRC)/patched.ok $(ECO_D_DIR)/cases/objects.txt
+	rm -rf $(ECO_F_DIR)/cases
+	mkdir -p $(ECO_F_DIR)/cases
+	python3 $(ECO_F_SRC)/model/gen_cases.py --out $(ECO_F_DIR)/cases --faults
+	python3 $(ECO_F_SRC)/model/test_model.py
+	set -o pipefail; python3 scripts/count_changed_words.py $(ECO_D_DIR)/cases $(ECO_F_DIR)/cases | tee $(ECO_F_DIR)/changed_words.txt
+
+# Stepping F's bench on its RTL copy, and on stepping D's RTL, where the
+# crossings at the threshold must fail. The released bench script reads
+# design.json and tests/cases from its own root, so each run gets a root of
+# links with the design description and stepping F's cases.
+define bench_root
+rm -rf $(1)
+mkdir -p $(1)/tests
+ln -s $(CURDIR)/build $(1)/build
+ln -s $(CURDIR)/tb $(1)/tb
+ln -s $(CURDIR)/$(ECO_F_DIR)/cases $(1)/tests/cases
+endef
+ECO_F_BENCH = BENCH_PERIOD_NS=12.7 $(ECO_F_DIR)/bench_root/tb/run_verilator.sh
+
+.PHONY: eco-f-source eco-f-cases bench-f bench-f-case
+eco-f-source: $(ECO_F_SRC)/patched.ok
+eco-f-cases: $(ECO_F_DIR)/cases/objects.txt
+
+bench-f: $(ECO_F_DIR)/cases/objects.txt
+	$(call bench_root,$(ECO_F_DIR)/bench_root)
+	cp designs/rrp_f.json $(ECO_F_DIR)/bench_root/design.json
+	BENCH_BUILD=$(ECO_F_DIR)/bench $(ECO_F_BENCH)
+
+bench-f-case: $(ECO_F_DIR)/cases/objects.txt
+	$(call bench_root,$(ECO_F_DIR)/bench_root)
+	python3 -c "import json; f = json.load(open('designs/rrp_f.json')); \
+	    f['files'] = json.load(open('designs/rrp_d.json'))['files']; \
+	    json.dump(f, open('$(ECO_F_DIR)/bench_root/design.json', 'w'), indent=2)"
+	BENCH_BUILD=$(ECO_F_DIR)/bench_case $(ECO_F_BENCH) hazards > $(ECO_F_DIR)/bench_case.log 2>&1; \
+	    status=$$?; cat $(ECO_F_DIR)/bench_case.log; \
+	    test $$status -ne 0 && grep -q "^hazards .*FAIL" $(ECO_F_DIR)/bench_case.log \
+	    && grep -q "^MISMATCH" $(ECO_F_DIR)/bench_case.log
+	@echo "stepping F's bench fails on stepping D's RTL"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e
+ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e lock-f
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -201,6 +267,11 @@ lock-c:
 # Stepping D's patched sources, design description and testbench
 lock-d: $(ECO_D_DIR)/cases/objects.txt
 	$(SIGNOFF) run signoff/rrp_d.toml --only lock,design,bench --out $(SIGNOFF_DIR)/lock_d
+
+# Stepping F's, in the same way
+.PHONY: lock-f
+lock-f: $(ECO_F_DIR)/cases/objects.txt
+	$(SIGNOFF) run signoff/rrp_f.toml --only lock,design,bench --out $(SIGNOFF_DIR)/lock_f
 
 # ------------------------------------------------------------------------------
 # Checks of the routed layouts
