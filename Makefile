@@ -150,9 +150,8 @@ $(ECO_F_DIR)/cases/objects.txt: $(ECO_F_SRC)/patched.ok $(ECO_D_DIR)/cases/objec
 	python3 $(ECO_F_SRC)/model/test_model.py
 	set -o pipefail; python3 scripts/count_changed_words.py $(ECO_D_DIR)/cases $(ECO_F_DIR)/cases | tee $(ECO_F_DIR)/changed_words.txt
 
-# Stepping F's bench on its RTL copy, and on stepping D's RTL, where the
-# crossings at the threshold must fail. The released bench script reads
-# design.json and tests/cases from its own root, so each run gets a root of
+# Stepping F's bench on its RTL copy. The released bench script reads
+# design.json and tests/cases from its own root, so it runs from a root of
 # links with the design description and stepping F's cases.
 define bench_root
 rm -rf $(1)
@@ -172,16 +171,37 @@ bench-f: $(ECO_F_DIR)/cases/objects.txt
 	cp designs/rrp_f.json $(ECO_F_DIR)/bench_root/design.json
 	BENCH_BUILD=$(ECO_F_DIR)/bench $(ECO_F_BENCH)
 
+# The hazards run must fail on stepping D's RTL, where a window equal to
+# the threshold wins, and on stepping F's RTL without the saturation, where
+# a threshold of 8191 searches from 0.
+BENCH_F_CASES = $(ECO_F_DIR)/bench_cases
+
 bench-f-case: $(ECO_F_DIR)/cases/objects.txt
-	$(call bench_root,$(ECO_F_DIR)/bench_root)
+	rm -rf $(BENCH_F_CASES)
+	mkdir -p $(BENCH_F_CASES)
+	sed "s/(threshold == 13'h1FFF) ? 13'h1FFF : threshold + 13'd1;/threshold + 13'd1;/" \
+	    $(ECO_F_SRC)/rtl/rrp_peak.v > $(BENCH_F_CASES)/rrp_peak.v
+	! cmp -s $(ECO_F_SRC)/rtl/rrp_peak.v $(BENCH_F_CASES)/rrp_peak.v
 	python3 -c "import json; f = json.load(open('designs/rrp_f.json')); \
-	    f['files'] = json.load(open('designs/rrp_d.json'))['files']; \
-	    json.dump(f, open('$(ECO_F_DIR)/bench_root/design.json', 'w'), indent=2)"
-	BENCH_BUILD=$(ECO_F_DIR)/bench_case $(ECO_F_BENCH) hazards > $(ECO_F_DIR)/bench_case.log 2>&1; \
-	    status=$$?; cat $(ECO_F_DIR)/bench_case.log; \
-	    test $$status -ne 0 && grep -q "^hazards .*FAIL" $(ECO_F_DIR)/bench_case.log \
-	    && grep -q "^MISMATCH" $(ECO_F_DIR)/bench_case.log
-	@echo "stepping F's bench fails on stepping D's RTL"
+	    peak = '$(ECO_F_SRC)/rtl/rrp_peak.v'; \
+	    json.dump(dict(f, files=json.load(open('designs/rrp_d.json'))['files']), open('$(BENCH_F_CASES)/rtl_d.json', 'w')); \
+	    files = [name.replace(peak, '$(BENCH_F_CASES)/rrp_peak.v') for name in f['files']]; \
+	    json.dump(dict(f, files=files), open('$(BENCH_F_CASES)/no_saturation.json', 'w'))"
+	$(call bench_root,$(ECO_F_DIR)/bench_root)
+	@failed=0; \
+	for case in rtl_d no_saturation; do \
+	    log=$(BENCH_F_CASES)/$$case.log; \
+	    cp $(BENCH_F_CASES)/$$case.json $(ECO_F_DIR)/bench_root/design.json; \
+	    BENCH_BUILD=$(BENCH_F_CASES)/$$case $(ECO_F_BENCH) hazards > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^hazards .*FAIL" $$log && grep -q "^MISMATCH" $$log; then \
+	        echo "case $$case fails, as it must: $$(grep -c '^MISMATCH' $$log) mismatches, first $$(grep -m1 '^MISMATCH' $$log)"; \
+	    else \
+	        echo "case $$case: not the expected failure, exit $$status (see $$log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -442,4 +462,4 @@ handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(foreach ste
 	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco $(HANDOFF_DIR)/e
 
 clean:
-	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/handoff build/stamps
+	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/handoff build/stamps
