@@ -399,6 +399,35 @@ floorplan-final-e: $(FINAL_E).odb
 	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_E).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
+# Masks of stepping F
+# ------------------------------------------------------------------------------
+
+# Stepping F may redraw derivative E's masks from mcon to via3 and no other.
+# The comparison runs KLayout's XOR on every layer and datatype.
+MASK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+MASK_COMPARE  = $(MASK_PYTHON) scripts/compare_masks.py --threads $(PNR_THREADS)
+MASK_CASES   := build/masks_case
+
+.PHONY: masks-f masks-case
+masks-f: $(FINAL_E).gds $(ECO_F_DIR)/final.gds
+	@mkdir -p $(ECO_F_DIR)/reports
+	set -o pipefail; $(MASK_COMPARE) $(FINAL_E).gds $(ECO_F_DIR)/final.gds | tee $(ECO_F_DIR)/reports/masks.rpt
+
+# On windows of derivative E's GDS, the comparison must pass on two equal
+# copies and on new mcon and met2 shapes, and fail on new poly, li1 and met4
+# shapes, naming those three layers.
+masks-case: $(FINAL_E).gds
+	$(MASK_PYTHON) tests/make_mask_cases.py $(FINAL_E).gds $(MASK_CASES)
+	$(MASK_COMPARE) $(MASK_CASES)/before.gds $(MASK_CASES)/equal.gds > $(MASK_CASES)/equal.log 2>&1; \
+	    status=$$?; cat $(MASK_CASES)/equal.log; test $$status -eq 0 && grep -q " 0 differ (none)" $(MASK_CASES)/equal.log
+	$(MASK_COMPARE) $(MASK_CASES)/before.gds $(MASK_CASES)/metal.gds > $(MASK_CASES)/metal.log 2>&1; \
+	    status=$$?; cat $(MASK_CASES)/metal.log; test $$status -eq 0 && grep -q " 2 differ (mcon.drawing, met2.drawing)" $(MASK_CASES)/metal.log
+	$(MASK_COMPARE) $(MASK_CASES)/before.gds $(MASK_CASES)/base.gds > $(MASK_CASES)/base.log 2>&1; \
+	    status=$$?; cat $(MASK_CASES)/base.log; test $$status -ne 0 \
+	    && grep -q "FAIL, 3 layers outside the metal masks differ: poly.drawing, li1.drawing, met4.drawing" $(MASK_CASES)/base.log
+	@echo "the mask comparison passes on equal layouts and on metal changes, and fails on base and held layers"
+
+# ------------------------------------------------------------------------------
 # Released steppings against release 1.4
 # ------------------------------------------------------------------------------
 
