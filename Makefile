@@ -41,7 +41,7 @@ ECO_F_RTL     := $(addprefix $(ECO_F_SRC)/,$(RTL_FILES))
 include tools/tools.mk
 include tools/pnr.mk
 include tools/derivative.mk
-include tools/eco_f.mk
+include tools/eco_f_layout.mk
 include tools/eco.mk
 include tools/eco_f.mk
 include tools/sim.mk

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_f.mk : stepping F's metal-only ECO on derivative E with laypnr
+# eco_f_layout.mk : stepping F's metal-only ECO on derivative E with laypnr
 # ==============================================================================
 
 # Stepping F is a script on derivative E's routed database. The patch is
