@@ -76,3 +76,13 @@ eco-f:       $(ECO_F_DIR)/final.gds
 	grep -E "^(function_source|patch_gates|buffers|clusters_used|nets_over_reach)" $(ECO_F_DIR)/reports/plan.rpt
 	cat $(ECO_F_DIR)/reports/route.rpt
 eco-f-trial: $(ECO_F_TRIAL)/reports/trial_timing.rpt
+
+# Slew and slack of the routed patch at the slow corner, on parasitics
+# extracted from the spliced layout
+$(ECO_F_DIR)/reports/timing.rpt: $(ECO_F_DIR)/final.odb $(call stamp,eco/f/timing.tcl) $(PNR_LATE)
+	$(ECO_F_ENV) RRP_CLK_PERIOD=$(E_PERIOD) ECO_PLAN=$(ECO_F_DIR)/plan.tcl \
+	    $(ECO_F_RUN) -log $(ECO_F_DIR)/timing.log eco/f/timing.tcl
+	grep -E "^worst_|^period" $@
+
+.PHONY: eco-f-timing
+eco-f-timing: $(ECO_F_DIR)/reports/timing.rpt
