@@ -59,7 +59,7 @@ def parse_arguments():
     parser.add_argument("--detour", type=float, default=1.25, help="routed length over half perimeter")
     parser.add_argument("--source-reach", type=float, default=60.0,
                         help="um from a source register beyond which its patch sinks are buffered")
-    parser.add_argument("--far-share", type=float, default=0.0,
+    parser.add_argument("--far-share", type=float, default=0.4,
                         help="share of the way to a far hold mux at which its buffer stands")
     parser.add_argument("--far", type=float, default=150.0, help="um from the source beyond which an output is buffered")
     parser.add_argument("--slew-limit", type=float, default=0.5, help="ns")
@@ -402,8 +402,8 @@ def claim(placed, entry, cluster_name, choice):
 
 
 def assign(gates, clusters, start, buffered):
-    """Bit slices in chain order, each whole in one cluster, in the clusters
-    nearest the source."""
+    """Bit slices in chain order, each whole in one cluster, in clusters
+    near the source."""
     # A cluster takes two slices, so that the carry between clusters leaves
     # a NAND gate and the weaker NOR carries stay inside their cluster.
     slices = {}
@@ -433,7 +433,11 @@ def assign(gates, clusters, start, buffered):
             free = [name for name in clusters if name not in used]
             if not free:
                 raise SystemExit(f"eco_f_plan: no free cluster left for bit slice {number}")
-            current = min(free, key=lambda name: distance(start, (clusters[name]["x"], clusters[name]["y"])))
+            # The chain goes on to the next cluster near both the last one and
+            # the source, so that carries make short hops.
+            here = (clusters[current]["x"], clusters[current]["y"]) if current else start
+            current = min(free, key=lambda name: distance(here, (clusters[name]["x"], clusters[name]["y"]))
+                          + distance(start, (clusters[name]["x"], clusters[name]["y"])))
             used.append(current)
     return placed
 
@@ -635,6 +639,46 @@ def main():
         buffers.append((signal, name))
         return name
 
+    # Sources: a register whose patch sinks lie beyond the nearest clusters
+    # drives them through a buffer beside it, as it keeps its own load.
+    # Registers and free buffers are paired nearest first over all of them,
+    # so that no register is left with a distant buffer for want of order.
+    needing = {}
+    for signal in sorted(names, key=lambda name: int(name[1:])):
+        pins = net_pins(signal)
+        sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
+        if sinks and max(distance(pin[3], pins[0][3]) for pin in sinks) > args.source_reach * units:
+            needing[signal] = (pins[0][3], sinks)
+    pairs = sorted((distance(place, (cluster["x"], cluster["y"])), signal, cluster_name)
+                   for signal, (place, _) in needing.items() for cluster_name, cluster in clusters.items())
+    for _, signal, cluster_name in pairs:
+        if signal in needing and take(clusters[cluster_name], "BUF"):
+            place, sinks = needing.pop(signal)
+            insert(signal, sinks, (clusters[cluster_name]["x"], clusters[cluster_name]["y"]))
+
+    # Nets over their driver's reach: one buffer beside the driver, or one
+    # for each half of the sinks where they spread across the clusters.
+    def relieve(signals):
+        for signal in signals:
+            pins = net_pins(signal)
+            length, load, reach = estimate(pins, master_pin(signal))
+            sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
+            if load <= reach or not sinks or (signal in placed and placed[signal]["master"] == "buf_4"):
+                continue
+            if len({placed[pin[4][1]["name"]]["cluster"] if pin[4][0] == "gate" else pin[1] for pin in sinks}) > 2:
+                axis = 0 if max(pin[3][0] for pin in sinks) - min(pin[3][0] for pin in sinks) >= \
+                    max(pin[3][1] for pin in sinks) - min(pin[3][1] for pin in sinks) else 1
+                ordered = sorted(sinks, key=lambda pin: pin[3][axis])
+                for half in (ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]):
+                    insert(signal, half, centroid([pin[3] for pin in half]))
+            else:
+                insert(signal, sinks, pins[0][3])
+
+    # Buffers go first to the register outputs and to the nets inside the
+    # patch, which need them beside the source, then to the far outputs,
+    # which take them from the clusters on the way to their hold muxes.
+    outputs_set = set(outputs.values())
+    relieve([entry["name"] for entry in gates if entry["name"] not in outputs_set])
     # Far outputs: a buffer part of the way to the hold mux drives it, so
     # that the clusters beside the source keep their buffers for the source.
     for signal in sorted(far_bits):
@@ -642,30 +686,7 @@ def main():
         sinks = [pin for pin in pins if pin[0] == "sink"]
         insert(signal, sinks, toward(pins[0][3], centroid([pin[3] for pin in sinks]), args.far_share))
 
-    # Sources: a register whose patch sinks lie beyond the nearest clusters
-    # drives them through a buffer beside it, as it keeps its own load.
-    for signal in sorted(names, key=lambda name: int(name[1:])):
-        pins = net_pins(signal)
-        sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
-        if sinks and max(distance(pin[3], pins[0][3]) for pin in sinks) > args.source_reach * units:
-            insert(signal, sinks, pins[0][3])
-
-    # Nets over their driver's reach: one buffer beside the driver, or one
-    # for each half of the sinks where they spread across the clusters.
-    for signal in [entry["name"] for entry in gates]:
-        pins = net_pins(signal)
-        length, load, reach = estimate(pins, master_pin(signal))
-        sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
-        if load <= reach or not sinks or (signal in placed and placed[signal]["master"] == "buf_4"):
-            continue
-        if len({placed[pin[4][1]["name"]]["cluster"] if pin[4][0] == "gate" else pin[1] for pin in sinks}) > 2:
-            axis = 0 if max(pin[3][0] for pin in sinks) - min(pin[3][0] for pin in sinks) >= \
-                max(pin[3][1] for pin in sinks) - min(pin[3][1] for pin in sinks) else 1
-            ordered = sorted(sinks, key=lambda pin: pin[3][axis])
-            for half in (ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]):
-                insert(signal, half, centroid([pin[3] for pin in half]))
-        else:
-            insert(signal, sinks, pins[0][3])
+    relieve([entry["name"] for entry in gates])
 
     # Every patch net against its driver's reach, the source registers with
     # their own load

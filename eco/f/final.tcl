@@ -32,9 +32,16 @@ foreach net [$block getNets] {
     }
 }
 
+# The router checks the whole spliced layout, held and new wiring together.
+detailed_route -check_only -output_drc $REPORTS_DIR/final_drc.rpt -verbose 0
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $REPORTS_DIR/final_antennas.rpt]
+
 write_db $RESULTS_DIR/final.odb
 write_verilog -remove_cells $FILL_CELLS $RESULTS_DIR/final.v
 
 set record [open $REPORTS_DIR/final.rpt w]
 report_line $record [format "%-24s%d" nets_with_one_pin $open]
+report_line $record [format "%-24s%d" router_violations $violations]
+report_line $record [format "%-24s%d" antenna_violations $antennas]
 close $record

@@ -25,7 +25,9 @@ read_def $scratch_def
 # changed nets stay on met1 to met3.
 set_routing_layers -signal met1-met3
 global_route -allow_congestion
-detailed_route -droute_end_iter $DRT_ITERATIONS -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1
+# An antenna on a new net is cured by a metal bridge, since a diode the
+# router adds would be a new cell.
+detailed_route -droute_end_iter $DRT_ITERATIONS -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1 -bridge_antennas
 set violations [drt::detailed_route_num_drvs]
 
 # The router also reports faults among the held shapes, which the scratch
