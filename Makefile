@@ -219,21 +219,24 @@ FINAL_B := $(ECO_DIR)/final
 FINAL_D := $(ECO_D_DIR)/final
 
 # The whole run of the sign-off command on stepping A, on stepping B's ECO
-# database at 12.7 ns and at 12.0 ns, on stepping D's database and on
-# derivative E, then the project's own checks on the four routed layouts and
-# the comparison of the released steppings with release 1.3. Every step runs,
-# and the target fails if any of them failed. The command exits 0 for OPEN too, so
-# the last lines give each configuration's verdict from its log.
-SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e
-SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e \
+# database at 12.7 ns and at 12.0 ns, on stepping D's database, on
+# derivative E and on stepping F, then the project's own checks on the five
+# routed layouts, stepping F's mask list and the comparison of the released
+# steppings with release 1.4. Every step runs, and the target fails if any
+# of them failed. The command exits 0 for OPEN too, so the last lines give
+# each configuration's verdict from its log.
+SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f
+SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f \
                 equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
                 equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
                 equiv-eco-d eco-d-cap eco-d-cap-case eco-d-round-cap-case negative-proofs negative-proof-cases \
                 scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d \
                 equiv-e scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e floorplan-e-cases \
+                equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
+                scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f \
                 release-compare release-compare-case
 
-signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route
+signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route eco-f eco-f-cases eco-f-syn
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
@@ -246,7 +249,7 @@ signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds
 	done; \
 	test $$failed -eq 0
 
-.PHONY: signoff-run-b signoff-run-c signoff-run-d signoff-run-e eco-worklist eco-worklist-c lock-b lock-c lock-d
+.PHONY: signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f eco-worklist eco-worklist-c lock-b lock-c lock-d
 # SIGNOFF_FLAGS takes --record after a change of the figures, or --release.
 SIGNOFF_FLAGS ?=
 
@@ -269,6 +272,10 @@ signoff-run-d: $(FINAL_D).gds $(ECO_D_DIR)/cases/objects.txt $(ECO_D_SYN_DIR)/rr
 signoff-run-e: $(FINAL_E).gds $(ECO_D_DIR)/cases/objects.txt $(ECO_D_SYN_DIR)/rrp.synth.v
 	@mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; $(SIGNOFF) run signoff/rrp_e.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_e 2>&1 | tee $(SIGNOFF_DIR)/rrp_e.log
+
+signoff-run-f: $(ECO_F_DIR)/final.gds $(ECO_F_DIR)/cases/objects.txt $(ECO_F_SYN_DIR)/rrp.synth.v
+	@mkdir -p $(SIGNOFF_DIR)
+	set -o pipefail; $(SIGNOFF) run signoff/rrp_f.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_f 2>&1 | tee $(SIGNOFF_DIR)/rrp_f.log
 
 # Stepping B's configurations on stepping A's unchanged layout, which give
 # the failing items that the ECO rounds work on. Frozen refuses a layout
@@ -398,6 +405,24 @@ sram-inputs-final-e: $(FINAL_E).odb
 
 floorplan-final-e: $(FINAL_E).odb
 	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_E).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# Stepping F keeps derivative E's cells and chains, so its checks read E's
+# chain order and targets. The spares that the ECO used may take new nets.
+.PHONY: scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f
+FINAL_F := $(ECO_F_DIR)/final
+
+scan-shift-final-f: $(FINAL_F).odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_F).v SCAN_CHAINS=$(E_DIR)/scan_chains.txt SIM_DIR=build/scan_f
+
+reset-sim-netlist-final-f: $(FINAL_F).odb
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_F).v SIM_DIR=build/scan_f
+
+sram-inputs-final-f: $(FINAL_F).odb
+	PLACED_DEF=$(FINAL_F).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
+
+floorplan-final-f: $(FINAL_F).odb
+	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(ECO_F_DIR)/spares_used.txt \
+	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Masks of stepping F
