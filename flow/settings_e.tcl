@@ -38,6 +38,18 @@ set SPARE_ROWS {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# Sign-off modes timed beside the flow's constraints in the hold repairs after
+# the tree. The flow's constraints cut bx_accept and bx_number into clk, which
+# the shift constraints time, so hold on those inputs is repaired only in
+# shift mode. The functional constraints time no path that the flow's leave
+# out, and timed beside them they showed a setup miss on bx_number that
+# sign-off does not see, so they stay out.
+set REPAIR_MODES          {shift}
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
