@@ -217,6 +217,56 @@ foreach {group pins} [list registers $register_pins sram_clock_pins $macro_pins 
 }
 
 # ------------------------------------------------------------------------------
+# Earliest and latest registers
+# ------------------------------------------------------------------------------
+
+# Cells of the tree from a clock pin back to the port, leaf first, each with
+# its late rising arrival at the output. Behind a gate or the clock mux the
+# path goes on through the input that the clock reaches.
+proc tree_cells {pin clock} {
+    set cells {}
+    set pin [get_pins $pin]
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        lappend cells [list $cell [get_property $driver arrival_max_rise]]
+        set pin ""
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[lsearch -exact [lmap reaching [get_property $input clocks] {get_name $reaching}] [get_name $clock]] >= 0} {
+                set pin $input
+            }
+        }
+        if {$pin eq ""} {
+            break
+        }
+    }
+    return $cells
+}
+
+proc cell_place {cell} {
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    return [format "%8.1f %8.1f" [microns $x] [microns $y]]
+}
+
+set ordered [lsort -real -index 1 [lmap pin $register_pins {list $pin [lindex [dict get $core_arrivals $pin] 1]}]]
+report_line $record ""
+report_line $record [format "%-10s %8s %6s %8s %8s  %s" clk_sinks arrival depth x_um y_um "register, then its tree from the leaf"]
+foreach {end entry} [list earliest [lindex $ordered 0] latest [lindex $ordered end]] {
+    lassign $entry pin arrival
+    set cells [tree_cells $pin [get_clocks clk]]
+    set register [get_cells -of_objects [get_pins $pin]]
+    report_line $record [format "%-10s %8.3f %6d %s  %s" $end $arrival [llength $cells] [cell_place $register] $pin]
+    foreach pair $cells {
+        lassign $pair cell output_arrival
+        report_line $record [format "%-10s %8.3f %6s %s  %s (%s)" "" $output_arrival "" [cell_place $cell] \
+            [get_full_name $cell] [string map {sky130_fd_sc_hd__ ""} [get_property $cell ref_name]]]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Skew between related registers
 # ------------------------------------------------------------------------------
 
