@@ -18,7 +18,11 @@ the same layout as before. Timing was then signed off with
 build/signoff/e_timing``. The layout of run 16 was timed the same way
 beforehand (``--out build/signoff/e_timing_before``) and gave the figures of
 run 17 exactly. Stepping A was rebuilt with ``make pnr-route PNR_THREADS=4``
-in the same clone.
+in the same clone. The whole sign-off of ``rrp_e`` then ran on the rebuilt
+layout and its GDS (``make pnr-e-gds``, then ``signoff run
+signoff/rrp_e.toml -j 4 --out build/signoff/rrp_e_h4``, 14 minutes), with
+``make equiv-e`` and the project's own checks of the derivative's routed
+layout.
 
 2 Hold in shift mode
 ====================
@@ -174,12 +178,36 @@ Stepping A's rebuilt ``final.def`` and ``final.v``, its clock-tree and
 global-route DEFs and its three extractions are byte-equal to those of
 release 1.4.
 
-5 Not run and open
+5 Sign-off and own checks
+=========================
+
+The whole sign-off of the rebuilt layout passed, as its last line gives.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 374 s
+   PASS  clocks       16 of 16 items passed, 461 s
+   PASS  drc          3 of 3 items passed, 838 s
+   SIGNOFF PASS rrp_e: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its power is 102.6 mW and its IR drop 0.78 %, as in run 17. The project's
+own checks passed on the same layout.
+
+.. code-block:: text
+
+   prove.tcl: build/pnr_e/7_detail_place.v is equivalent to the RTL
+   prove.tcl: build/pnr_e/final.v is equivalent to the RTL
+   rrp_scan_tb: SCAN PASS, exit 0, 9 s, log build/scan_e/scan_shift.log
+   rrp_reset_tb: RESET PASS, exit 0, 1 s, log build/scan_e/reset_netlist.log
+   sram inputs check: 7 passed, 0 failed
+   floorplan check: 48 passed, 0 failed
+
+6 Not run and open
 ==================
 
-- Only the timing group of sign-off ran, not the whole of ``rrp_e``. DRC,
-  LVS, IR drop, the equivalence proofs and the project's own checks did not
-  run on this layout.
+- The sign-off ran without ``--record``, so ``runs/signoff.csv`` still holds
+  the figures of run 17. The hand-off views of the derivative were not
+  written again.
 - The clock skew of the derivative (0.314 ns) stays above stepping B's
   (0.208 ns). A lower skew needs the clk pin nearer the middle of the north
   edge or another place for the aligner's capture strip.
