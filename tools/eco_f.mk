@@ -58,8 +58,10 @@ negative-proofs-f:
 	test $$failed -eq 0
 
 # The check must fail on the synthesized stepping F netlist against its own
-# RTL (a proof), and on derivative E's netlist against stepping F's RTL with
-# the bits of the search threshold register cut to 12 (points outside).
+# RTL (a proof), on derivative E's netlist against stepping F's RTL with
+# the bits of the search threshold register cut to 12 (points outside), and
+# on that netlist with the D pin of one spare flop tied high.
+SPARE_FAULT = spare_c000_sdfrtp_1_0 (.D(spare_c000_
 negative-proof-cases-f: $(ECO_F_SYN_DIR)/rrp.synth.v $(NEGATIVE_E_NETLIST)
 	@mkdir -p $(ECO_F_DIR)/negative_cases
 	$(NEGATIVE_F_RUN) $(ECO_F_SYN_DIR)/rrp.synth.v $(ECO_F_DIR)/negative_cases/equal $(ECO_F_RTL) \
@@ -70,4 +72,9 @@ negative-proof-cases-f: $(ECO_F_SYN_DIR)/rrp.synth.v $(NEGATIVE_E_NETLIST)
 	    > $(ECO_F_DIR)/negative_cases/narrow.log 2>&1; \
 	    test $$? -ne 0 && grep "lie outside bits 0 to 11 of u_peak.search_threshold" $(ECO_F_DIR)/negative_cases/narrow.log \
 	    && grep "^outside" $(ECO_F_DIR)/negative_cases/narrow.log
-	@echo "the negative proof fails on a proof and on a point outside the named bits"
+	test $$(grep -cF "$(SPARE_FAULT)lo)" $(NEGATIVE_E_NETLIST)) -eq 1
+	sed 's/$(SPARE_FAULT)lo)/$(SPARE_FAULT)hi)/' $(NEGATIVE_E_NETLIST) > $(ECO_F_DIR)/negative_cases/spare.v
+	$(NEGATIVE_F_RUN) $(ECO_F_DIR)/negative_cases/spare.v $(ECO_F_DIR)/negative_cases/spare $(ECO_F_RTL) \
+	    > $(ECO_F_DIR)/negative_cases/spare.log 2>&1; \
+	    test $$? -ne 0 && grep "spare_c000_sdfrtp_1_0 does not have D tied low" $(ECO_F_DIR)/negative_cases/spare.log
+	@echo "the negative proof fails on a proof, on a point outside the named bits and on a spare flop that is not tied off"

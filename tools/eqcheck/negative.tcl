@@ -68,6 +68,88 @@ write_reference $job_dir $sources
 copy_netlist $netlist $job_dir
 
 # ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+
+# A spare flop (spare_*, D tied low, RESET_B tied high) has no register of
+# the RTL to pair with, and paired registers refuse it. Its Q reaches only
+# the scan input of the next chain flop, through buffers at most, and
+# scan_en is held low, so the copy drives that net from the tie-low net
+# instead. The proofs of each netlist keep the spares and show them unseen.
+set channel [open $job_dir/rrp.net.v]
+set text [read $channel]
+close $channel
+
+set pin_pattern {\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)}
+set instances [dict create]
+set loads [dict create]
+set tie_low [dict create]
+set tie_high [dict create]
+foreach {match cell name body} [regexp -all -inline {\n\s*sky130_fd_sc_hd__(\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $text] {
+    set pins [dict create]
+    foreach {pin_match pin net} [regexp -all -inline $pin_pattern $body] {
+        dict set pins $pin $net
+        if {$pin in {X Y Q Q_N HI LO GCLK}} {
+            continue
+        }
+        dict lappend loads $net [list $name $pin]
+    }
+    dict set instances $name [list $cell $pins]
+    if {$cell eq "conb_1"} {
+        if {[dict exists $pins LO]} {
+            dict set tie_low [dict get $pins LO] 1
+        }
+        if {[dict exists $pins HI]} {
+            dict set tie_high [dict get $pins HI] 1
+        }
+    }
+}
+
+set spare_count 0
+dict for {name instance} $instances {
+    lassign $instance cell pins
+    if {![string match spare_* $name] || ![dict exists $pins CLK]} {
+        continue
+    }
+    if {![regexp {^\w+$} $name] || $cell ne "sdfrtp_1"} {
+        fail "spare flop $name is a $cell, not an sdfrtp_1"
+    }
+    set d_net [dict get $pins D]
+    if {![dict exists $tie_low $d_net] || ![dict exists $tie_high [dict get $pins RESET_B]]} {
+        fail "spare flop $name does not have D tied low and RESET_B tied high"
+    }
+
+    # Q, then buffers of one load each, to one scan input
+    set net [dict get $pins Q]
+    while 1 {
+        set net_loads [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}]
+        if {[llength $net_loads] != 1} {
+            fail "spare flop $name: net $net has [llength $net_loads] loads, not one"
+        }
+        lassign [lindex $net_loads 0] load_name load_pin
+        set load_pins [lindex [dict get $instances $load_name] 1]
+        if {$load_pin eq "SCD"} {
+            break
+        }
+        if {$load_pin ne "A" || [lsort [dict keys $load_pins]] ne {A X}} {
+            fail "spare flop $name reaches $load_name pin $load_pin, not a scan input"
+        }
+        set net [dict get $load_pins X]
+    }
+
+    set q_net [dict get $pins Q]
+    if {![regsub "\n\\s*sky130_fd_sc_hd__sdfrtp_1\\s+$name\\s*\\(\[^;\]*\\);" $text \
+            "\n sky130_fd_sc_hd__buf_1 $name (.A($d_net), .X($q_net));" text]} {
+        fail "spare flop $name not replaced"
+    }
+    incr spare_count
+}
+set channel [open $job_dir/rrp.net.v w]
+puts -nonewline $channel $text
+close $channel
+puts "negative.tcl: $spare_count spare flops held low in the netlist copy"
+
+# ------------------------------------------------------------------------------
 # Job
 # ------------------------------------------------------------------------------
 
