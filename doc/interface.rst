@@ -196,6 +196,15 @@ b+4. The vertex window of vertex b covers bins b-2 to b+2 that exist, and
 its z range runs from ``zlo(max(b-2, 0))`` to ``zlo(min(b+3, NUM_BINS)) - 1``,
 where ``zlo(i) = ceil(i * 1024 / NUM_BINS)`` (so ``zlo(i) = 8 * i``).
 
+In steppings A, B and D, a ``THRESHOLD`` of 5101 or more finds no vertex,
+because the largest window sum is 5100 (five bins of 1020). In stepping F,
+the winner is a vertex when its sum is greater than the crossing's
+threshold, so ``THRESHOLD`` is the greatest window sum that does not make a
+vertex. Because ``THRESHOLD`` stores 1 for 0 (section 5.2), a ``THRESHOLD``
+of 0 or 1 needs a window sum of at least 2, and a ``THRESHOLD`` of 5100 or
+more finds no vertex. Ties, masks and vertex windows are those of the other
+steppings. Stepping F differs from stepping D in this rule alone.
+
 4.4 Objects
 -----------
 
@@ -302,6 +311,7 @@ Offset   Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ==================================================
 0x000    CTRL            RW    0x00000000  [0] ENABLE: 1 processes crossings
 0x004    THRESHOLD       RW    0x00000001  [12:0] least window sum of a vertex, 0 stored as 1
+0x004    THRESHOLD (F)   RW    0x00000001  [12:0] greatest window sum that makes no vertex, 0 stored as 1
 0x008    ETA_CUT         RW    0x00007F00  [6:0] ETA_MIN, [14:8] ETA_MAX
 0x00C    STATUS          RO    0x00000000  [0] READY, [1] BUSY, [2] OVERFLOW, [3] CLEARED
 0x010    CROSSINGS       RO    0x00000000  [15:0] processed crossings
@@ -312,6 +322,10 @@ Offset   Name            Type  Reset       Fields
 0x024    ERR_OVERFLOW    RO    0x00000000  [15:0] accepts lost to a full queue
 0x800    TABLE           RW    kept        512 words, 0x800 + 4 * index
 =======  ==============  ====  ==========  ==================================================
+
+The row ``THRESHOLD (F)`` gives the field in stepping F, whose vertex rule
+is given in section 4.3. Its offset, width, reset value and write rule are
+those of the other steppings.
 
 ``STATUS.BUSY`` is set at edge 1 and cleared at edge 152 of a processed
 crossing, so a read whose handshake is at edge 2 to 152 sees it at 1. A

@@ -837,3 +837,73 @@ routed netlists are equivalent to the patched RTL, the scan shift
 simulation passes through all eight chains (three of 1,043 and five of
 1,042 flops, 8,339 in all), the four-state reset simulation of the routed
 netlist passes, and the SRAM input check passes its 7 items.
+
+11 Stepping F
+=============
+
+11.1 The change
+---------------
+
+Stepping F is derivative E with one change of function. A turn's winner is
+a vertex when its window sum is greater than the crossing's threshold copy,
+where steppings A, B and D take a window sum equal to the copy as a vertex.
+``THRESHOLD`` keeps its field, its reset value and the rule that 0 is stored
+as 1, and it now gives the greatest window sum that does not make a vertex.
+A ``THRESHOLD`` of 0 or 1 therefore needs a window sum of at least 2, and a
+``THRESHOLD`` of 5100 or more finds no vertex, because five full bins give
+the largest window sum (5 x 1020 = 5100). The rule is stated in section 4.3
+of the interface document. Ports, fields, registers, the latency of 120
+cycles, the throughput of one crossing every 96 cycles, the reset behaviour
+and the clocks and port budgets of derivative E do not change, and stepping
+F signs off at 12.7 ns.
+
+The RTL change is one line of ``rrp_peak``, in ``eco/f/rrp_peak.v.patch``.
+At the peak start, ``search_threshold`` is loaded with the crossing's copy
+plus one instead of the copy, and 8191 is held at 8191. The sixteen group
+comparisons (``group_max >= search_threshold``) keep their "at least" form.
+They lie in the second stage of the peak search, which is on the block's
+worst path, while the load has a whole cycle from the copy register, which
+is stable from edge 1. A strict comparison would change the sixteen
+comparators on that path instead of the load of 13 flops. The saturation is needed because 8191 plus one wraps to
+0, at which a masked window, which reads 0, would win every turn. Held at
+8191, the search finds no vertex, as the rule asks. The patch adds about 40
+gates on the data inputs of the 13 flops of ``search_threshold``, and no
+flop, port or register field.
+
+The patches of ``eco/f`` (RTL, model, model tests, testbench and case
+generator) are applied after stepping D's to a copy of the sources in
+``build/eco_f/src``, without fuzz, and the copy is synthesized as it
+stands. The released sources and cases and those of stepping D stay as
+they are. The copy's generator writes every case again into
+``build/eco_f/cases``. Crossings whose threshold was met exactly are given a
+threshold one lower, so that they keep their vertices and still catch
+faults of the fill and of the sums. The ``hazards`` run gains eight
+crossings, because the testbench holds twelve runs at most. They are listed
+in section 4.2 of the verification document. The patched testbench passes
+all twelve runs on the copy at 12.7 ns, with a latency of 120 cycles and one
+crossing every 96 cycles in ``workload``. The ``hazards`` run fails on
+stepping D's RTL and on stepping F's RTL without the saturation.
+
+The netlists of stepping F are proved equivalent to the patched copy
+(``make equiv-f``). Two negative proofs (``make negative-proofs-f``) show
+that the change is present. The first compares derivative E's routed
+netlist with stepping F's RTL, and the second stepping F's routed netlist
+with stepping D's RTL. Both netlists contain the 109 spare flops of
+derivative E, which no register of the RTL matches. The negative proof
+checks that each of them has its D input tied low and its reset tied
+inactive and drives only the scan input of the next chain flop, and then
+drives that net from the tie-low net, which is its value in functional mode
+with ``scan_en`` at 0. It passes only when every point that differs is a bit
+of the named register and none is left undecided, as for stepping D
+(section 9.4). Each of the two proofs ends with 13 points that differ and
+none undecided, which are bits 0 to 12 of ``u_peak.search_threshold``.
+``make negative-proof-cases-f`` shows the check failing on a proof that
+passes (stepping F's synthesized netlist against its own RTL), on derivative
+E's netlist with the allowed bits cut to 0 to 11, and on that netlist with
+the D input of one spare flop tied high. Stepping D's negative proofs keep
+their 46 points.
+
+11.2 Metal-only ECO
+-------------------
+
+The metal-only ECO is described in section 11.3.

@@ -378,6 +378,121 @@ The patched bench passes all twelve runs on the patched RTL, and on stepping
 D's netlist in the sign-off of run 14. On the released RTL the ``objects``,
 ``normal``, ``workload`` and ``capture`` runs fail.
 
+4.2 Stepping F
+--------------
+
+Stepping F's bench, model, model tests and generator are stepping D's with
+the patches of ``eco/f`` applied on top, in ``build/eco_f/src``
+("Region request pruner: specification", section 11.1). The copy's
+generator writes every case again into ``build/eco_f/cases``, where the
+patched bench reads them. ``make eco-f-cases`` writes the cases, lists the
+faults that each run catches, runs the model's unit tests and counts the
+changed words against stepping D's cases.
+
+Under the new rule a window sum equal to the threshold is no vertex, so a
+crossing written with its threshold at a window sum would lose its vertex,
+and with it the request words through which it catches a fill or sum
+fault. The generator therefore lowers the threshold by one in these
+crossings, which keep their vertices and their words:
+
+* in ``hazards``, the four crossings in which one lane hits one bin every
+  eight words, the crossings in which one lane hits the four bytes of a
+  word against a reference of single hits in the other lanes, and the
+  crossings of the eighteen fill patterns,
+* in ``sums``, the 64 crossings, whose threshold is written one below the
+  base.
+
+The crossings at 400 and 401, 1020 and 1021, and 5100 and 5101 keep their
+thresholds, so the first of each pair now checks that a window equal to
+the threshold finds no vertex. The eight crossings below are appended to
+``hazards`` after its last crossing, because the bench holds twelve runs
+at most.
+
+.. list-table:: Crossings of stepping F in the hazards run
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Crossing
+     - ``THRESHOLD``
+     - Result
+   * - the cluster of window sum 400
+     - 399
+     - one vertex
+   * - every candidate in one bin at weight 127 (window 1020)
+     - 1019
+     - one vertex
+   * - five full bins (window 5100)
+     - 5099
+     - one vertex
+   * - five full bins (window 5100)
+     - 8191
+     - no vertex, since 8191 is held and does not wrap to 0
+   * - one hit of weight 1
+     - 1
+     - no vertex
+   * - one hit of weight 2
+     - 1 (kept)
+     - one vertex
+   * - one hit of weight 1
+     - 0, stored as 1
+     - no vertex
+   * - two hits of weight 1 in neighbouring bins
+     - 0 (kept)
+     - one vertex
+
+``scripts/count_changed_words.py`` compares the copy's cases with stepping
+D's and gives the counts below. The changed words are those of the
+crossings whose window sum equals the threshold, and the added words are
+the 32 words of each new crossing.
+
+===========  ==============  ============  ====================
+Run          Changed words   Added words   Changed or added rows
+===========  ==============  ============  ====================
+hazards      24              256           16 responses
+sums         0               0             1 response
+other runs   0               0             0
+total        24              256           17
+===========  ==============  ============  ====================
+
+The responses added to ``hazards`` are its six new writes of
+``THRESHOLD``, and the others are reads that come later or, in ``sums``,
+the read of ``THRESHOLD`` at its end. With ``--faults`` the patched
+generator adds a seventh model fault, ``threshold_met``, which applies
+stepping D's rule. It is caught by ``hazards`` alone, and the other six
+faults are still caught. The patched ``model/test_model.py`` moves the
+thresholds of its worked examples by one and adds tests of a window of 1
+and of 2 at ``THRESHOLD`` 1, of five full bins at 5099, 5100 and 8191, of
+``THRESHOLD`` 0 stored as 1, and of a full bin whose window equals the
+threshold.
+
+``make bench-f`` runs the patched bench on the copy's RTL at 12.7 ns. All
+twelve runs pass, and ``workload`` gives a latency of 120 cycles and one
+crossing every 96 cycles. ``make bench-f-case`` shows that the cases tell
+the rules apart. The ``hazards`` run must fail, with mismatches, on
+stepping D's RTL and on stepping F's RTL with the hold at 8191 taken out.
+The results are given below.
+
+=================================  ============  ===================================
+RTL                                ``hazards``   First mismatch
+=================================  ============  ===================================
+stepping F                         passes
+stepping D                         fails         edge 1525, the window equal to 400
+stepping F without the saturation  fails         edge 8895, the threshold of 8191
+=================================  ============  ===================================
+
+The negative proofs (``make negative-proofs-f``) compare derivative E's
+routed netlist with stepping F's RTL and stepping F's routed netlist with
+stepping D's RTL. Both netlists hold derivative E's 109 spare flops, which
+the check replaces, after checking their ties and their single scan load,
+by their tie-low value in its copy of the netlist. Each proof passes with
+13 points that differ, bits 0 to 12 of ``u_peak.search_threshold``, and
+none undecided. ``make negative-proof-cases-f`` must see the check fail on
+stepping F's synthesized netlist against its own RTL (a proof), on
+derivative E's netlist with the allowed bits cut to 0 to 11 (bit 12
+outside), and on that netlist with the D input of
+``spare_c000_sdfrtp_1_0`` tied high. Stepping D's negative proofs still end
+with 46 points each.
+
 5 Running
 =========
 
