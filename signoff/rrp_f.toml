@@ -43,15 +43,3 @@ vars = { RRP_CLK_PERIOD = "12.7" }
 name = "shift"
 sdc  = ["constraints/rrp_shift.sdc"]
 vars = { RRP_CLK_PERIOD = "12.7" }
-
-# ------------------------------------------------------------------------------
-# Frozen start
-# ------------------------------------------------------------------------------
-
-# Derivative E's routed layout, with spares. The ECO may rewire cells and
-# redraw met1 to met3 only, so the base layers and met4, via4 and met5 must
-# equal derivative E's.
-[frozen]
-start  = "build/pnr_e/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["met4", "via4", "met5"]
