@@ -40,10 +40,15 @@ pnr-e-gds:          $(FINAL_E).gds $(E_DIR)/rrp_routed.png
 equiv-e: $(ECO_D_SYN_DIR)/rrp.synth.v $(FINAL_E).odb
 	@failed=0; \
 	for netlist in $(PLACED_E).v $(FINAL_E).v; do \
-	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $$netlist \
+	    SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $$netlist \
 	        $(ECO_D_SYN_DIR)/stages $(ECO_D_SYN_DIR) $(ECO_D_RTL) || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# The spare check of the proof on the routed netlist and on three wrong copies
+.PHONY: equiv-e-spare-cases
+equiv-e-spare-cases: $(FINAL_E).odb
+	$(TCLSH) tools/eqcheck/spare_cases.tcl $(FINAL_E).v spare_ $(E_DIR)/spare_cases
 
 # ------------------------------------------------------------------------------
 # Congestion map
