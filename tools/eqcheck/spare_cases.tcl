@@ -43,6 +43,7 @@ file mkdir $folder
 set cases [dict create]
 dict set cases register_input [list [string replace $text {*}$register_d $q_net] "reaches"]
 set moved [string replace $text {*}$port_driver req_valid_moved]
+regsub {\n(\s*)output req_valid;} $moved "\n\\1output req_valid;\n\\1wire req_valid_moved;" moved
 regsub {endmodule\s*$} $moved " assign req_valid = $q_net ;\nendmodule\n" moved
 dict set cases output_port [list $moved "drives req_valid"]
 dict set cases untied_input [list [string map [list "$flop (.D(${stem}_lo)" "$flop (.D(${stem}_hi)"] $text] "not on its lo tie net"]
