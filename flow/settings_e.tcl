@@ -32,9 +32,9 @@ set SPARE_PREFIX         spare_
 set SPARE_TIE            conb_1
 set SPARE_FLOP           sdfrtp_1
 set SPARE_ROWS {
-    {sdfrtp_1 mux2_2 a21oi_2 buf_4}
-    {xor2_1 xor2_1 xnor2_1 xnor2_1 o21ai_2 buf_4 diode_2 diode_2}
-    {inv_2 inv_2 nand2_2 nand2_2 nand2_2 conb_1 nor2_2 nor2_2 buf_4 buf_4}
+    {sdfrtp_1 mux2_2 a21oi_2}
+    {xor2_1 xor2_1 xnor2_1 xnor2_1 o21ai_2 diode_2 diode_2}
+    {inv_2 inv_2 nand2_2 nand2_2 conb_1 nor2_2 nor2_2 buf_4 buf_4}
 }
 
 # ------------------------------------------------------------------------------

@@ -32,14 +32,14 @@ set spare_cluster_band      {100 120}
 set spare_share_max         0.0075
 set spare_mix {
     sky130_fd_sc_hd__inv_2    2
-    sky130_fd_sc_hd__nand2_2  3
+    sky130_fd_sc_hd__nand2_2  2
     sky130_fd_sc_hd__nor2_2   2
     sky130_fd_sc_hd__xor2_1   2
     sky130_fd_sc_hd__xnor2_1  2
     sky130_fd_sc_hd__a21oi_2  1
     sky130_fd_sc_hd__o21ai_2  1
     sky130_fd_sc_hd__mux2_2   1
-    sky130_fd_sc_hd__buf_4    4
+    sky130_fd_sc_hd__buf_4    2
     sky130_fd_sc_hd__diode_2  2
     sky130_fd_sc_hd__sdfrtp_1 1
     sky130_fd_sc_hd__conb_1   1
