@@ -496,14 +496,16 @@ release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 # Each stepping and derivative E get a folder of their own. Stepping B's
 # also holds the SDC of each mode at 12.0 ns (in 12p0/) and the ECO scripts
 # that made it from stepping A's database. The timing views do not depend on
-# the period.
+# the period. Stepping F's abstract must equal derivative E's, since a
+# metal-only change keeps the outline, pins and blockages.
 HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
 
-handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(foreach stepping,a b d e,$(call handoff_views,$(stepping))) \
+handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/final.gds \
+         $(foreach stepping,a b d e f,$(call handoff_views,$(stepping))) \
          $(HANDOFF_DIR)/b/12p0/rrp_func.sdc $(HANDOFF_DIR)/b/12p0/rrp_shift.sdc
-	@for pair in a:$(FINAL) b:$(FINAL_B) d:$(FINAL_D) e:$(FINAL_E); do \
+	@for pair in a:$(FINAL) b:$(FINAL_B) d:$(FINAL_D) e:$(FINAL_E) f:$(ECO_F_DIR)/final; do \
 	    folder=$(HANDOFF_DIR)/$${pair%%:*}; layout=$${pair#*:}; \
 	    cp $$layout.odb $$folder/rrp.odb; \
 	    cp $$layout.gds $$folder/rrp.gds; \
@@ -514,7 +516,9 @@ handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(foreach ste
 	mkdir -p $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d/eco
 	cp eco/eco.tcl eco/b/*.tcl $(HANDOFF_DIR)/b/eco/
 	cp eco/eco.tcl eco/d/*.tcl eco/d/*.patch $(HANDOFF_DIR)/d/eco/
-	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco $(HANDOFF_DIR)/e
+	cmp $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
+	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco \
+	    $(HANDOFF_DIR)/e $(HANDOFF_DIR)/f
 
 clean:
 	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/handoff build/stamps
