@@ -61,16 +61,16 @@ rrp_d,timed_endpoints,43351
 rrp_d,wire_length_um,1.9421e+06
 rrp_e,bench_crossing_cycles,96
 rrp_e,bench_latency_cycles,120
-rrp_e,cell_area_um2,470594
+rrp_e,cell_area_um2,486971
 rrp_e,core_area_um2,3.00779e+06
 rrp_e,die_area_um2,3.12297e+06
 rrp_e,excepted_endpoints,950
 rrp_e,exceptions,11
-rrp_e,hold_slack_ns,0.029535
+rrp_e,hold_slack_ns,0.125369
 rrp_e,max_delays_ns,12.7
 rrp_e,period_ns,12.7
-rrp_e,power_mw,102.562
-rrp_e,setup_slack_ns,0.792234
+rrp_e,power_mw,104.482
+rrp_e,setup_slack_ns,0.642808
 rrp_e,synth_cells,27193
-rrp_e,timed_endpoints,43351
-rrp_e,wire_length_um,1.93697e+06
+rrp_e,timed_endpoints,43678
+rrp_e,wire_length_um,1.99646e+06
