@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import eco_def  # noqa: E402
 from layout_db import Def, Lef  # noqa: E402
 from netlist import Library, Netlist, cone, simulate  # noqa: E402
 
@@ -59,11 +60,10 @@ def parse_arguments():
     parser.add_argument("--detour", type=float, default=1.25, help="routed length over half perimeter")
     parser.add_argument("--source-reach", type=float, default=60.0,
                         help="um from a source register beyond which its patch sinks are buffered")
-    parser.add_argument("--far-share", type=float, default=0.4,
-                        help="share of the way to a far hold mux at which its buffer stands")
-    parser.add_argument("--far", type=float, default=150.0, help="um from the source beyond which an output is buffered")
     parser.add_argument("--slew-limit", type=float, default=0.5, help="ns")
-    parser.add_argument("--input-slew", type=float, default=0.3, help="ns")
+    parser.add_argument("--contact-room", type=float, default=0.34,
+                        help="um of a freed pin that a tie net's wiring must leave for a contact")
+    parser.add_argument("--input-slew", type=float, default=0.5, help="ns")
     parser.add_argument("--extra", default="",
                         help="cells added to every cluster for a mix study, such as buf_4=2 (no plan is written)")
     parser.add_argument("--plan", required=True, help="Tcl plan for the edit session")
@@ -371,21 +371,18 @@ def distance(a, b):
 
 
 def slice_of(name):
-    """Bit slice of a patch gate: its carry, XOR and saturation gates together."""
-    number = int(re.sub(r"\D", "", name) or WIDTH)
-    if name.startswith("ct"):
-        return number + 1
+    """Bit slice of a patch gate: the gates that read bit n, and its output."""
     if name in ("all", "allb"):
-        return WIDTH
-    return number if number > 0 else WIDTH + 1
+        return WIDTH - 1
+    number = int(re.sub(r"\D", "", name))
+    # Carry n is made from bit n - 1, so it stands with that bit.
+    if name.startswith("k"):
+        return number - 1
+    return number
 
 
-def take(cluster, function, weak_first=False):
+def take(cluster, function):
     options = IMPLEMENTATIONS[function]
-    if weak_first and function == "NAND":
-        # A gate that drives a buffer beside it takes a compound gate and
-        # leaves the nand2_2 cells to gates that drive a whole net.
-        options = options[1:] + options[:1]
     for master, pins, ties in options:
         for cell in cluster["cells"]:
             if cell["free"] and cell["master"] == master:
@@ -401,45 +398,75 @@ def claim(placed, entry, cluster_name, choice):
                              "substitute": master != IMPLEMENTATIONS[entry["function"]][0][0]}
 
 
-def assign(gates, clusters, start, buffered):
-    """Bit slices in chain order, each whole in one cluster, in clusters
-    near the source."""
-    # A cluster takes two slices, so that the carry between clusters leaves
-    # a NAND gate and the weaker NOR carries stay inside their cluster.
+def assign(gates, clusters, targets):
+    """Bit slices, each whole in the free cluster nearest its hold mux."""
     slices = {}
     for entry in gates:
-        slices.setdefault(min((slice_of(entry["name"]) + 1) // 2, (WIDTH + 1) // 2), []).append(entry)
-    for group in slices.values():
-        group.sort(key=lambda entry: (entry["name"] not in ("all", "allb"), not entry["name"].startswith(("k", "cb"))))
+        slices.setdefault(slice_of(entry["name"]), []).append(entry)
     placed = {}
-    used = []
-    current = None
     for number in sorted(slices):
-        while True:
-            if current is not None:
-                trial = []
-                for entry in slices[number]:
-                    choice = take(clusters[current], entry["function"], entry["name"] in buffered)
-                    if choice is None:
-                        break
-                    choice[0]["free"] = False
-                    trial.append((entry, choice))
-                for _, choice in trial:
-                    choice[0]["free"] = True
-                if len(trial) == len(slices[number]):
-                    for entry, choice in trial:
-                        claim(placed, entry, current, choice)
+        ranked = sorted(clusters, key=lambda name: distance(targets[number],
+                                                            (clusters[name]["x"], clusters[name]["y"])))
+        for cluster_name in ranked:
+            trial = []
+            for entry in slices[number]:
+                choice = take(clusters[cluster_name], entry["function"])
+                if choice is None:
                     break
-            free = [name for name in clusters if name not in used]
-            if not free:
-                raise SystemExit(f"eco_f_plan: no free cluster left for bit slice {number}")
-            # The chain goes on to the next cluster near both the last one and
-            # the source, so that carries make short hops.
-            here = (clusters[current]["x"], clusters[current]["y"]) if current else start
-            current = min(free, key=lambda name: distance(here, (clusters[name]["x"], clusters[name]["y"]))
-                          + distance(start, (clusters[name]["x"], clusters[name]["y"])))
-            used.append(current)
+                choice[0]["free"] = False
+                trial.append((entry, choice))
+            for _, choice in trial:
+                choice[0]["free"] = True
+            if len(trial) == len(slices[number]):
+                for entry, choice in trial:
+                    claim(placed, entry, cluster_name, choice)
+                break
+        else:
+            raise SystemExit(f"eco_f_plan: no free cluster left for bit slice {number}")
     return placed
+
+
+def tie_room(layout, lef, net, freed_pins):
+    """Least free length, in um, that the wiring of a cut tie net leaves
+    along any of its freed li1 pins, with met1 spacing kept."""
+    header, chunks = eco_def.split_entry(layout.net_text(net))
+    statements = [eco_def.parse_statement(chunk) for chunk in chunks]
+    removed = [rect for instance, pin in freed_pins for rect in eco_def.pin_rects(layout, lef, instance, pin)]
+    kept = [rect for instance, pin in eco_def.connections(header) if (instance, pin) not in set(freed_pins)
+            for rect in eco_def.pin_rects(layout, lef, instance, pin)]
+    result, _, left, _, _ = eco_def.cut(statements, removed, kept)
+    if left:
+        return 0.0
+    reach = 70 + 140 + 85
+    covers = []
+    for statement in result:
+        points = statement["points"]
+        if statement["via"] and statement["via"].startswith(("L1M1", "M1M2")):
+            x, y, _ = points[-1]
+            covers.append((x - 150 - reach + 70, y - 150 - reach + 70, x + 150 + reach - 70, y + 150 + reach - 70))
+        elif statement["layer"] == "met1" and not statement["via"] and not statement["rect"]:
+            for (x0, y0, _), (x1, y1, _) in zip(points, points[1:]):
+                covers.append((min(x0, x1) - reach, min(y0, y1) - reach, max(x0, x1) + reach, max(y0, y1) + reach))
+    least = None
+    for instance, pin in freed_pins:
+        best = 0
+        for layer, x0, y0, x1, y1 in eco_def.pin_rects(layout, lef, instance, pin):
+            if layer != "li1":
+                continue
+            vertical = (y1 - y0) >= (x1 - x0)
+            low, high = (y0, y1) if vertical else (x0, x1)
+            blocked = []
+            for cx0, cy0, cx1, cy1 in covers:
+                if cx1 < x0 or cx0 > x1 or cy1 < y0 or cy0 > y1:
+                    continue
+                blocked.append((cy0, cy1) if vertical else (cx0, cx1))
+            free, position = 0, low
+            for start, end in sorted(blocked):
+                free = max(free, min(start, high) - position)
+                position = max(position, end)
+            best = max(best, free, high - position)
+        least = best if least is None else min(least, best)
+    return (least or 0) / layout.units
 
 
 # ------------------------------------------------------------------------------
@@ -472,13 +499,25 @@ def main():
     else:
         new_functions = None
 
-    # Each source bit comes from the register or from a buffer or inverter
-    # beside it, in the polarity that its carry gate takes: inverted for the
-    # NOR stages (even bits), true for the others. Nets with met4 or met5
-    # shapes are left alone, because they would be routed again.
+    # A bit whose hold mux takes a plain copy of it (through buffers and
+    # inverters alone) reads that net, which keeps its wiring up to the hold
+    # mux and is joined there, so the register sees almost no new wire. The
+    # others come from the register or from a buffer or inverter beside it,
+    # in the polarity that its carry gate takes: inverted for the NOR stages
+    # (even bits), true for the others. Nets with met4 or met5 shapes are
+    # left alone there, because they would be routed again.
     inverted = set()
     names = {}
-    for bit in range(WIDTH):
+    joined = {}
+    for entry in bits:
+        bit = entry["bit"]
+        copies = dict(source_candidates(netlist, library, source_nets[bit]))
+        if entry["net"] in copies and len(entry["pins"]) == 1:
+            if copies[entry["net"]]:
+                inverted.add(bit)
+            names[f"{'n' if copies[entry['net']] else 'c'}{bit}"] = entry["net"]
+            joined[entry["net"]] = entry["pins"][0][:2]
+            continue
         register_place = layout.components[sources[bit]][1:3]
         wanted = bit % 2 == 0 and bit > 0
         best = (source_nets[bit], False, -1.0)
@@ -546,16 +585,9 @@ def main():
                                          "free": True, "x": cluster["x"], "y": cluster["y"], "orient": "N",
                                          "inputs": {}, "virtual": True})
                 virtual_places[f"{cluster_name}_{master}_extra{number}"] = (cluster["x"], cluster["y"])
-    places = {f"c{bit}": pin_place(sources[bit], "Q") for bit in range(WIDTH)}
-    start = (sum(point[0] for point in places.values()) / WIDTH, sum(point[1] for point in places.values()) / WIDTH)
-    # Outputs whose hold mux lies far from the source go through a buffer
-    far_bits = set()
-    for entry in bits:
-        for instance, pin, _ in entry["pins"]:
-            if distance(pin_place(instance, pin), start) > args.far * units:
-                far_bits.add(outputs[entry["bit"]])
-    near_outputs = {outputs[entry["bit"]] for entry in bits} - far_bits
-    placed = assign(gates, clusters, start, near_outputs)
+    # Each bit slice goes to the cluster nearest the hold mux that it feeds.
+    targets = {entry["bit"]: pin_place(*entry["pins"][0][:2]) for entry in bits}
+    placed = assign(gates, clusters, targets)
 
     # Nets of the patch: driver and sinks by place
     def net_pins(signal):
@@ -626,9 +658,6 @@ def main():
     def centroid(points):
         return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
-    def toward(a, b, share):
-        return (a[0] + (b[0] - a[0]) * share, a[1] + (b[1] - a[1]) * share)
-
     buffers = []
 
     def insert(signal, moved, place):
@@ -639,12 +668,14 @@ def main():
         buffers.append((signal, name))
         return name
 
-    # Sources: a register whose patch sinks lie beyond the nearest clusters
-    # drives them through a buffer beside it, as it keeps its own load.
-    # Registers and free buffers are paired nearest first over all of them,
-    # so that no register is left with a distant buffer for want of order.
+    # Sources that are not joined at a hold mux: a register whose patch sinks
+    # lie beyond the nearest clusters drives them through a buffer beside
+    # it, as it keeps its own load. Registers and free buffers are paired
+    # nearest first, so that no register is left with a distant buffer.
     needing = {}
     for signal in sorted(names, key=lambda name: int(name[1:])):
+        if names[signal] in joined:
+            continue
         pins = net_pins(signal)
         sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
         if sinks and max(distance(pin[3], pins[0][3]) for pin in sinks) > args.source_reach * units:
@@ -656,37 +687,38 @@ def main():
             place, sinks = needing.pop(signal)
             insert(signal, sinks, (clusters[cluster_name]["x"], clusters[cluster_name]["y"]))
 
-    # Nets over their driver's reach: one buffer beside the driver, or one
-    # for each half of the sinks where they spread across the clusters.
+    # Nets over their driver's reach: a gate takes a buffer beside it, and a
+    # buffer's sinks are split in two halves with a buffer at the centre of
+    # each, or take a repeater halfway where they stand together. The new
+    # nets are judged again in the next pass.
     def relieve(signals):
+        changed = False
         for signal in signals:
             pins = net_pins(signal)
             length, load, reach = estimate(pins, master_pin(signal))
             sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
-            if load <= reach or not sinks or (signal in placed and placed[signal]["master"] == "buf_4"):
+            if load <= reach or not sinks:
                 continue
-            if len({placed[pin[4][1]["name"]]["cluster"] if pin[4][0] == "gate" else pin[1] for pin in sinks}) > 2:
+            groups = {placed[pin[4][1]["name"]]["cluster"] if pin[4][0] == "gate" else pin[1] for pin in sinks}
+            buffered = signal in placed and placed[signal]["master"] == "buf_4"
+            if not buffered:
+                insert(signal, sinks, pins[0][3])
+            elif len(groups) > 1 and len(sinks) > 1:
                 axis = 0 if max(pin[3][0] for pin in sinks) - min(pin[3][0] for pin in sinks) >= \
                     max(pin[3][1] for pin in sinks) - min(pin[3][1] for pin in sinks) else 1
                 ordered = sorted(sinks, key=lambda pin: pin[3][axis])
                 for half in (ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]):
                     insert(signal, half, centroid([pin[3] for pin in half]))
             else:
-                insert(signal, sinks, pins[0][3])
+                # A repeater halfway to sinks that stand together
+                middle = centroid([pins[0][3], centroid([pin[3] for pin in sinks])])
+                insert(signal, sinks, middle)
+            changed = True
+        return changed
 
-    # Buffers go first to the register outputs and to the nets inside the
-    # patch, which need them beside the source, then to the far outputs,
-    # which take them from the clusters on the way to their hold muxes.
-    outputs_set = set(outputs.values())
-    relieve([entry["name"] for entry in gates if entry["name"] not in outputs_set])
-    # Far outputs: a buffer part of the way to the hold mux drives it, so
-    # that the clusters beside the source keep their buffers for the source.
-    for signal in sorted(far_bits):
-        pins = net_pins(signal)
-        sinks = [pin for pin in pins if pin[0] == "sink"]
-        insert(signal, sinks, toward(pins[0][3], centroid([pin[3] for pin in sinks]), args.far_share))
-
-    relieve([entry["name"] for entry in gates])
+    for _ in range(6):
+        if not relieve([entry["name"] for entry in gates]):
+            break
 
     # Every patch net against its driver's reach, the source registers with
     # their own load
@@ -722,14 +754,33 @@ def main():
             rewires.append((instance, pin, net, net_name(outputs[entry["bit"]])))
 
     new_nets = sorted({net_name(entry["name"]) for entry in gates})
-    # A tie net's trunk runs over the spare pins that it leaves, and would
-    # shut them in, so every touched tie net is routed again like a net that
-    # gains a pin. Only the copy's nets keep their wiring and are cut.
+    # A tie net that only loses pins is cut at the pin end like the copy's
+    # nets, unless its wiring left over the freed pin leaves no room for a
+    # contact, in which case it is routed again. A tie net that gains a pin
+    # is routed again.
     ties = {net for cluster in clusters.values() for net in (cluster["low"], cluster["high"])}
-    touched_ties = {net for _, _, net in released} | {net for _, _, net in connections if net in ties}
-    gaining = sorted({net for _, _, net in connections if net not in new_nets} | touched_ties)
-    losing = sorted({net for _, _, net, _ in rewires} - set(gaining))
-    touched = sorted(set(gaining) | set(losing))
+    freed = {}
+    for instance, pin, net in released:
+        freed.setdefault(net, []).append((instance, pin))
+    tie_gaining = {net for _, _, net in connections if net in ties}
+    tie_reasons = {}
+    tie_cut = []
+    for net in sorted(set(freed) | tie_gaining):
+        if net in tie_gaining:
+            tie_reasons[net] = "gains pins, rerouted"
+            continue
+        room = tie_room(layout, lef, net, freed[net])
+        if room < args.contact_room:
+            tie_reasons[net] = f"rerouted, its wiring leaves {room:.2f} um of a freed pin free"
+        else:
+            tie_reasons[net] = f"cut at the pin, {room:.2f} um of every freed pin free"
+            tie_cut.append(net)
+
+    gaining = sorted(({net for _, _, net in connections if net not in new_nets} | set(freed) | tie_gaining)
+                     - set(tie_cut) - set(joined))
+    losing = sorted(({net for _, _, net, _ in rewires} | set(tie_cut)) - set(gaining) - set(joined))
+    joined_nets = sorted(joined)
+    touched = sorted(set(gaining) | set(losing) | set(joined_nets))
 
     held_shapes = {net: layout.layer_shapes(net, ("met4", "met5")) for net in touched if net in layout.nets}
     blocked = [net for net in gaining if held_shapes.get(net)]
@@ -743,12 +794,15 @@ def main():
                                                   for a, b, c, d in rewires) + "}\n")
         plan.write("set eco_rerouted {\n" + "".join(f"    {{{net}}}\n" for net in new_nets + gaining) + "}\n")
         plan.write("set eco_cut {\n" + "".join(f"    {{{net}}}\n" for net in losing) + "}\n")
+        plan.write("set eco_joined {\n" + "".join(f"    {{{net}}}\n" for net in joined_nets) + "}\n")
 
     stem = os.path.splitext(args.plan)[0]
     with open(f"{stem}_rerouted.txt", "w") as handle:
         handle.write("".join(f"{net}\n" for net in new_nets + gaining))
     with open(f"{stem}_cut.txt", "w") as handle:
         handle.write("".join(f"{net}\n" for net in losing))
+    with open(f"{stem}_joined.txt", "w") as handle:
+        handle.write("".join(f"{net} {joined[net][0]} {joined[net][1]}\n" for net in joined_nets))
 
     with open(args.record, "w") as record:
         source = f"reference netlist {args.reference}" if args.reference else "the planned function (saturating increment)"
@@ -761,13 +815,25 @@ def main():
         record.write(f"new_nets                {len(new_nets)}\n")
         record.write(f"nets_gaining_sinks      {len(gaining)}\n")
         record.write(f"nets_losing_sinks_only  {len(losing)}\n")
+        record.write(f"nets_joined_at_mux      {len(joined_nets)}\n")
+        record.write(f"tie_nets_cut            {len(tie_cut)}\n")
+        record.write(f"tie_nets_rerouted       {len(tie_reasons) - len(tie_cut)}\n")
         record.write(f"gaining_with_met4_met5  {len(blocked)}\n")
         record.write(f"nets_over_reach         {len(over_reach)}\n")
         for signal, load, reach in over_reach:
-            record.write(f"  over reach {signal}: {load * 1000:.1f} fF against {reach * 1000:.1f} fF\n")
+            note = ", joined at its hold mux (load as in derivative E plus the stub)" \
+                if names.get(signal) in joined else ""
+            record.write(f"  over reach {signal}: {load * 1000:.1f} fF against {reach * 1000:.1f} fF{note}\n")
         record.write("\nSource of each bit (net, polarity)\n")
         for signal in sorted(names, key=lambda name: int(name[1:])):
-            record.write(f"  bit {int(signal[1:]):>2}  {names[signal]:<40} {'inverted' if signal[0] == 'n' else 'true'}\n")
+            net = names[signal]
+            join = ""
+            if net in joined:
+                instance, pin = joined[net]
+                stub = max(distance(pin_place(instance, pin), place[3]) for place in net_pins(signal)
+                           if place[4] is not None) / units
+                join = f"  joined at {instance}/{pin}, stub {stub:.1f} um"
+            record.write(f"  bit {int(signal[1:]):>2}  {net:<40} {'inverted' if signal[0] == 'n' else 'true':<9}{join}\n")
         record.write("\nFrontier of each flop (hold-mux pin, source net, polarity)\n")
         for entry in bits:
             pins = ", ".join(f"{instance}/{pin}" for instance, pin, _ in entry["pins"])
@@ -791,15 +857,19 @@ def main():
         record.write("\nmet4 and met5 shapes of the touched nets in derivative E\n")
         for net in touched:
             shapes = held_shapes.get(net, [])
-            kind = ("tie net, rerouted" if net in touched_ties else "gains sinks, rerouted") if net in gaining \
-                else "loses sinks, cut at the pin"
-            record.write(f"  {net:<40} {kind:<30} {len(shapes)} shapes\n")
+            if net in tie_reasons:
+                kind = f"tie net, {tie_reasons[net]}"
+            elif net in joined:
+                kind = "loses its hold mux, joined there"
+            else:
+                kind = "gains sinks, rerouted" if net in gaining else "loses sinks, cut at the pin"
+            record.write(f"  {net:<40} {kind:<58} {len(shapes)} shapes\n")
             for shape in shapes:
                 record.write(f"      {shape}\n")
 
     print(f"eco_f_plan: {len(gates)} patch gates ({len(buffers)} buffers) in "
           f"{len({owner['cluster'] for owner in placed.values()})} clusters, {len(new_nets)} new nets,"
-          f" {len(gaining)} nets gain sinks, {len(losing)} only lose sinks")
+          f" {len(gaining)} nets gain sinks, {len(losing)} only lose sinks, {len(joined_nets)} joined at a hold mux")
     if blocked:
         print(f"eco_f_plan: FAIL, nets that gain sinks have met4 or met5 shapes: {', '.join(blocked)}")
         return 1
