@@ -16,6 +16,8 @@ WIDTH = {"li1": 170, "met1": 140, "met2": 140, "met3": 300, "met4": 300, "met5":
 VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
               "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
+MET3_STUB = 1000
+OPENING = 3000
 
 
 # ------------------------------------------------------------------------------
@@ -107,9 +109,10 @@ def inside(point, rects, layer):
     return any(rect_layer == layer and x0 <= x <= x1 and y0 <= y <= y1 for rect_layer, x0, y0, x1, y1 in rects)
 
 
-def cut(statements, removed, kept):
+def cut(statements, removed, kept, join=False):
     """Statements left after the branches that end on the removed pin shapes
-    are taken back to the nearest junction or kept pin."""
+    are taken back to the nearest junction or kept pin, or, to join new
+    sinks there, only the vias onto the removed pins."""
     pieces = []
     for number, statement in enumerate(statements):
         points = statement["points"]
@@ -150,35 +153,82 @@ def cut(statements, removed, kept):
         if b:
             adjacency.setdefault(b, set()).add(index)
 
+    def held(index):
+        _, a, b = edges[index]
+        return b is not None and bool({a[0], b[0]} & {"met4", "met5"})
+
+    def live(node):
+        return [index for index in adjacency[node] if index not in dead]
+
     dead = set()
+    trimmed = {}
+    joins = []
+    left_over = []
     starts = [node for node in adjacency if inside(node[1:], removed, node[0])]
     for start in starts:
+        if join:
+            # The wiring stays down to met2, and its met1 and met2 within
+            # OPENING of the old pin go, so that the pin's new net can reach
+            # it. The new sinks join where the kept wiring now ends.
+            current = start
+            while True:
+                onward = live(current)
+                near = abs(current[1] - start[1]) + abs(current[2] - start[2]) < OPENING
+                if current != start and (len(onward) > 1 or inside(current[1:], kept, current[0])
+                                         or (current[0] not in ("li1", "met1") and not near)
+                                         or current[0] in ("met3", "met4", "met5")):
+                    break
+                wires = [index for index in onward if edges[index][2] is not None]
+                dead.update(index for index in onward if edges[index][2] is None)
+                if len(wires) != 1:
+                    break
+                index = wires[0]
+                a, b = edges[index][1], edges[index][2]
+                dead.add(index)
+                current = b if a == current else a
+            joins.append(current)
+            continue
+
+        # The whole branch back to the junction or a kept pin is followed,
+        # through held met4 jumpers, which stay as drawn.
+        path = []
         current = start
-        while current == start or not inside(current[1:], kept, current[0]):
-            live = [index for index in adjacency[current] if index not in dead and edges[index][2] is not None]
-            patches = [index for index in adjacency[current] if index not in dead and edges[index][2] is None]
-            if len(live) > 1:
+        previous = None
+        while True:
+            onward = [index for index in live(current) if index != previous and index not in path]
+            if current != start and (len(onward) > 1 or inside(current[1:], kept, current[0])):
                 break
-            # The cut stays on met1 to met3: a met4 wire or a via with a met4
-            # pad ends it, so that met4, via4 and met5 keep their shapes.
-            if live and ("met4" in (edges[live[0]][1][0], edges[live[0]][2][0])
-                         or "met5" in (edges[live[0]][1][0], edges[live[0]][2][0])):
+            wires = [index for index in onward if edges[index][2] is not None]
+            path += [index for index in onward if edges[index][2] is None]
+            if len(wires) != 1:
                 break
-            if not live:
-                dead.update(patches)
-                break
-            a, b = edges[live[0]][1], edges[live[0]][2]
-            following = b if a == current else a
-            if inside(following[1:], kept, following[0]):
-                break
-            # A via pad left alone breaks the minimum area, so the wire that
-            # leads to a held met4 via stays.
-            if any(edges[index][2] is not None and "met4" in (edges[index][1][0], edges[index][2][0])
-                   for index in adjacency[following] if index not in dead):
-                break
-            dead.update(patches)
-            dead.add(live[0])
-            current = following
+            index = wires[0]
+            path.append(index)
+            a, b = edges[index][1], edges[index][2]
+            previous = index
+            current = b if a == current else a
+        # Up to the first held met4 jumper the branch goes. The jumper and
+        # the wiring from it back to the junction stay, since the jumper
+        # would otherwise be left floating, and a via3 keeps a short piece
+        # of its met3 wire, because its pad alone is under the minimum area.
+        first = next((number for number, index in enumerate(path) if held(index)), len(path))
+        for index in path[:first]:
+            dead.add(index)
+        if first < len(path):
+            _, a, b = edges[path[first]]
+            node = a if a[0] == "met3" else b
+            for other in path[:first]:
+                _, c, d = edges[other]
+                if d is not None and c[0] == d[0] == "met3" and node in (c, d):
+                    far = d if c == node else c
+                    length = abs(far[1] - node[1]) + abs(far[2] - node[2])
+                    step = min(length, MET3_STUB)
+                    end = (node[1] + (far[1] - node[1]) * step // max(length, 1),
+                           node[2] + (far[2] - node[2]) * step // max(length, 1))
+                    trimmed[other] = (node, ("met3", end[0], end[1]))
+            kept_pieces = [index for index in path[first:] if not held(index) and edges[index][2] is not None]
+            left_over.append(f"met4 jumper at ({a[1]} {a[2]}) and {len(kept_pieces)} pieces of met1 to met3"
+                             f" back to the junction kept, as the jumper would float")
 
     # A via left alone on a kept pin, with no wire above it, goes too.
     changed = True
@@ -210,23 +260,33 @@ def cut(statements, removed, kept):
             if alive:
                 result.append({"layer": statement["layer"], "flags": statement["flags"], "via": None, "rect": None,
                                "points": [(a[1], a[2], None), (b[1], b[2], None)]})
+    for index, (a, b) in trimmed.items():
+        result.append({"layer": "met3", "flags": [], "via": None, "rect": None,
+                       "points": [(a[1], a[2], None), (b[1], b[2], None)]})
     remaining_on_removed = [node for node in adjacency if inside(node[1:], removed, node[0])
                             and any(index not in dead for index in adjacency[node])]
-    return result, len(statements) - len(result), remaining_on_removed
+    return result, len(statements) - len(result), remaining_on_removed, joins, left_over
 
 
 # ------------------------------------------------------------------------------
 # Special wiring
 # ------------------------------------------------------------------------------
 
-def special_text(name, header, statements):
-    """A held net as a special net with the same shapes."""
+def special_text(name, header, statements, pads_only=False):
+    """A held net as a special net with the same shapes. With pads_only,
+    a contact onto li1 is drawn as its met1 pad alone."""
     pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections(header))
     wires = []
     for statement in statements:
         layer = statement["layer"]
         points = statement["points"]
-        if statement["via"]:
+        if pads_only and statement["via"] and statement["via"].startswith("L1M1"):
+            x, y, _ = points[-1]
+            if statement["via"].endswith("_R"):
+                wires.append(f"met1 240 ( {x} {y - 145} 0 ) ( {x} {y + 145} 0 )")
+            else:
+                wires.append(f"met1 240 ( {x - 145} {y} 0 ) ( {x + 145} {y} 0 )")
+        elif statement["via"]:
             x, y, _ = points[-1]
             wires.append(f"{layer} 0 ( {x} {y} ) {statement['via']}")
         elif statement["rect"]:
@@ -286,39 +346,49 @@ def command_cut(args):
     start = Def(args.start)
     patched = Def(args.patched)
     lef = Lef(args.lef)
+    joined = {line.split()[0] for line in read_list(args.joined)} if args.joined else set()
     texts = {}
     record = []
-    for name in read_list(args.nets):
+    join_points = []
+    for name in read_list(args.nets) + sorted(joined):
         if name not in patched.nets:
             raise SystemExit(f"eco_def: net {name} is not in {args.patched}")
         before = set(connections(split_entry(start.net_text(name))[0]))
         header, chunks = split_entry(patched.net_text(name))
         after = set(connections(header))
         gone = before - after
-        if after - before:
+        if after - before and name not in joined:
             raise SystemExit(f"eco_def: net {name} gains pins {sorted(after - before)}, so it cannot be cut")
         if not gone:
             raise SystemExit(f"eco_def: net {name} loses no pin")
         statements = [parse_statement(chunk) for chunk in chunks]
         removed = [rect for instance, pin in gone for rect in pin_rects(start, lef, instance, pin)]
-        kept = [rect for instance, pin in after for rect in pin_rects(start, lef, instance, pin)]
-        result, dropped, left = cut(statements, removed, kept)
+        kept = [rect for instance, pin in after & before for rect in pin_rects(start, lef, instance, pin)]
+        result, dropped, left, joins, left_over = cut(statements, removed, kept, join=name in joined)
         if left:
             raise SystemExit(f"eco_def: net {name} still reaches a removed pin at {left[:3]}")
-        layers = sorted({statements[0]["layer"]} | {s["layer"] for s in statements})
-        lost = sorted({s["layer"] for s in statements} - {s["layer"] for s in result})
         held = [s for s in statements if s["layer"] in ("met4", "met5") or (s["via"] or "").startswith(("M3M4", "M4M5"))]
         held_after = [s for s in result if s["layer"] in ("met4", "met5") or (s["via"] or "").startswith(("M3M4", "M4M5"))]
         if len(held) != len(held_after):
             raise SystemExit(f"eco_def: the cut of {name} would remove met4 or via4 shapes")
+        if name in joined:
+            if len(joins) != 1:
+                raise SystemExit(f"eco_def: net {name} opens at {len(joins)} places, expected one")
+            layer, x, y = joins[0]
+            join_points.append(f"{name} {layer} {x} {y}")
         texts[name] = routing_text(header, result)
-        record.append(f"{name:<40} {len(gone)} pins cut, {dropped} of {len(statements)} routing statements removed"
+        kind = "joined at the via top" if name in joined else "cut"
+        record.append(f"{name:<40} {len(gone)} pins {kind}, {dropped} of {len(statements)} routing statements removed"
                       f" ({', '.join(sorted(f'{instance}/{pin}' for instance, pin in gone))})")
+        record += [f"    left: {item}" for item in left_over]
     with open(args.output, "w") as handle:
         handle.write("\n".join(replace_nets(patched, texts)) + "\n")
     with open(args.record, "w") as handle:
         handle.write("\n".join(record) + "\n")
-    print(f"eco_def: {len(texts)} nets cut at their removed pins")
+    if args.join_points:
+        with open(args.join_points, "w") as handle:
+            handle.write("".join(f"{line}\n" for line in join_points))
+    print(f"eco_def: {len(texts) - len(joined)} nets cut at their removed pins, {len(joined)} opened for joining")
     return 0
 
 
@@ -332,7 +402,8 @@ def command_scratch(args):
     # Window round the rerouted nets' pins
     lef = Lef(args.lef)
     xs, ys = [], []
-    for name in rerouted:
+    joined_names = [line.split()[0] for line in read_list(args.join_points)] if args.join_points else []
+    for name in sorted(rerouted) + joined_names:
         for instance, pin in connections(split_entry(layout.net_text(name))[0]):
             for _, x0, y0, x1, y1 in pin_rects(layout, lef, instance, pin):
                 xs += [x0, x1]
@@ -340,6 +411,14 @@ def command_scratch(args):
     margin = int(args.margin * layout.units)
     window = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
 
+    # A joined net keeps its wiring as special wiring of its own, and only
+    # its new sinks are routed, to a pin placed where it was opened.
+    start = Def(args.start) if args.start else None
+    joins = {}
+    for line in read_list(args.join_points) if args.join_points else []:
+        name, layer, x, y = line.split()
+        joins[name] = (layer, int(x), int(y))
+    pins = []
     held = []
     drop = []
     texts = {}
@@ -347,6 +426,21 @@ def command_scratch(args):
         header, chunks = split_entry(layout.net_text(name))
         if name in rerouted:
             texts[name] = header + " ;"
+            continue
+        if name in joins:
+            escaped = layout.lines[layout.nets[name][0]].split()[1]
+            before = set(connections(split_entry(start.net_text(name))[0]))
+            new = [pair for pair in connections(header) if pair not in before]
+            layer, x, y = joins[name]
+            half = WIDTH[layer] // 2
+            pin_name = f"eco_join_{len(pins)}"
+            pins.append(f"    - {pin_name} + NET {escaped} + DIRECTION INPUT + USE SIGNAL\n"
+                        f"      + LAYER {layer} ( -{half} -{half} ) ( {half} {half} ) + PLACED ( {x} {y} ) N ;")
+            texts[name] = f"    - {escaped} ( PIN {pin_name} ) " + " ".join(f"( {a} {b} )" for a, b in new) \
+                + " + USE SIGNAL ;"
+            # Its old pins are not on the scratch net, so its contacts onto
+            # them would read as shorts.
+            held.append(special_text(escaped, "", [parse_statement(chunk) for chunk in chunks], pads_only=True))
             continue
         statements = [parse_statement(chunk) for chunk in chunks]
         near = any(window[0] <= x <= window[2] and window[1] <= y <= window[3]
@@ -361,6 +455,11 @@ def command_scratch(args):
     count = int(special.group(1)) + len(held)
     end = text.index("END SPECIALNETS")
     text = text[:special.start()] + f"SPECIALNETS {count} ;" + text[special.end():end] + "\n".join(held) + "\n" + text[end:]
+    if pins:
+        header = re.search(r"^PINS (\d+) ;", text, re.M)
+        end = text.index("END PINS")
+        text = text[:header.start()] + f"PINS {int(header.group(1)) + len(pins)} ;" + text[header.end():end] \
+            + "\n".join(pins) + "\n" + text[end:]
     with open(args.output, "w") as handle:
         handle.write(text + "\n")
     print(f"eco_def: {len(rerouted)} nets to route, {len(held)} held nets as special wiring in the window"
@@ -373,16 +472,23 @@ def command_splice(args):
     layout = Def(args.cut)
     routed = Def(args.routed)
     texts = {}
-    for name in read_list(args.nets):
+    joined = [line.split()[0] for line in read_list(args.join_points)] if args.join_points else []
+    for name in read_list(args.nets) + joined:
         if name not in routed.nets:
             raise SystemExit(f"eco_def: {name} is not in the routed scratch DEF")
         header, chunks = split_entry(routed.net_text(name))
         if not chunks:
             raise SystemExit(f"eco_def: {name} has no wiring in the routed scratch DEF")
-        original_header, _ = split_entry(layout.net_text(name))
-        if sorted(connections(original_header)) != sorted(connections(header)):
+        original_header, kept = split_entry(layout.net_text(name))
+        scratch_pins = [pair for pair in connections(header) if pair[0] != "PIN" or not pair[1].startswith("eco_join_")]
+        if name in joined:
+            if not set(scratch_pins) <= set(connections(original_header)) or len(scratch_pins) == len(connections(header)):
+                raise SystemExit(f"eco_def: the joined net {name} has other pins in the routed scratch DEF")
+        elif sorted(connections(original_header)) != sorted(connections(header)):
             raise SystemExit(f"eco_def: {name} has other pins in the routed scratch DEF")
         statements = [parse_statement(chunk) for chunk in chunks]
+        if name in joined:
+            statements = [parse_statement(chunk) for chunk in kept] + statements
         texts[name] = routing_text(original_header, statements)
     with open(args.output, "w") as handle:
         handle.write("\n".join(replace_nets(layout, texts)) + "\n")
@@ -399,6 +505,8 @@ def main():
     cut_parser.add_argument("--patched", required=True, help="DEF after the edit")
     cut_parser.add_argument("--nets", required=True, help="list of nets that only lose pins")
     cut_parser.add_argument("--lef", nargs="+", required=True)
+    cut_parser.add_argument("--joined", help="list of nets whose new sinks join at the removed pin")
+    cut_parser.add_argument("--join-points", help="where each joined net is opened")
     cut_parser.add_argument("--output", required=True)
     cut_parser.add_argument("--record", required=True)
 
@@ -407,12 +515,15 @@ def main():
     scratch_parser.add_argument("--nets", required=True, help="list of nets to route")
     scratch_parser.add_argument("--lef", nargs="+", required=True)
     scratch_parser.add_argument("--margin", type=float, default=60.0, help="um round the pins")
+    scratch_parser.add_argument("--start", help="DEF before the edit, for the new sinks of joined nets")
+    scratch_parser.add_argument("--join-points", help="joined nets and where each was opened")
     scratch_parser.add_argument("--output", required=True)
 
     splice_parser = commands.add_parser("splice", help="routed nets into the cut DEF")
     splice_parser.add_argument("--cut", required=True)
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--nets", required=True)
+    splice_parser.add_argument("--join-points", help="joined nets, whose kept wiring gains the routed stub")
     splice_parser.add_argument("--output", required=True)
 
     args = parser.parse_args()

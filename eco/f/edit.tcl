@@ -143,7 +143,7 @@ if {$placed} {
     set record [open $REPORTS_DIR/${name}_timing.rpt w]
     set worst_slew 0.0
     set worst_net ""
-    foreach net_name $eco_rerouted {
+    foreach net_name [concat $eco_rerouted $eco_joined $eco_cut] {
         foreach iterm [[net_of $net_name] getITerms] {
             set pin_name [$iterm getName /]
             set slew [get_property [get_pins $pin_name] slew_max]

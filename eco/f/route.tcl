@@ -17,6 +17,27 @@ foreach lef $SRAM_LEFS {
 }
 read_def $scratch_def
 
+# A joined net's kept wiring comes in as its own special wiring, and the net
+# is routed as a signal net from the pin at its opening to its new sinks.
+set block [ord::get_db_block]
+set channel [open [setting_from_env ECO_JOINED build/eco_f/plan_joined.txt]]
+set joined_lines [split [string trim [read $channel]] "\n"]
+close $channel
+foreach line $joined_lines {
+    set net_name [lindex $line 0]
+    if {$net_name eq ""} {
+        continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+    }
+    if {$net eq "NULL" || [llength [$net getSWires]] == 0 || [llength [$net getBTerms]] != 1} {
+        error "joined net $net_name lacks its kept wiring or its opening pin in the scratch layout"
+    }
+    $net clearSpecial
+}
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

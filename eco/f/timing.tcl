@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set record [open $REPORTS_DIR/timing.rpt w]
 set worst_slew 0.0
 set worst_pin ""
-foreach net_name $eco_rerouted {
+foreach net_name [concat $eco_rerouted $eco_joined $eco_cut] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
