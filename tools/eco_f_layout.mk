@@ -39,7 +39,8 @@ $(ECO_F_TRIAL)/reports/trial_timing.rpt: $(PLACED_E).odb $(ECO_F_SCRIPTS) $(call
 	$(ECO_F_ENV) RESULTS_DIR=$(ECO_F_TRIAL) REPORTS_DIR=$(ECO_F_TRIAL)/reports ECO_START=$(PLACED_E).odb \
 	    ECO_PLAN=$(ECO_F_TRIAL)/plan.tcl ECO_NAME=trial ECO_PLACED=1 \
 	    $(ECO_F_RUN) -log $(ECO_F_TRIAL)/trial.log eco/f/edit.tcl
-	grep -E "^(function_source|patch_gates|buffers|clusters_used|nets_over_reach)" $(ECO_F_TRIAL)/reports/plan.rpt
+	grep -E "^(function_source|patch_gates|buffers|clusters_used|nets_joined|tie_nets|nets_over_reach)" \
+	    $(ECO_F_TRIAL)/reports/plan.rpt
 	grep -E "^worst_" $@
 
 # ------------------------------------------------------------------------------
@@ -50,30 +51,36 @@ $(ECO_F_DIR)/patched.odb: $(ECO_F_START).odb $(ECO_F_SCRIPTS) $(call stamp,eco/f
                           $(wildcard $(ECO_F_REFERENCE))
 	@mkdir -p $(ECO_F_DIR)/reports
 	$(call eco_f_plan,$(ECO_F_START),$(ECO_F_DIR))
-	cat $(ECO_F_DIR)/plan_rerouted.txt $(ECO_F_DIR)/plan_cut.txt > $(ECO_F_DIR)/plan_changed.txt
+	cut -d " " -f 1 $(ECO_F_DIR)/plan_rerouted.txt $(ECO_F_DIR)/plan_cut.txt $(ECO_F_DIR)/plan_joined.txt \
+	    > $(ECO_F_DIR)/plan_changed.txt
 	$(ECO_F_ENV) ECO_START=$(ECO_F_START).odb ECO_PLAN=$(ECO_F_DIR)/plan.tcl ECO_NAME=patched \
 	    $(ECO_F_RUN) -log $(ECO_F_DIR)/edit.log eco/f/edit.tcl
 
 $(ECO_F_DIR)/scratch_routed.def: $(ECO_F_DIR)/patched.odb $(call stamp,scripts/eco_def.py eco/f/route.tcl)
 	python3 scripts/eco_def.py cut --start $(ECO_F_START).def --patched $(ECO_F_DIR)/patched.def \
-	    --nets $(ECO_F_DIR)/plan_cut.txt --lef $(ECO_F_LEF) --output $(ECO_F_DIR)/cut.def \
+	    --nets $(ECO_F_DIR)/plan_cut.txt --joined $(ECO_F_DIR)/plan_joined.txt \
+	    --join-points $(ECO_F_DIR)/join_points.txt --lef $(ECO_F_LEF) --output $(ECO_F_DIR)/cut.def \
 	    --record $(ECO_F_DIR)/reports/cut.rpt
 	python3 scripts/eco_def.py scratch --cut $(ECO_F_DIR)/cut.def --nets $(ECO_F_DIR)/plan_rerouted.txt \
+	    --start $(ECO_F_START).def --join-points $(ECO_F_DIR)/join_points.txt \
 	    --lef $(ECO_F_LEF) --output $(ECO_F_DIR)/scratch.def
 	$(ECO_F_ENV) ECO_SCRATCH=$(ECO_F_DIR)/scratch.def ECO_ROUTED=$(ECO_F_DIR)/scratch_routed.def.part \
-	    ECO_NETS=$(ECO_F_DIR)/plan_changed.txt $(ECO_F_RUN) -log $(ECO_F_DIR)/route.log eco/f/route.tcl
+	    ECO_NETS=$(ECO_F_DIR)/plan_changed.txt ECO_JOINED=$(ECO_F_DIR)/plan_joined.txt \
+	    $(ECO_F_RUN) -log $(ECO_F_DIR)/route.log eco/f/route.tcl
 	mv $@.part $@
 
 $(ECO_F_DIR)/final.odb: $(ECO_F_DIR)/scratch_routed.def $(call stamp,eco/f/final.tcl)
 	python3 scripts/eco_def.py splice --cut $(ECO_F_DIR)/cut.def --routed $(ECO_F_DIR)/scratch_routed.def \
-	    --nets $(ECO_F_DIR)/plan_rerouted.txt --output $(ECO_F_DIR)/final.def
+	    --nets $(ECO_F_DIR)/plan_rerouted.txt --join-points $(ECO_F_DIR)/join_points.txt \
+	    --output $(ECO_F_DIR)/final.def
 	$(ECO_F_ENV) ECO_FINAL_DEF=$(ECO_F_DIR)/final.def $(ECO_F_RUN) -log $(ECO_F_DIR)/final.log eco/f/final.tcl
 
 $(eval $(call gds_rule,$(ECO_F_DIR)))
 
 .PHONY: eco-f eco-f-trial
 eco-f:       $(ECO_F_DIR)/final.gds
-	grep -E "^(function_source|patch_gates|buffers|clusters_used|nets_over_reach)" $(ECO_F_DIR)/reports/plan.rpt
+	grep -E "^(function_source|patch_gates|buffers|clusters_used|nets_joined|tie_nets|nets_over_reach)" \
+	    $(ECO_F_DIR)/reports/plan.rpt
 	cat $(ECO_F_DIR)/reports/route.rpt
 eco-f-trial: $(ECO_F_TRIAL)/reports/trial_timing.rpt
 
