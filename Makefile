@@ -421,6 +421,8 @@ sram-inputs-final-f: $(FINAL_F).odb
 	PLACED_DEF=$(FINAL_F).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
 
 floorplan-final-f: $(FINAL_F).odb
+	awk '/^Patch gates/ {table = 1; next} table && NF == 0 {table = 0} table && $$3 ~ /^spare_/ {print $$3}' \
+	    $(ECO_F_DIR)/reports/plan.rpt > $(ECO_F_DIR)/spares_used.txt
 	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(ECO_F_DIR)/spares_used.txt \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 

@@ -246,6 +246,24 @@ if {$spare_pitch ne ""} {
     odb::dbChip_destroy [[ord::get_db] getChip]
 }
 
+# A metal-only ECO rewires the spares that it uses, which keep their master
+# and place. It names them in a list of its own.
+set used_spares {}
+set used_file [input_path SPARES_USED ""]
+if {$used_file ne ""} {
+    if {![file readable $used_file]} {
+        puts "FAIL input: $used_file cannot be read"
+        exit 1
+    }
+    set stream [open $used_file]
+    set used_spares [lsort -unique [split [string trim [read $stream]]]]
+    close $stream
+    if {[llength $used_spares] == 0} {
+        puts "FAIL input: $used_file names no spare"
+        exit 1
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Placed layout
 # ------------------------------------------------------------------------------
@@ -907,6 +925,9 @@ if {$spare_pitch ne ""} {
             lappend changed "$name is $now_master at $now_location $now_orient"
             continue
         }
+        if {$name in $used_spares} {
+            continue
+        }
         set free_pins {}
         if {[regexp {sd[a-z]+_[0-9]+_[0-9]+$} $name]} {
             set free_pins {CLK SCD SCE Q}
@@ -929,8 +950,15 @@ if {$spare_pitch ne ""} {
             lappend changed "$name added"
         }
     }
-    check spare_kept [expr {[dict size $placed_spares] > 0 && [llength $changed] == 0}] \
-        "[dict size $placed_spares] spares of the spare stage, [llength $changed] changed [lrange $changed 0 4]"
+    set unknown {}
+    foreach name $used_spares {
+        if {![dict exists $placed_spares $name]} {
+            lappend unknown $name
+        }
+    }
+    check spare_kept [expr {[dict size $placed_spares] > 0 && [llength $changed] == 0 && [llength $unknown] == 0}] \
+        "[dict size $placed_spares] spares of the spare stage, [llength $used_spares] rewired by an ECO,\
+        [llength $changed] changed [lrange $changed 0 4], [llength $unknown] named but no spare [lrange $unknown 0 2]"
 
     lassign $spare_cluster_band clusters_min clusters_max
     check spare_count [expr {[dict size $clusters] >= $clusters_min && [dict size $clusters] <= $clusters_max}] \
