@@ -406,6 +406,13 @@ sram-inputs-final-e: $(FINAL_E).odb
 floorplan-final-e: $(FINAL_E).odb
 	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_E).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# The worst static IR-drop nodes of stepping B and derivative E, each with its
+# distance to the nearer die edge, where the met5 straps are fed.
+.PHONY: ir-worst-nodes
+ir-worst-nodes:
+	python3 scripts/ir_worst_nodes.py --ir-dir $(SIGNOFF_DIR)/rrp_b/ir --die-width 2610.50
+	python3 scripts/ir_worst_nodes.py --ir-dir $(SIGNOFF_DIR)/rrp_e/ir --die-width 2291.72
+
 # Stepping F keeps derivative E's cells and chains, so its checks read E's
 # chain order and targets. The spares that the ECO used may take new nets.
 .PHONY: scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f
