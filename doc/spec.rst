@@ -573,8 +573,10 @@ FLOORPLAN_ARRANGEMENT    released    compact    macro arrangement of section 10.
 TABLE_GAP                235.0       90.0       lane 1 to table, edge to edge, in um
 =======================  ==========  =========  ==========================================
 
-Steppings A, B and D and the 12.0 ns grade build from their own settings,
-and their layouts do not change.
+The file also holds the derivative's own spare settings (section 10.9),
+repair modes (section 10.10) and reset-arc input transitions for its timing
+views. Steppings A, B and D and the 12.0 ns grade build from their own
+settings, and their layouts do not change.
 
 10.2 Outline
 ------------
@@ -707,8 +709,36 @@ the met5 drop stays about level, while the logic current per unit of core
 area rises by about 30 %, which raises the met4 and rail drops. The drop was
 therefore expected to stay level or rise, inside the 3 % limit. The sign-off
 of run 17 gives 0.745 % on VDD and 0.782 % on VSS, against 0.883 % and
-0.647 % for stepping B in run 15. VSS rose as expected. The fall on VDD is
-not explained by this estimate.
+0.647 % for stepping B in run 15. VSS rose as expected, and VDD fell.
+
+The fall on VDD comes from the places of the SRAMs, which draw most of the
+current. ``make ir-worst-nodes`` lists the worst nodes of each rail with
+their distance to the nearer die edge, where the met5 straps are fed. It
+was run on the sign-off of stepping B in release 1.4 (run 18) and on that
+of derivative E. The worst nodes are given below.
+
+=====  ===========  ======================  ==============  =========  =======
+Rail   Layout       Node                    From fed edge   Drop       Share
+=====  ===========  ======================  ==============  =========  =======
+VDD    stepping B   table SRAM              998.9 um        15.89 mV   0.883 %
+VDD    stepping B   lane 1 SRAM             795.1 um        14.89 mV
+VDD    E, run 17    lane 1 SRAM             795.1 um        13.42 mV   0.745 %
+VDD    E, run 17    table SRAM              825.0 um        12.83 mV
+VDD    E, run 23    lane 1 SRAM             795.1 um        13.53 mV   0.751 %
+VSS    stepping B   lane 3 SRAM             795.1 um        11.65 mV
+VSS    E, run 17    low aligner SRAM        795.1 um        14.08 mV   0.782 %
+VSS    E, run 17    lane 3 SRAM             795.1 um        13.93 mV
+VSS    E, run 23    low aligner SRAM        795.1 um        14.20 mV   0.789 %
+=====  ===========  ======================  ==============  =========  =======
+
+In stepping B the table stands at x 1611.6 um, near the middle of the die,
+and its node is the farthest of any SRAM from a fed edge. The compact
+arrangement moves the table to 825.0 um from the east edge, so no SRAM of
+the derivative stands as far from a fed edge as stepping B's table, and the
+worst VDD node becomes lane 1's SRAM, whose distance is the same in both
+layouts. On VSS the worst nodes stand at the same distance in both, but
+each met5 strap carries more current in the derivative (seven straps a net
+against eight, for the same power), so the drop rises.
 
 10.5 Pins
 ---------
@@ -797,8 +827,9 @@ E with the table about 30 um west        fails strap_clearance
 E with the aligner SRAMs swapped         fails macro_places
 =======================================  ==========================
 
-On the routed layout of run 16 the check gives 48 items passed and none
-failed.
+On the routed layout of run 16 the check gave 48 items passed and none
+failed. The spare items of section 10.9 raise that to 56, all of which pass
+on the final layout of run 23.
 
 10.8 Sign-off
 -------------
@@ -806,37 +837,191 @@ failed.
 The sign-off configuration ``signoff/rrp_e.toml`` includes the locked
 limits of the derivative, which equal stepping B's with the derivative's
 die-area goal. Its design is stepping D's patched copy, and it has no
-frozen table, because the derivative is a new implementation. In run 17
-the sign-off command passed ``rrp_e`` (SIGNOFF PASS with ``--record``, 29
-checks passed). Its main figures are given below beside stepping B's of
-run 15. The outline is given in section 10.2 and the IR drop in section
-10.4.
+frozen table, because the derivative is a new implementation. The sign-off
+command passed ``rrp_e`` first on the layout without spares (run 17,
+repeated by release 1.4 in run 18), and then on the final layout with spare
+clusters and the shift-mode hold repair (run 23, SIGNOFF PASS with
+``--record``, 29 checks passed). The main figures are given below beside
+stepping B's of run 18. The outline is given in section 10.2, the IR drop
+in section 10.4, the spares in section 10.9 and the hold repair and skew in
+section 10.10.
 
-=================================  ====================  ====================
-Figure                             Stepping B, run 15    Derivative E, run 17
-=================================  ====================  ====================
-Placed utilization                 49.3 %                64.0 %
-Placed cells                       38,558                39,428
-Wirelength                         1,940,724 um          1,936,971 um
-Setup, every mode and corner       +0.847 ns             +0.792 ns
-Hold, every mode and corner        +0.084 ns             +0.030 ns
-Workload power                     103.2 mW              102.6 mW
-Latency, throughput                120, 96 cycles        120, 96 cycles
-DRC, LVS                           clean                 clean
-=================================  ====================  ====================
+=================================  ====================  ====================  ====================
+Figure                             Stepping B, run 18    E, runs 17 and 18     E, run 23
+=================================  ====================  ====================  ====================
+Placed utilization                 49.3 %                64.0 %                64.5 %
+Placed cells                       38,558                39,428                41,497
+Wirelength                         1,940,724 um          1,936,971 um          1,996,456 um
+Setup, every mode and corner       +0.847 ns             +0.792 ns             +0.643 ns
+Hold, every mode and corner        +0.084 ns             +0.030 ns             +0.125 ns
+Workload power                     103.2 mW              102.6 mW              104.5 mW
+Latency, throughput                120, 96 cycles        120, 96 cycles        120, 96 cycles
+DRC, LVS                           clean                 clean                 clean
+=================================  ====================  ====================  ====================
 
 The worst setup slack is in the functional mode at the slow corner. The
-worst hold slack is in shift mode at the fast corner, from the input
-``bx_number[9]`` to ``u_accept_queue.number_capture[9]`` on ``clk``. The
-flow's constraints cut ``bx_accept`` and ``bx_number`` into ``clk``, so the
-flow never repairs this path, and its slack rests on the difference in clock
-arrival alone.
+worst hold slack of run 23 is at the fast corner in both modes, from
+``g_lane[0].u_fill.flight2_word[4]`` to the scan input of
+``g_lane[0].u_fill.write_word[12]``.
 
-The project's own checks pass on the routed layout of run 16. Its placed and
+The project's own checks pass on the routed layout of run 23. Its placed and
 routed netlists are equivalent to the patched RTL, the scan shift
-simulation passes through all eight chains (three of 1,043 and five of
-1,042 flops, 8,339 in all), the four-state reset simulation of the routed
-netlist passes, and the SRAM input check passes its 7 items.
+simulation passes through all eight chains of 1,056 flops, the four-state
+reset simulation of the routed netlist passes, the SRAM input check passes
+its 7 items and the floorplan check its 56.
+
+10.9 Spare cells
+----------------
+
+Derivative E carries spare clusters, so that a later change of function can
+be made in the metal and via masks alone, with every base-layer mask kept.
+The spare stage (``flow/spares.tcl``) places them at the start of the
+stitching stage, after global placement and before the chains are stitched,
+from the ``SPARE_*`` settings of ``flow/settings_e.tcl``. Steppings A, B
+and D set no spare pitch, and their layouts do not change.
+
+Every point of a 100 um grid over the core takes a cluster where the
+cluster, with 5 um of clearance, lies clear of every macro halo, every
+dout1 strip, every capture region and every channel under soft blockage.
+The grid gives 85 clusters in the central channel, 16 in the north row
+(the north-east corner) and 8 in the south row (between lane 3 and the low
+aligner SRAM). Each cluster is three rows of cells packed past the taps and
+placed FIRM, and holds the 19 cells below.
+
+===========  =====  =====================================
+Cell         Count  Use
+===========  =====  =====================================
+sdfrtp_1     1      scan flop with asynchronous reset
+mux2_2       1      selection
+a21oi_2      1      AND-OR, or NAND with one input low
+o21ai_2      1      OR-AND, or NOR with one input low
+xor2_1       2      sums and comparisons
+xnor2_1      2      sums and comparisons
+inv_2        2      inversion
+nand2_2      2      NAND, AND with an inverter
+nor2_2       2      NOR, OR with an inverter
+buf_4        2      drive of long nets
+diode_2      2      antenna repair
+conb_1       1      tie cell of the cluster's inputs
+===========  =====  =====================================
+
+The spares of run 23 are given below. Starting utilization is read before
+the spares exist, and the spare area is given beside it.
+
+=================================  ==========
+Figure                             Value
+=================================  ==========
+Clusters                           109
+Spare cells                        2,071
+Spare flops                        109
+Spare area                         16,502 um2
+Share of the core                  0.55 %
+Starting utilization               0.5994
+Starting utilization with spares   0.6048
+=================================  ==========
+
+A mix of four buf_4 and three nand2_2 a cluster was tried for stepping F's
+patch and taken back, because the layout's repair and clock tree did not
+stand it (run 20).
+
+Each spare is named with the prefix ``spare_``, its cluster, its cell and an
+index, for example ``spare_c017_xor2_1_0``. The spare gates, tie cells and
+tie nets are dont_touch. Every gate input is held by the cluster's
+``conb_1``, and no gate output drives a net. The spare flop is not
+dont_touch, because the tree builder must reach it. Its clock is ``clk``
+from the tree, D is tied low and RESET_B high, and its SCE pin takes the
+scan-enable branch of the nearest scan flop. It is stitched into the chains
+like every other flop, so the eight chains hold 1,056 flops each (8,448, of
+which 109 are spares), and a later change that uses a spare flop keeps full
+scan. The scan shift simulation shifts through every chain with the spares
+in place.
+
+With scan enable at 0 a spare gate drives nothing and a spare flop drives
+only the scan input of the next flop in its chain, so neither is
+observable. The equivalence proofs (``make equiv-e``) hold scan enable at 0
+and let registers match freely. The 109 spare flops are registers of the
+netlist with no partner in the RTL (8,455 registers in the RTL, 8,540 in
+the routed netlist), and no point may stand on one side alone. Because a
+free match names no register, the proof script also reads the netlist and
+refuses it unless every spare flop has D on its cluster's low tie net,
+RESET_B on the high one, and an output that reaches only scan inputs and
+``scan_out``. ``make equiv-e-spare-cases`` shows that check refusing a copy
+with a real register's D on a spare flop's output, a copy that drives
+``req_valid`` from a spare flop's output, and a copy with a spare flop's D
+on the high tie.
+
+The floorplan check holds the spares of the derivative to the items below.
+
+==================  ==========================================================
+Item                Rule
+==================  ==========================================================
+``spare_names``     every cell and net with the prefix belongs to a cluster
+``spare_mix``       every cluster holds exactly the mix above
+``spare_keepouts``  no spare in a halo, dout1 strip, capture region or
+                    soft-blocked channel
+``spare_grid``      clusters on the 100 um pitch, within 10 um
+``spare_regions``   clusters in the channel and in the north and south rows,
+                    each 0.6 to 1.1 of the grid points of its free area, and
+                    every free site within 140 um of a cluster
+``spare_kept``      master, place, orientation and gate-pin nets as the spare
+                    stage wrote them
+``spare_count``     100 to 120 clusters
+``spare_area``      at most 0.0075 of the core
+==================  ==========================================================
+
+``spare_kept`` lets the clock, scan input, scan enable and output of a
+spare flop change net, since the tree, hold repair and scan-enable tree may
+buffer them. A spare that a metal-only ECO lists as used may take new nets,
+but keeps its master and place. ``make floorplan-e-cases`` fails
+``spare_mix`` on a layout with a spare cell removed, ``spare_names`` on one
+with a spare renamed, ``spare_keepouts`` on one with a spare moved into a
+halo, and ``spare_kept`` on one with a tie input moved.
+
+10.10 Hold in shift mode and clock skew
+---------------------------------------
+
+In shift mode the tester drives ``bx_accept`` and ``bx_number`` on ``clk``,
+and the bx_clk registers capture them on ``clk`` through the clock mux. The
+flow's constraints cut these inputs into ``clk``, so no repair of the flow
+timed those paths, and the worst hold slack of run 17 was +0.030 ns, from
+``bx_number[9]`` to ``u_accept_queue.number_capture[9]`` at the fast
+corner. The clock-tree and global-route stages of the derivative therefore
+time the shift constraints as a second mode at the slow and fast corners
+(``REPAIR_MODES`` in its settings) and repair hold in both modes with the
+flow's 0.15 ns margin after their usual repairs, with the flow's setup
+checks in force. The functional constraints are not added, because they
+time no path that the flow's constraints leave out. Steppings A, B and D
+set no repair modes. The worst hold slack at sign-off is given below.
+
+=================================  =========  =========
+Layout                             Hold       Run
+=================================  =========  =========
+Without spares, no shift repair    +0.030 ns  17 and 18
+Without spares, shift repair       +0.106 ns  22
+Final, spares and shift repair     +0.125 ns  23
+=================================  =========  =========
+
+The derivative's clock skew is higher than stepping B's (0.208 ns). Its
+cause is read from the clock report, which names the earliest and latest
+``clk`` registers with the tree between each of them and the port. The
+``clk`` pin stands in the north-east corner, the only free part of the
+north edge, because the table fills the north row. The tree's root is
+therefore 1,540 um east of the lane 0 registers at the west end, which are
+reached through eight cells and come earliest. The aligner's capture
+registers in the strip under the aligner SRAMs at the south-east corner come
+last, through eleven cells, among them a clkbuf_4 that drives 220 um along
+the strip. They also hold the latest port register, so they set the port
+skew as well. Stepping B's root stands on the north edge 997 um from the
+west end of its 2,610 um die.
+
+Of the 19 tree settings tried on the derivative's placement (run 22), the
+three that cut the skew each cost setup slack, hold slack or port skew, and
+the effect was not monotonic (a slew aim of 0.18 ns gave 0.277 ns of skew,
+0.17 ns gave 0.335 ns). The derivative therefore keeps stepping A's tree
+settings. A real cut needs the ``clk`` pin nearer the middle of the north
+edge, and the derivative's pins do not change. The final layout gives
+0.318 ns of skew and 0.163 ns of port skew (run 23), against 0.319 ns and
+0.179 ns in run 17.
 
 11 Stepping F
 =============
