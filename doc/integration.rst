@@ -107,8 +107,8 @@ strap, on the west and east edges (16 pin shapes for each supply, 14 in
 derivative E). The block's share of the static IR-drop limit is 3 % of the
 supply on each rail, counted inside the block from those feed points, with
 9 mW for each of the seven SRAM macros. The drops of run 15 (release 1.3) and
-those of derivative E in run 17 are given below, with the workload run at
-each clock.
+those of derivative E's final layout in run 23 are given below, with the
+workload run at each clock.
 
 ================  ===========  ========  ========
 Stepping          Workload     VDD       VSS
@@ -117,7 +117,7 @@ A, 13.2 ns        101.7 mW     0.87 %    0.64 %
 B, 12.7 ns        103.2 mW     0.88 %    0.65 %
 B, 12.0 ns        105.5 mW     0.90 %    0.66 %
 D, 12.7 ns        103.2 mW     0.88 %    0.65 %
-E, 12.7 ns        102.6 mW     0.745 %   0.782 %
+E, 12.7 ns        104.5 mW     0.751 %   0.789 %
 ================  ===========  ========  ========
 
 The chip grid's own drop to the feed points adds to the block's and must
@@ -127,7 +127,8 @@ rest on the SRAMs' typical-only views and are estimates.
 5 Test
 ======
 
-Full scan uses eight chains of 1,042 or 1,043 flops (8,339 in all).
+Full scan uses eight chains of 1,042 or 1,043 flops (8,339 in all), and
+eight chains of 1,056 in derivative E (section 9.3).
 ``scan_mode`` is held at 1 for all of test, and ``scan_en`` selects shift.
 In ``scan_mode`` every flop is clocked by ``clk`` and every reset comes
 straight from its pin.
@@ -534,32 +535,63 @@ aligner SRAM.
 --------------------------
 
 Derivative E has a clock tree of its own, so the insertion delays of
-section 2 do not hold for it. Its figures are given below in the form of
-section 2, in ns, from the clock reports of its final layout in the
-functional mode (run 16). It has 215 port registers on ``clk``. The tree is
-about 0.2 ns later than stepping A's at the slow corner, and its skew over
-all registers is 0.293 ns there. The port registers deviate from the mean
-by 0.127 ns at most, inside the 0.300 ns limit.
+section 2 do not hold for it. The mean clock arrival at the registers of
+each clock, counted from the ``clk`` pin in the functional mode, is given
+below in ns. It comes from the sign-off of the final layout
+(``build/signoff/rrp_e/report.json`` of run 23). The shift mode gives the
+same arrival on ``clk`` within 0.001 ns.
 
-==========  ========  ===============  =====  =====  =====  =====
-Derivative  Corner    Sinks            Min    Mean   Max    Skew
-==========  ========  ===============  =====  =====  =====  =====
-E           slow      8,088 registers  3.435  3.569  3.728  0.293
-E           slow      14 SRAM pins     3.488  3.602  3.678  0.190
-E           slow      215 port regs    3.504  3.576  3.697  0.192
-E           typical   8,088 registers  1.890  1.967  2.069  0.179
-E           typical   14 SRAM pins     1.916  1.992  2.039  0.123
-E           typical   215 port regs    1.916  1.982  2.050  0.134
-E           fast      8,088 registers  1.254  1.313  1.382  0.128
-E           fast      14 SRAM pins     1.274  1.327  1.367  0.093
-E           fast      215 port regs    1.273  1.327  1.362  0.088
-==========  ========  ===============  =====  =====  =====  =====
+===========  ======  =======  ======
+Clock        Slow    Typical  Fast
+===========  ======  =======  ======
+clk          3.604   2.001    1.336
+bx_clk       1.304   0.728    0.491
+clk_axi      3.622   1.993    1.331
+===========  ======  =======  ======
 
-Its eight scan chains (three of 1,043 and five
-of 1,042 flops) are stitched on its own layout, so its test patterns are its
-own.
+Its skew over all registers is 0.318 ns, and the port registers deviate
+from the mean by 0.163 ns at most. The ``clk`` pin stands in the north-east
+corner, far from the lane registers at the west end, which sets most of
+that skew (section 10.10 of the specification).
+
+Its eight scan chains hold 1,056 flops each (8,448 in all, 109 of them the
+spare flops of section 9.4). They are stitched on its own layout, so its
+test patterns are its own.
 
 The chip grid feeds the derivative at both ends of each of its seven met5
 straps a supply, on the west and east edges. Its feed pins and IR drop are
-given in section 4. Its slow view fails the hand-off view check on the
-reset bound of ``s_axi_aresetn`` alone (section 7.3).
+given in section 4. Its timing views pass the hand-off view check with
+rise and fall tables on the reset arcs (section 7.3).
+
+9.4 Spare cells
+---------------
+
+Derivative E carries 109 spare clusters for later changes made in the metal
+and via masks alone. They stand on a 100 um grid over the standard-cell
+area, clear of the macro halos, the dout1 strips, the capture regions and
+the channels under soft blockage: 85 in the central channel, 16 in the
+north-east corner and 8 between lane 3 and the low aligner SRAM. Every free
+site lies within 140 um of a cluster. Each cluster holds two inv_2, two
+nand2_2, two nor2_2, two xor2_1, two xnor2_1, one a21oi_2, one o21ai_2, one
+mux2_2, two buf_4, two diode_2, one sdfrtp_1 and the conb_1 that ties their
+inputs (2,071 cells, 16,502 um2).
+
+A later metal-only change may use any spare gate, buffer or diode by
+cutting its inputs from the tie net and wiring new nets in met1 to met3,
+and it may use a spare flop as a register of its logic. It must not add,
+remove, resize or move a cell. Every spare is named with the prefix
+``spare_``, its cluster, its cell and an index (for example
+``spare_c017_xor2_1_0``), and the cluster places are listed in the spare
+stage's record of the layout (``reports/5_spares.rpt``).
+
+The spare flops are scan flops with asynchronous reset, clocked by ``clk``
+from the tree, with D tied low and RESET_B tied high. They are stitched into
+the eight chains like every other flop, so every chain of the derivative is
+1,056 flops long, and a change that uses a spare flop keeps full scan. In
+functional mode a spare flop holds 0 and drives only the scan input of the
+next flop in its chain.
+
+Stepping F, the first such change, takes its views from
+``build/handoff/f``. It shares derivative E's abstract, and ``make
+handoff`` stops when stepping F's LEF differs from derivative E's.
+
