@@ -21,7 +21,12 @@ stepping D is verified and signed off. The derivative E plan review read
 the plan's section on derivative E with the requirements and the released
 project. It recomputed the outline (489 rows, a die of 3,122,973 um2),
 worked the channels, strips and pin sections through, found them sound,
-and gave F1 to F5.
+and gave F1 to F5. The stepping F plan review read the plan's section on
+derivative E's spare cells and stepping F with the requirements, the
+released project and the sign-off command's documentation. It worked the
+strict threshold through the peak finder at thresholds 0, 1, 2, 5100 and
+8191, found that exactly the 13 search-threshold bits differ between the
+functions, and gave G1 to G3.
 Each finding below gives the failing case, its severity, the fix
 and the test or run that covers it. Run names are testbench runs
 (``+test=NAME``) or flow and check scripts.
@@ -376,7 +381,9 @@ and the test or run that covers it. Run names are testbench runs
      - The plan expects the drop to stay level or rise, inside 3 %.
      - the sign-off of run 17, with 0.745 % on VDD and 0.782 % on VSS
        against 3 %. VSS rose from stepping B's 0.647 %, and VDD fell from
-       0.883 %, which the corrected plan did not expect.
+       0.883 %, because no SRAM of the derivative stands as far from a fed
+       edge as stepping B's table (``make ir-worst-nodes``, specification
+       section 10.4). The final layout gives 0.751 % and 0.789 % (run 23).
    * - F4
      - The released check wants flush macros at four corners. Nothing stands
        at the derivative's north-east corner, so the check fails on a
@@ -399,3 +406,52 @@ and the test or run that covers it. Run names are testbench runs
      - the derivative's floorplan check, with a starting utilization of
        0.5994 (run 16), and the case ``stepping_a`` of ``make
        floorplan-e-cases``, which fails ``starting_utilization``
+   * - G1
+     - The copy plus one, saturating, needs about 44 cells, 12 of them
+       XOR-type. With one xor2 and one xnor2 a cluster on a 150 um grid, the
+       patch spreads over five or six clusters, the farthest 150 to 240 um
+       from the flops. That wire is 26 to 42 fF, where an xor2_1 or a21oi_1
+       reaches the 0.5 ns slew limit at 13.5 fF at the slow corner, and no
+       cell may be added or resized.
+     - high
+     - A 100 um grid (109 clusters) with two xor2_1, two xnor2_1 and two
+       buf_4 a cluster and drive-2 nand2, nor2, a21oi and o21ai. Long patch
+       nets are driven through a spare buf_4. The spare plan is judged by a
+       trial mapping of stepping F's patch before derivative E's spares are
+       fixed. The first mapping failed, so each bit slice is now mapped
+       beside its hold mux and joins the copy's net there. A mix of four
+       buf_4 and three nand2_2 was tried and taken back, because the layout
+       did not stand it.
+     - the trial mapping and its slew and timing (``make eco-f-trial`` and
+       ``make eco-f-timing``, runs 20 and 21), and the electrical and slack
+       items of ``rrp_f``. The first mapping gave 1.005 ns on 7 of 105 nets
+       routed, and the second 0.637 ns on 1 of 78, so the electrical item
+       of ``rrp_f`` still failed on that net. The final mapping on
+       derivative E's final layout is run 21's.
+   * - G2
+     - The released load wires bits 12 to 1 of the copy straight into the
+       hold muxes. The patch detaches them there, and rerouting a whole net
+       whose route has a met4 segment changes met4, so the held layers item
+       and the mask list both fail.
+     - medium
+     - A net that only loses a sink keeps its wiring and is cut at the pin
+       end on met1 to met3, back to a held met4 jumper where it meets one.
+       The met4 and met5 shapes of every touched net are listed from E's
+       DEF before the mapping, and a layer that must change leaves the held
+       list only with a written reason.
+     - the frozen item of ``rrp_f`` with met4, via4 and met5 held (9 of 9
+       passed in run 21), and the mask list of ``make masks-f``, in which
+       only mcon, met1, via, met2, via2 and met3 differ. ``make masks-case``
+       must fail on new poly, li1 and met4 shapes.
+   * - G3
+     - Spare flops kept off the chains would put an unscanned register into
+       the design as soon as a later change used one, and the scan checks,
+       which count only scan cells, would still pass.
+     - low
+     - The spare flops are sdfrtp_1 scan flops with asynchronous reset,
+       placed before scan stitching and stitched into the eight chains like
+       every other flop.
+     - the scan shift simulation through every chain of derivative E (``make
+       scan-shift-final-e``, eight chains of 1,056 flops, SCAN PASS in run
+       23) and of stepping F (``make scan-shift-final-f``, on the same
+       chains, not yet run on stepping F's final layout)
