@@ -91,32 +91,9 @@ repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
-# Hold in the sign-off modes that the flow's constraints leave out. Each mode
-# is timed at both corners beside the flow's own, so the pass keeps the setup
-# slack of every mode. The first set_mode drops the constraints read so far,
-# so the flow's are read again under a mode of their own.
+# Hold in the sign-off modes that the flow's constraints leave out
 if {[info exists REPAIR_MODES]} {
-    set_mode flow
-    reread_constraints
-    foreach mode $REPAIR_MODES {
-        set_mode $mode
-        foreach corner {slow fast} {
-            define_scene ${mode}_$corner -mode $mode -liberty [list [dict get $CORNER_LIBS $corner] {*}$SRAM_LIBS]
-        }
-        read_sdc [lindex [dict get $REPORT_MODES $mode] 0]
-        set_propagated_clock [all_clocks]
-    }
-    set_mode flow
-    estimate_parasitics -global_routing
-    set mode_figures [dict create]
-    foreach mode $REPAIR_MODES {
-        dict set mode_figures whs_${mode}_before [worst_slack -min -scene ${mode}_fast]
-    }
-    repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-    foreach mode $REPAIR_MODES {
-        dict set mode_figures whs_${mode}_after [worst_slack -min -scene ${mode}_fast]
-        dict set mode_figures wns_${mode}_after [worst_slack -max -scene ${mode}_slow]
-    }
+    set mode_figures [repair_hold_in_modes $REPAIR_MODES {estimate_parasitics -global_routing}]
 }
 update_capture_regions [sram_captures]
 detailed_placement

@@ -57,6 +57,38 @@ proc reread_constraints {} {
     run_hook wire_model
 }
 
+# Hold repair in sign-off modes that the flow's constraints leave out. Each
+# mode is timed at both corners beside the flow's own, so the pass keeps the
+# setup slack of every mode. The first set_mode drops the constraints read so
+# far, so the flow's are read again under a mode of their own. Returns the
+# worst hold of each mode before and after, and its worst setup after.
+proc repair_hold_in_modes {modes parasitics} {
+    set_mode flow
+    reread_constraints
+    foreach mode $modes {
+        set_mode $mode
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode \
+                -liberty [list [dict get $::CORNER_LIBS $corner] {*}$::SRAM_LIBS]
+        }
+        read_sdc [lindex [dict get $::REPORT_MODES $mode] 0]
+        set_propagated_clock [all_clocks]
+    }
+    set_mode flow
+    {*}$parasitics
+
+    set figures [dict create]
+    foreach mode $modes {
+        dict set figures whs_${mode}_before [worst_slack -min -scene ${mode}_fast]
+    }
+    repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN
+    foreach mode $modes {
+        dict set figures whs_${mode}_after [worst_slack -min -scene ${mode}_fast]
+        dict set figures wns_${mode}_after [worst_slack -max -scene ${mode}_slow]
+    }
+    return $figures
+}
+
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
