@@ -59,8 +59,12 @@ def parse_arguments():
     parser.add_argument("--wire-cap", type=float, default=0.20, help="fF per um")
     parser.add_argument("--detour", type=float, default=1.25, help="routed length over half perimeter")
     parser.add_argument("--source-reach", type=float, default=60.0,
-                        help="um from a source register beyond which its patch sinks are buffered")
+                        help="um from a source register within which a copy of it may stand in for it")
     parser.add_argument("--slew-limit", type=float, default=0.5, help="ns")
+    parser.add_argument("--slew-target", type=float, default=0.45,
+                        help="ns, the transition at which the reach of a driver of a long net is read")
+    parser.add_argument("--long-net", type=float, default=200.0,
+                        help="um of estimated wire beyond which a net is judged at the slew target")
     parser.add_argument("--contact-room", type=float, default=0.34,
                         help="um of a freed pin that a tie net's wiring must leave for a contact")
     parser.add_argument("--input-slew", type=float, default=0.5, help="ns")
@@ -426,6 +430,19 @@ def assign(gates, clusters, targets):
     return placed
 
 
+def routed_length(layout, net):
+    """Wire length of a net in the DEF, in um."""
+    _, chunks = eco_def.split_entry(layout.net_text(net))
+    total = 0
+    for chunk in chunks:
+        statement = eco_def.parse_statement(chunk)
+        if statement["via"] or statement["rect"]:
+            continue
+        points = statement["points"]
+        total += sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0, _), (x1, y1, _) in zip(points, points[1:]))
+    return total / layout.units
+
+
 def tie_room(layout, lef, net, freed_pins):
     """Least free length, in um, that the wiring of a cut tie net leaves
     along any of its freed li1 pins, with met1 spacing kept."""
@@ -499,25 +516,34 @@ def main():
     else:
         new_functions = None
 
-    # A bit whose hold mux takes a plain copy of it (through buffers and
-    # inverters alone) reads that net, which keeps its wiring up to the hold
-    # mux and is joined there, so the register sees almost no new wire. The
-    # others come from the register or from a buffer or inverter beside it,
-    # in the polarity that its carry gate takes: inverted for the NOR stages
-    # (even bits), true for the others. Nets with met4 or met5 shapes are
-    # left alone there, because they would be routed again.
-    inverted = set()
-    names = {}
-    joined = {}
-    for entry in bits:
-        bit = entry["bit"]
-        copies = dict(source_candidates(netlist, library, source_nets[bit]))
-        if entry["net"] in copies and len(entry["pins"]) == 1:
-            if copies[entry["net"]]:
-                inverted.add(bit)
-            names[f"{'n' if copies[entry['net']] else 'c'}{bit}"] = entry["net"]
-            joined[entry["net"]] = entry["pins"][0][:2]
-            continue
+    def make_clusters():
+        found = spare_clusters(netlist, library, layout, args.prefix)
+        if not found:
+            raise SystemExit(f"eco_f_plan: no spare cells named {args.prefix}* in the layout")
+        for item in filter(None, args.extra.split(",")):
+            master, count = item.split("=")
+            for cluster_name, cluster in found.items():
+                for number in range(int(count)):
+                    name = f"{cluster_name}_{master}_extra{number}"
+                    cluster["cells"].append({"name": name, "master": master, "free": True, "x": cluster["x"],
+                                             "y": cluster["y"], "orient": "N", "inputs": {}, "virtual": True})
+                    virtual_places[name] = (cluster["x"], cluster["y"])
+        return found
+
+    # A long net loses transition along its wire, which a reach read from
+    # the driver's table with the wire as a lumped load misses, so long nets
+    # are judged at the lower target. Routed patch nets under 150 um
+    # stayed under 0.36 ns at the full reach, and those near 400 um came
+    # within 0.04 ns of the limit.
+    def reach_of(master, pin, length=None):
+        short = length is not None and length <= args.long_net
+        return library.reach(master, pin, args.input_slew, args.slew_limit if short else args.slew_target)
+
+    # Copy of each bit beside its register, with the strongest driver in
+    # the polarity that its carry gate takes: inverted for the NOR stages
+    # (even bits), true for the others. Copies with met4 or met5 shapes are
+    # left out, because a net that gains sinks is routed again.
+    def register_source(bit):
         register_place = layout.components[sources[bit]][1:3]
         wanted = bit % 2 == 0 and bit > 0
         best = (source_nets[bit], False, -1.0)
@@ -529,14 +555,120 @@ def main():
             instance, pin = netlist.driver[net]
             if distance(layout.components[instance][1:3], register_place) > args.source_reach * units:
                 continue
-            strength = library.reach(netlist.cells[instance][0], pin, args.input_slew, args.slew_limit)
+            strength = reach_of(netlist.cells[instance][0], pin)
             if strength > best[2]:
                 best = (net, polarity, strength)
-        if best[1]:
-            inverted.add(bit)
-            names[f"n{bit}"] = best[0]
-        else:
-            names[f"c{bit}"] = best[0]
+        return best[0], best[1]
+
+    # A bit whose hold mux takes a plain copy of it (through buffers and
+    # inverters alone) can read that net, which keeps its wiring up to the
+    # hold mux and is joined there. Otherwise the bit comes from the copy
+    # beside its register, directly or through a spare buf_4.
+    joinable = {}
+    for entry in bits:
+        copies = dict(source_candidates(netlist, library, source_nets[entry["bit"]]))
+        if entry["net"] in copies and len(entry["pins"]) == 1:
+            joinable[entry["bit"]] = copies[entry["net"]]
+
+    def sources_for(choices):
+        inverted, names, joined, buffered = set(), {}, {}, set()
+        for entry in bits:
+            bit = entry["bit"]
+            if choices[bit] == "join":
+                polarity = joinable[bit]
+                net = entry["net"]
+                joined[net] = entry["pins"][0][:2]
+            else:
+                net, polarity = register_source(bit)
+            signal = f"{'n' if polarity else 'c'}{bit}"
+            if polarity:
+                inverted.add(bit)
+            names[signal] = net
+            if choices[bit] == "buffered":
+                buffered.add(signal)
+        return inverted, names, joined, buffered
+
+    # Trial mapping with every copy joined where it can be, which places the
+    # slices, so that each bit's options can be judged by the places of the
+    # gates that read it.
+    leaving = {(instance, pin) for entry in bits for instance, pin, _ in entry["pins"]}
+    targets = {entry["bit"]: pin_place(*entry["pins"][0][:2]) for entry in bits}
+    first = {entry["bit"]: "join" if entry["bit"] in joinable else "register" for entry in bits}
+    trial_gates, _ = patch_logic(bits, sources_for(first)[0])
+    trial_clusters = make_clusters()
+    trial_placed = assign(trial_gates, trial_clusters, targets)
+
+    def readers(bit):
+        found = []
+        for entry in trial_gates:
+            owner = trial_placed[entry["name"]]
+            for number, name in enumerate(entry["inputs"]):
+                if name in (f"c{bit}", f"n{bit}"):
+                    pin = [p for p, index in owner["pins"].items() if index == number][0]
+                    cell = owner["cell"]
+                    found.append(((cell["x"], cell["y"]),
+                                  library.capacitances.get((HD + owner["master"], pin), 0.005)))
+        return found
+
+    def wire_load(places, capacitance):
+        xs = [place[0] for place in places]
+        ys = [place[1] for place in places]
+        length = ((max(xs) - min(xs)) + (max(ys) - min(ys))) / units * args.detour
+        return length, length * args.wire_cap / 1000.0 + capacitance
+
+    def kept_sinks(net):
+        found = []
+        for instance, pin in netlist.sinks.get(net, []):
+            if (instance, pin) not in leaving and instance in layout.components:
+                found.append((pin_place(instance, pin), library.capacitances.get((netlist.cells[instance][0], pin),
+                                                                                 0.005)))
+        return found
+
+    def nearest_buffer(place):
+        ranked = sorted(trial_clusters, key=lambda name: distance(place, (trial_clusters[name]["x"],
+                                                                           trial_clusters[name]["y"])))
+        for name in ranked:
+            if take(trial_clusters[name], "BUF"):
+                return (trial_clusters[name]["x"], trial_clusters[name]["y"])
+        raise SystemExit("eco_f_plan: no free buf_4 left")
+
+    buffer_pin = library.capacitances.get((HD + "buf_4", "A"), 0.005)
+    options = {}
+    for entry in bits:
+        bit = entry["bit"]
+        new = readers(bit)
+        new_places = [place for place, _ in new]
+        new_load = sum(capacitance for _, capacitance in new)
+        judged = {}
+        if bit in joinable:
+            net = entry["net"]
+            instance, pin = netlist.driver[net]
+            kept = kept_sinks(net)
+            stub, _ = wire_load([targets[bit]] + new_places, 0.0)
+            length = routed_length(layout, net) + stub
+            load = length * args.wire_cap / 1000.0 + new_load + sum(capacitance for _, capacitance in kept)
+            judged["join"] = (load / reach_of(netlist.cells[instance][0], pin, length), length, load)
+        net, _ = register_source(bit)
+        if not layout.layer_shapes(net, ("met4", "met5")):
+            instance, pin = netlist.driver[net]
+            master = netlist.cells[instance][0]
+            kept = kept_sinks(net)
+            driver_place = pin_place(instance, pin)
+            kept_places = [driver_place] + [place for place, _ in kept]
+            kept_load = sum(capacitance for _, capacitance in kept)
+            length, load = wire_load(kept_places + new_places, kept_load + new_load)
+            judged["register"] = (load / reach_of(master, pin, length), length, load)
+            place = nearest_buffer(driver_place)
+            source_length, source_load = wire_load(kept_places + [place], kept_load + buffer_pin)
+            buffer_length, buffer_load = wire_load([place] + new_places, new_load)
+            ratio = max(source_load / reach_of(master, pin, source_length),
+                        buffer_load / reach_of(HD + "buf_4", "X", buffer_length))
+            judged["buffered"] = (ratio, source_length + buffer_length, max(source_load, buffer_load))
+        if not judged:
+            raise SystemExit(f"eco_f_plan: bit {bit} has neither a copy to join nor a register copy free of met4")
+        options[bit] = judged
+    choices = {bit: min(judged, key=lambda name: judged[name][0]) for bit, judged in options.items()}
+    inverted, names, joined, buffered = sources_for(choices)
     gates, outputs = patch_logic(bits, inverted)
 
     # The patched cone must give the new function for every source value and
@@ -573,20 +705,8 @@ def main():
     if faults:
         raise SystemExit(f"eco_f_plan: the patched cones of {', '.join(faults)} differ from the new function")
 
-    # Spares nearest the source register
-    clusters = spare_clusters(netlist, library, layout, args.prefix)
-    if not clusters:
-        raise SystemExit(f"eco_f_plan: no spare cells named {args.prefix}* in the layout")
-    for item in filter(None, args.extra.split(",")):
-        master, count = item.split("=")
-        for cluster_name, cluster in clusters.items():
-            for number in range(int(count)):
-                cluster["cells"].append({"name": f"{cluster_name}_{master}_extra{number}", "master": master,
-                                         "free": True, "x": cluster["x"], "y": cluster["y"], "orient": "N",
-                                         "inputs": {}, "virtual": True})
-                virtual_places[f"{cluster_name}_{master}_extra{number}"] = (cluster["x"], cluster["y"])
+    clusters = make_clusters()
     # Each bit slice goes to the cluster nearest the hold mux that it feeds.
-    targets = {entry["bit"]: pin_place(*entry["pins"][0][:2]) for entry in bits}
     placed = assign(gates, clusters, targets)
 
     # Nets of the patch: driver and sinks by place
@@ -627,7 +747,7 @@ def main():
             if kind == "sink":
                 master = netlist.cells[instance][0] if instance in netlist.cells else None
                 load += library.capacitances.get((master, pin), 0.005)
-        reach = library.reach(*master_pin, args.input_slew, args.slew_limit) if master_pin else None
+        reach = reach_of(*master_pin, length) if master_pin else None
         return length, load, reach
 
     # Long nets go through the spare buf_4 nearest a given place.
@@ -668,24 +788,25 @@ def main():
         buffers.append((signal, name))
         return name
 
-    # Sources that are not joined at a hold mux: a register whose patch sinks
-    # lie beyond the nearest clusters drives them through a buffer beside
-    # it, as it keeps its own load. Registers and free buffers are paired
-    # nearest first, so that no register is left with a distant buffer.
-    needing = {}
-    for signal in sorted(names, key=lambda name: int(name[1:])):
-        if names[signal] in joined:
-            continue
-        pins = net_pins(signal)
-        sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
-        if sinks and max(distance(pin[3], pins[0][3]) for pin in sinks) > args.source_reach * units:
-            needing[signal] = (pins[0][3], sinks)
-    pairs = sorted((distance(place, (cluster["x"], cluster["y"])), signal, cluster_name)
-                   for signal, (place, _) in needing.items() for cluster_name, cluster in clusters.items())
-    for _, signal, cluster_name in pairs:
-        if signal in needing and take(clusters[cluster_name], "BUF"):
-            place, sinks = needing.pop(signal)
-            insert(signal, sinks, (clusters[cluster_name]["x"], clusters[cluster_name]["y"]))
+    # Within a cluster, gates of one function take its spares strongest
+    # first by load, so that a substitution (a NAND as a21oi_2) drives a
+    # short net and the nand2_2 the long one.
+    def rebalance():
+        groups = {}
+        for entry in gates:
+            owner = placed[entry["name"]]
+            groups.setdefault((owner["cluster"], entry["function"]), []).append(entry["name"])
+        for names_in_group in groups.values():
+            if len(names_in_group) < 2:
+                continue
+            loads = {name: estimate(net_pins(name), master_pin(name))[1] for name in names_in_group}
+            spares = [{key: placed[name][key] for key in ("cell", "master", "pins", "ties", "substitute")}
+                      for name in names_in_group]
+            spares.sort(key=lambda spare: -reach_of(HD + spare["master"], OUTPUT_PIN[spare["master"]]))
+            for name, spare in zip(sorted(names_in_group, key=lambda name: -loads[name]), spares):
+                placed[name].update(spare)
+
+    rebalance()
 
     # Nets over their driver's reach: a gate takes a buffer beside it, and a
     # buffer's sinks are split in two halves with a buffer at the centre of
@@ -716,15 +837,50 @@ def main():
             changed = True
         return changed
 
+    # Register copies judged better buffered drive their patch sinks through
+    # a buffer beside them. Registers and free buffers are paired nearest
+    # first, so that no register is left with a distant buffer.
+    needing = {}
+    for signal in sorted(buffered, key=lambda name: int(name[1:])):
+        pins = net_pins(signal)
+        sinks = [pin for pin in pins if pin[0] == "sink" and pin[4] is not None]
+        if sinks:
+            needing[signal] = (pins[0][3], sinks)
+    pairs = sorted((distance(place, (cluster["x"], cluster["y"])), signal, cluster_name)
+                   for signal, (place, _) in needing.items() for cluster_name, cluster in clusters.items())
+    for _, signal, cluster_name in pairs:
+        if signal in needing and take(clusters[cluster_name], "BUF"):
+            place, sinks = needing.pop(signal)
+            insert(signal, sinks, (clusters[cluster_name]["x"], clusters[cluster_name]["y"]))
+
     for _ in range(6):
         if not relieve([entry["name"] for entry in gates]):
             break
 
     # Every patch net against its driver's reach, the source registers with
     # their own load
+    # A joined net keeps its wiring in derivative E and gains the stub from
+    # its hold mux to the new sinks.
+    def joined_estimate(signal):
+        net = names[signal]
+        pins = net_pins(signal)
+        hold = pin_place(*joined[net])
+        new_places = [pin[3] for pin in pins if pin[0] == "sink" and pin[4] is not None]
+        stub, _ = wire_load([hold] + new_places, 0.0)
+        length = routed_length(layout, net) + stub
+        load = length * args.wire_cap / 1000.0
+        for kind, instance, pin, *_ in pins:
+            if kind == "sink":
+                master = netlist.cells[instance][0] if instance in netlist.cells else None
+                load += library.capacitances.get((master, pin), 0.005)
+        return length, load, reach_of(*master_pin(signal), length)
+
     over_reach = []
     for signal in sorted(names, key=lambda name: int(name[1:])) + [entry["name"] for entry in gates]:
-        length, load, reach = estimate(net_pins(signal), master_pin(signal))
+        if names.get(signal) in joined:
+            length, load, reach = joined_estimate(signal)
+        else:
+            length, load, reach = estimate(net_pins(signal), master_pin(signal))
         if load > reach:
             over_reach.append((signal, load, reach))
 
@@ -819,11 +975,20 @@ def main():
         record.write(f"tie_nets_cut            {len(tie_cut)}\n")
         record.write(f"tie_nets_rerouted       {len(tie_reasons) - len(tie_cut)}\n")
         record.write(f"gaining_with_met4_met5  {len(blocked)}\n")
+        record.write(f"slew_target_ns          {args.slew_target:.2f} beyond {args.long_net:.0f} um, "
+                     f"{args.slew_limit:.2f} within\n")
+        record.write(f"bits_joined             {sum(choice == 'join' for choice in choices.values())}\n")
+        record.write(f"bits_from_register      {sum(choice != 'join' for choice in choices.values())}\n")
         record.write(f"nets_over_reach         {len(over_reach)}\n")
         for signal, load, reach in over_reach:
             note = ", joined at its hold mux (load as in derivative E plus the stub)" \
                 if names.get(signal) in joined else ""
             record.write(f"  over reach {signal}: {load * 1000:.1f} fF against {reach * 1000:.1f} fF{note}\n")
+        record.write("\nOptions of each bit (estimated load over reach, wire um, load fF)\n")
+        for bit, judged in sorted(options.items()):
+            columns = "".join(f"  {name} {ratio:5.2f} {length:6.1f} {load * 1000:6.1f}"
+                              for name, (ratio, length, load) in sorted(judged.items()))
+            record.write(f"  bit {bit:>2}  {choices[bit]:<9}{columns}\n")
         record.write("\nSource of each bit (net, polarity)\n")
         for signal in sorted(names, key=lambda name: int(name[1:])):
             net = names[signal]
