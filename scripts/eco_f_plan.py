@@ -63,7 +63,7 @@ def parse_arguments():
     parser.add_argument("--slew-limit", type=float, default=0.5, help="ns")
     parser.add_argument("--slew-target", type=float, default=0.45,
                         help="ns, the transition at which the reach of a driver of a long net is read")
-    parser.add_argument("--long-net", type=float, default=200.0,
+    parser.add_argument("--long-net", type=float, default=100.0,
                         help="um of estimated wire beyond which a net is judged at the slew target")
     parser.add_argument("--contact-room", type=float, default=0.34,
                         help="um of a freed pin that a tie net's wiring must leave for a contact")
@@ -385,8 +385,12 @@ def slice_of(name):
     return number
 
 
-def take(cluster, function):
-    options = IMPLEMENTATIONS[function]
+def is_output(name):
+    return re.fullmatch(r"sb?\d+", name) is not None
+
+
+def take(cluster, function, strict=False):
+    options = IMPLEMENTATIONS[function][:1] if strict else IMPLEMENTATIONS[function]
     for master, pins, ties in options:
         for cell in cluster["cells"]:
             if cell["free"] and cell["master"] == master:
@@ -403,7 +407,9 @@ def claim(placed, entry, cluster_name, choice):
 
 
 def assign(gates, clusters, targets):
-    """Bit slices, each whole in the free cluster nearest its hold mux."""
+    """Bit slices, each whole in the free cluster nearest its hold mux. The
+    gate that drives the hold mux takes no substitution, as its net is the
+    slice's longest."""
     slices = {}
     for entry in gates:
         slices.setdefault(slice_of(entry["name"]), []).append(entry)
@@ -413,8 +419,8 @@ def assign(gates, clusters, targets):
                                                             (clusters[name]["x"], clusters[name]["y"])))
         for cluster_name in ranked:
             trial = []
-            for entry in slices[number]:
-                choice = take(clusters[cluster_name], entry["function"])
+            for entry in sorted(slices[number], key=lambda entry: not is_output(entry["name"])):
+                choice = take(clusters[cluster_name], entry["function"], is_output(entry["name"]))
                 if choice is None:
                     break
                 choice[0]["free"] = False
@@ -428,6 +434,22 @@ def assign(gates, clusters, targets):
         else:
             raise SystemExit(f"eco_f_plan: no free cluster left for bit slice {number}")
     return placed
+
+
+def spanning_length(places):
+    """Rectilinear spanning tree of the places. Unlike the half perimeter,
+    it grows with each sink of a net that spans several clusters."""
+    if len(places) < 2:
+        return 0
+    reached = [places[0]]
+    left = list(places[1:])
+    total = 0
+    while left:
+        gap, index = min((min(distance(place, other) for other in reached), number)
+                         for number, place in enumerate(left))
+        total += gap
+        reached.append(left.pop(index))
+    return total
 
 
 def routed_length(layout, net):
@@ -530,11 +552,10 @@ def main():
                     virtual_places[name] = (cluster["x"], cluster["y"])
         return found
 
-    # A long net loses transition along its wire, which a reach read from
-    # the driver's table with the wire as a lumped load misses, so long nets
-    # are judged at the lower target. Routed patch nets under 150 um
-    # stayed under 0.36 ns at the full reach, and those near 400 um came
-    # within 0.04 ns of the limit.
+    # Nets over 100 um are judged at the lower target, because their routes
+    # strayed up to 1.3 times the estimate, and a NAND as a21oi_2 or
+    # o21ai_2 on 90 to 120 um of wire then reached 0.52 to 0.61 ns within
+    # its full reach. Shorter nets stayed under 0.36 ns.
     def reach_of(master, pin, length=None):
         short = length is not None and length <= args.long_net
         return library.reach(master, pin, args.input_slew, args.slew_limit if short else args.slew_target)
@@ -611,9 +632,7 @@ def main():
         return found
 
     def wire_load(places, capacitance):
-        xs = [place[0] for place in places]
-        ys = [place[1] for place in places]
-        length = ((max(xs) - min(xs)) + (max(ys) - min(ys))) / units * args.detour
+        length = spanning_length(places) / units * args.detour
         return length, length * args.wire_cap / 1000.0 + capacitance
 
     def kept_sinks(net):
@@ -739,9 +758,7 @@ def main():
         return pins
 
     def estimate(pins, master_pin):
-        xs = [pin[3][0] for pin in pins]
-        ys = [pin[3][1] for pin in pins]
-        length = ((max(xs) - min(xs)) + (max(ys) - min(ys))) / units * args.detour
+        length = spanning_length([pin[3] for pin in pins]) / units * args.detour
         load = length * args.wire_cap / 1000.0
         for kind, instance, pin, *_ in pins:
             if kind == "sink":
@@ -788,12 +805,14 @@ def main():
         buffers.append((signal, name))
         return name
 
-    # Within a cluster, gates of one function take its spares strongest
-    # first by load, so that a substitution (a NAND as a21oi_2) drives a
-    # short net and the nand2_2 the long one.
+    # Within a cluster, the other gates of one function take its spares
+    # strongest first by load, so that a substitution (a NAND as a21oi_2)
+    # drives a short net and the nand2_2 the long one.
     def rebalance():
         groups = {}
         for entry in gates:
+            if is_output(entry["name"]):
+                continue
             owner = placed[entry["name"]]
             groups.setdefault((owner["cluster"], entry["function"]), []).append(entry["name"])
         for names_in_group in groups.values():
@@ -808,10 +827,12 @@ def main():
 
     rebalance()
 
-    # Nets over their driver's reach: a gate takes a buffer beside it, and a
-    # buffer's sinks are split in two halves with a buffer at the centre of
-    # each, or take a repeater halfway where they stand together. The new
-    # nets are judged again in the next pass.
+    # Nets over their driver's reach: a gate takes the free buffer that
+    # leaves both nets lowest against reach, and a buffer's sinks are split
+    # in two halves with a buffer at the centre of each, or take a repeater
+    # halfway where they stand together. The new nets are judged again in
+    # the next pass. Gates are relieved before the register copies take
+    # their buffers, so that a gate is not left with a distant one.
     def relieve(signals):
         changed = False
         for signal in signals:
@@ -823,7 +844,23 @@ def main():
             groups = {placed[pin[4][1]["name"]]["cluster"] if pin[4][0] == "gate" else pin[1] for pin in sinks}
             buffered = signal in placed and placed[signal]["master"] == "buf_4"
             if not buffered:
-                insert(signal, sinks, pins[0][3])
+                sink_load = sum(library.capacitances.get(
+                    (netlist.cells[pin[1]][0] if pin[1] in netlist.cells else None, pin[2]), 0.005)
+                    for pin in sinks)
+                best = (load / reach, None)
+                for cluster_name, cluster in clusters.items():
+                    if not take(cluster, "BUF"):
+                        continue
+                    place = (cluster["x"], cluster["y"])
+                    gate_length, gate_load = wire_load([pins[0][3], place], buffer_pin)
+                    buffer_length, buffer_load = wire_load([place] + [pin[3] for pin in sinks], sink_load)
+                    ratio = max(gate_load / reach_of(*master_pin(signal), gate_length),
+                                buffer_load / reach_of(HD + "buf_4", "X", buffer_length))
+                    if ratio < best[0]:
+                        best = (ratio, place)
+                if best[1] is None:
+                    continue
+                insert(signal, sinks, best[1])
             elif len(groups) > 1 and len(sinks) > 1:
                 axis = 0 if max(pin[3][0] for pin in sinks) - min(pin[3][0] for pin in sinks) >= \
                     max(pin[3][1] for pin in sinks) - min(pin[3][1] for pin in sinks) else 1
@@ -836,6 +873,10 @@ def main():
                 insert(signal, sinks, middle)
             changed = True
         return changed
+
+    for _ in range(6):
+        if not relieve([entry["name"] for entry in gates]):
+            break
 
     # Register copies judged better buffered drive their patch sinks through
     # a buffer beside them. Registers and free buffers are paired nearest
@@ -857,8 +898,6 @@ def main():
         if not relieve([entry["name"] for entry in gates]):
             break
 
-    # Every patch net against its driver's reach, the source registers with
-    # their own load
     # A joined net keeps its wiring in derivative E and gains the stub from
     # its hold mux to the new sinks.
     def joined_estimate(signal):
@@ -875,6 +914,8 @@ def main():
                 load += library.capacitances.get((master, pin), 0.005)
         return length, load, reach_of(*master_pin(signal), length)
 
+    # Every patch net against its driver's reach, the source registers with
+    # their own load
     over_reach = []
     for signal in sorted(names, key=lambda name: int(name[1:])) + [entry["name"] for entry in gates]:
         if names.get(signal) in joined:
