@@ -17,9 +17,8 @@ ECO_F_ENV        = $(call pnr_env,$(ECO_F_DIR),$(E_NETLIST),$(E_ENV)) REPORTS_DI
 ECO_F_RUN        = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # The function that the flops must load comes from stepping F's synthesized
-# copy once it exists. Until then the planned function (the copy plus one,
-# saturating) stands in, and the plan's record names which one it took.
-ECO_F_FUNCTION   = $(if $(wildcard $(ECO_F_REFERENCE)),--reference $(ECO_F_REFERENCE),--function increment)
+# copy, so the ECO waits for its synthesis.
+ECO_F_FUNCTION   = --reference $(ECO_F_REFERENCE)
 eco_f_plan       = python3 scripts/eco_f_plan.py --netlist $(1).v --def $(1).def --liberty $(ECO_F_LIB) \
                        --lef $(ECO_F_LEF) $(ECO_F_FUNCTION) --plan $(2)/plan.tcl --record $(2)/reports/plan.rpt
 
@@ -33,7 +32,7 @@ ECO_F_SCRIPTS    = $(call stamp,scripts/eco_f_plan.py scripts/netlist.py scripts
 # at the slow corner from placement parasitics.
 ECO_F_TRIAL := $(ECO_F_DIR)/trial
 
-$(ECO_F_TRIAL)/reports/trial_timing.rpt: $(PLACED_E).odb $(ECO_F_SCRIPTS) $(call stamp,eco/f/edit.tcl) $(PNR_COMMON)
+$(ECO_F_TRIAL)/reports/trial_timing.rpt: $(PLACED_E).odb $(ECO_F_REFERENCE) $(ECO_F_SCRIPTS) $(call stamp,eco/f/edit.tcl) $(PNR_COMMON)
 	@mkdir -p $(ECO_F_TRIAL)/reports
 	$(call eco_f_plan,$(PLACED_E),$(ECO_F_TRIAL))
 	$(ECO_F_ENV) RESULTS_DIR=$(ECO_F_TRIAL) REPORTS_DIR=$(ECO_F_TRIAL)/reports ECO_START=$(PLACED_E).odb \
@@ -47,8 +46,7 @@ $(ECO_F_TRIAL)/reports/trial_timing.rpt: $(PLACED_E).odb $(ECO_F_SCRIPTS) $(call
 # ECO on the routed database
 # ------------------------------------------------------------------------------
 
-$(ECO_F_DIR)/patched.odb: $(ECO_F_START).odb $(ECO_F_SCRIPTS) $(call stamp,eco/f/edit.tcl) $(PNR_COMMON) \
-                          $(wildcard $(ECO_F_REFERENCE))
+$(ECO_F_DIR)/patched.odb: $(ECO_F_START).odb $(ECO_F_REFERENCE) $(ECO_F_SCRIPTS) $(call stamp,eco/f/edit.tcl) $(PNR_COMMON)
 	@mkdir -p $(ECO_F_DIR)/reports
 	$(call eco_f_plan,$(ECO_F_START),$(ECO_F_DIR))
 	cut -d " " -f 1 $(ECO_F_DIR)/plan_rerouted.txt $(ECO_F_DIR)/plan_cut.txt $(ECO_F_DIR)/plan_joined.txt \
