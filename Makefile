@@ -233,7 +233,7 @@ SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-ru
                 scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d \
                 equiv-e scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e floorplan-e-cases \
                 equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
-                scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f \
+                scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f floorplan-f-case \
                 release-compare release-compare-case
 
 signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route eco-f eco-f-cases eco-f-syn
@@ -432,6 +432,19 @@ floorplan-final-f: $(FINAL_F).odb
 	    $(ECO_F_DIR)/reports/plan.rpt > $(ECO_F_DIR)/spares_used.txt
 	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(ECO_F_DIR)/spares_used.txt \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# With the first used spare left out of the ECO's list, the check must fail
+# at spare_kept on that spare's new nets.
+.PHONY: floorplan-f-case
+floorplan-f-case: floorplan-final-f
+	@mkdir -p $(ECO_F_DIR)/floorplan_case
+	sed 1d $(ECO_F_DIR)/spares_used.txt > $(ECO_F_DIR)/floorplan_case/spares_used.txt
+	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(ECO_F_DIR)/floorplan_case/spares_used.txt \
+	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(ECO_F_DIR)/floorplan_case/check.log 2>&1; \
+	    status=$$?; grep -E "^FAIL|floorplan check:" $(ECO_F_DIR)/floorplan_case/check.log; \
+	    test $$status -ne 0 && grep -q "^FAIL spare_kept .*$$(head -1 $(ECO_F_DIR)/spares_used.txt)/" $(ECO_F_DIR)/floorplan_case/check.log \
+	    && test $$(grep -c "^FAIL" $(ECO_F_DIR)/floorplan_case/check.log) -eq 1
+	@echo "the floorplan check fails on a used spare that the ECO's list leaves out"
 
 # ------------------------------------------------------------------------------
 # Masks of stepping F
