@@ -518,8 +518,9 @@ release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 # Each stepping and derivative E get a folder of their own. Stepping B's
 # also holds the SDC of each mode at 12.0 ns (in 12p0/) and the ECO scripts
 # that made it from stepping A's database. The timing views do not depend on
-# the period. Stepping F's abstract must equal derivative E's, since a
-# metal-only change keeps the outline, pins and blockages.
+# the period. Stepping F's abstract must equal derivative E's but for the
+# order of its pins, since a metal-only change keeps the outline, pins and
+# blockages, so a top can keep derivative E's LEF.
 HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
@@ -538,7 +539,7 @@ handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/
 	mkdir -p $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d/eco
 	cp eco/eco.tcl eco/b/*.tcl $(HANDOFF_DIR)/b/eco/
 	cp eco/eco.tcl eco/d/*.tcl eco/d/*.patch $(HANDOFF_DIR)/d/eco/
-	cmp $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
+	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
 	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco \
 	    $(HANDOFF_DIR)/e $(HANDOFF_DIR)/f
 
