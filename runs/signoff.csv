@@ -74,3 +74,18 @@ rrp_e,setup_slack_ns,0.642808
 rrp_e,synth_cells,27193
 rrp_e,timed_endpoints,43678
 rrp_e,wire_length_um,1.99646e+06
+rrp_f,bench_crossing_cycles,96
+rrp_f,bench_latency_cycles,120
+rrp_f,cell_area_um2,486971
+rrp_f,core_area_um2,3.00779e+06
+rrp_f,die_area_um2,3.12297e+06
+rrp_f,excepted_endpoints,950
+rrp_f,exceptions,11
+rrp_f,hold_slack_ns,0.125369
+rrp_f,max_delays_ns,12.7
+rrp_f,period_ns,12.7
+rrp_f,power_mw,104.487
+rrp_f,setup_slack_ns,0.642805
+rrp_f,synth_cells,28120
+rrp_f,timed_endpoints,43678
+rrp_f,wire_length_um,2.00407e+06
