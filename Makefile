@@ -231,10 +231,11 @@ SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-ru
                 equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
                 equiv-eco-d eco-d-cap eco-d-cap-case eco-d-round-cap-case negative-proofs negative-proof-cases \
                 scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d \
-                equiv-e scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e floorplan-e-cases \
+                equiv-e equiv-e-spare-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e \
+                floorplan-e-cases \
                 equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
                 scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f floorplan-f-case \
-                release-compare release-compare-case
+                release-compare release-compare-case abstracts-case
 
 signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route eco-f eco-f-cases eco-f-syn
 	@failed=0; \
@@ -542,6 +543,20 @@ handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/
 	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
 	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco \
 	    $(HANDOFF_DIR)/e $(HANDOFF_DIR)/f
+
+# The abstract comparison must pass on derivative E's LEF against itself and
+# fail on a copy with one pin shape moved by 0.1 um.
+.PHONY: abstracts-case
+abstracts-case: $(HANDOFF_DIR)/e/rrp.lef
+	@mkdir -p build/abstracts_case
+	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/e/rrp.lef
+	awk '/^  PIN / && !done {pin = 1} pin && /^ *RECT / && !done {$$NF = ""; $$(NF - 1) = $$(NF - 1) + 0.1 " ;"; done = 1} {print}' \
+	    $(HANDOFF_DIR)/e/rrp.lef > build/abstracts_case/moved.lef
+	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef build/abstracts_case/moved.lef \
+	    > build/abstracts_case/check.log 2>&1; status=$$?; cat build/abstracts_case/check.log; \
+	    test $$status -ne 0 && grep -q "^DIFFERS PIN .* differs" build/abstracts_case/check.log \
+	    && grep -q "^abstracts: 1 differences" build/abstracts_case/check.log
+	@echo "the abstract comparison fails on a moved pin shape"
 
 clean:
 	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/handoff build/stamps
