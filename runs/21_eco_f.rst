@@ -222,6 +222,11 @@ Bit    Net                                E um       F um       Slew ns
 =========
 
 Each figure comes from the command given beside it, with PNR_THREADS=6.
+The same commands were run again in the integrated build, at commit e1728b7
+of the ECO and with ``make eco-f eco-f-timing PNR_THREADS=8``. The plan,
+cut, route, final and timing reports gave every figure of this section
+again, and the mask list gave the same six layers with the same polygon
+counts and areas.
 
 ===========================================  ==============  ====================================
 Figure                                       Value           Command
@@ -285,7 +290,135 @@ corner is an SRAM address pin (u_objects.u_table.u_macro/addr0[6], 0.4173
 ns), so every patch net is below it. The setup and hold slack equal
 derivative E's own (+0.643 ns and +0.125 ns).
 
-6 History
+6 Sign-off
+==========
+
+The whole sign-off of ``rrp_f`` was run on the ECO layout of the integrated
+build with ``make signoff-run-f SIGNOFF_FLAGS=--record``, at commit c360534,
+and ended with these lines.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 196 s
+   PASS  drc          3 of 3 items passed, 899 s
+   SIGNOFF PASS rrp_f: 30 passed; not applicable: rebuilt, levels, faults, record
+   rc 0
+
+Every check that applies passed. The frozen table passes on ports, pins,
+pin order, outline, clock tree, base layers and the held met4, via4 and
+met5, with 0 cells added, removed, resized and moved and 94 nets routed
+again. The 68 spares used are listed by name and type in the patch table of
+section 4: 23 buf_4, 14 nand2_2, 7 inv_2, 7 nor2_2, 7 xnor2_1, 6 xor2_1 and
+4 a21oi_2 in clusters c023, c024, c043 to c047 and c065 to c069. No
+o21ai_2, mux2_2, diode or spare flop is used. The slack of each mode and
+corner is given below in ns.
+
+=====  ============  ========  ========
+Mode   Corner        Setup     Hold
+=====  ============  ========  ========
+func   ss_100C_1v60  +0.643    +0.477
+func   tt_025C_1v80  +4.227    +0.215
+func   ff_n40C_1v95  +4.861    +0.125
+shift  ss_100C_1v60  +4.315    +0.477
+shift  tt_025C_1v80  +8.099    +0.215
+shift  ff_n40C_1v95  +9.673    +0.125
+=====  ============  ========  ========
+
+The worst setup path is derivative E's, from
+``u_merge.g_word[15].g_bin[0].g_present.bin_sum[0]`` to
+``u_merge.g_window_group[7].g_window[59].window_sum[11]``, and the worst
+hold path too, from ``g_lane[0].u_fill.flight2_word[4]`` to the scan input
+of ``g_lane[0].u_fill.write_word[12]`` at the fast corner. No pin is over
+the 0.5 ns slew limit. The worst is ``u_objects.u_table.u_macro/addr0[6]``
+at 0.4173 ns at the slow corner, as in derivative E. The workload power is
+104.5 mW (85.6 mW of it the SRAMs and 8.4 mW the clock). The static IR drop
+is 0.751 % on VDD (13.5 mV at lane 1's SRAM) and 0.789 % on VSS (14.2 mV
+at the low aligner SRAM). DRC ran 236 rules with no violation, the router's
+check found none and no net breaks an antenna rule. LVS compared 205,095
+instances, 44,414 nets and 356 ports with no fault. The bench passed its
+twelve runs on the netlist, with a latency of 120 cycles and one crossing
+every 96, the equivalence check proved 8,339 registers and 109 outputs
+equal to the synthesized copy, and coverage reached 100 % of lines and
+99.6 % of branches, with 90 % of mutants caught and 95 % in control logic.
+
+Derivative E's sign-off of run 23 and this one are compared below.
+
+=================================  ================  ================
+Figure                             E, run 23         F, run 21
+=================================  ================  ================
+Setup, func, slow                  +0.643 ns         +0.643 ns
+Setup, shift, slow                 +4.336 ns         +4.315 ns
+Hold, every mode and corner        +0.125 ns         +0.125 ns
+Worst slew, slow                   0.4173 ns         0.4173 ns
+Cells synthesized                  27,193            28,120
+Placed cells                       41,497            41,497
+Cell area                          486,971 um2       486,971 um2
+Signal nets                        42,724            42,792
+Wirelength                         1,996,456 um      2,004,067 um
+Wire on met1                       594,942 um        595,836 um
+Wire on met2                       602,376 um        606,030 um
+Wire on met3                       524,501 um        527,564 um
+Wire on met4                       255,620 um        255,620 um
+Wire on met5                       19,017 um         19,017 um
+Vias                               321,520           322,059
+Wire capacitance, slow             353.5 pF          355.5 pF
+Workload power                     104.5 mW          104.5 mW
+IR drop, VDD and VSS               0.751, 0.789 %    0.751, 0.789 %
+Clock skew, port skew              0.318, 0.163 ns   0.329, 0.170 ns
+Branch coverage                    99.3 %            99.6 %
+DRC, LVS                           clean             clean
+Checks passed                      29                30
+=================================  ================  ================
+
+The synthesized count is that of each configuration's own design
+description, so F's is stepping F's copy synthesized as it stands, while
+the layout keeps derivative E's cells. The 68 new nets, the stubs and the
+five register copies add 7,612 um of wire on met1 to met3, and met4 and
+met5 do not change. The clock tree is unchanged (frozen item
+``clock_tree``), so the rise of 0.011 ns in clock skew and of 0.007 ns in
+port skew must come from the extracted wiring near the tree. It was not
+traced to a net. The shift-mode setup slack falls by 0.021 ns on a recovery
+path from ``rst_n``.
+
+7 Own checks and views
+======================
+
+The project's own checks were run on stepping F's layout in the integrated
+build, and each exited 0. Their results are given below.
+
+==================================  ========================================================
+Target                              Result
+==================================  ========================================================
+``make masks-f``                    6 layers differ (mcon, met1, via, met2, via2, met3), PASS
+``make masks-case``                 passes on equal copies and on new mcon and met2, fails on
+                                    new poly, li1 and met4 naming those three layers
+``make equiv-f``                    EQUIVALENT to stepping F's RTL
+``make negative-proofs-f``          each proof 13 points, bits 0 to 12 of the search
+                                    threshold register, none undecided
+``make negative-proof-cases-f``     fails on a proof, on bit 12 outside bits 0 to 11 and on
+                                    ``spare_c000_sdfrtp_1_0`` with D high
+``make bench-f-case``               ``hazards`` fails on stepping D's RTL (edge 1525) and
+                                    without the saturation (edge 8895)
+``make scan-shift-final-f``         SCAN PASS, 8 chains of 1,056 flops
+``make reset-sim-netlist-final-f``  RESET PASS, no unknown output after edge 32
+``make sram-inputs-final-f``        7 passed
+``make floorplan-final-f``          56 passed, ``spare_kept`` with 68 spares rewired by the
+                                    ECO and 0 changed otherwise
+==================================  ========================================================
+
+``make floorplan-f-case`` leaves the first used spare
+(``spare_c043_nand2_2_1``) out of the ECO's list, and the check then fails
+at ``spare_kept`` alone (55 passed, 1 failed) on that spare's three new
+connections.
+
+``make handoff`` wrote stepping F's views into ``build/handoff/f`` with
+derivative E's settings, and ``scripts/compare_abstracts.py`` found its LEF
+alike derivative E's (356 pins and the obstruction, in another pin order).
+``make views-check-f`` judged 665 port figures at each of the slow and fast
+corners with no failure. Every figure lies within 7.4 ps of the flat block
+at the slow corner and 2.1 ps at the fast one.
+
+8 History
 =========
 
 The first mapping, on derivative E's first layout, placed the patch beside the
@@ -318,7 +451,7 @@ final layout with commits 1cb8b8f (choice, nets over 200 um at 0.45 ns) and
 e1728b7 (strict outputs and this run). The strict-output column was run from
 an uncommitted state of e1728b7, with the half-perimeter estimate.
 
-7 What is not checked
+9 What is not checked
 =====================
 
 The slew margin rests on the slow-corner extraction of ``make eco-f-timing``.
@@ -327,5 +460,10 @@ run, and to 1.37 times the half-perimeter one before, so a later mapping can
 miss 0.45 ns again where a long net's route detours. The worst path into the
 threshold flops passes through 14 buf_4, which leaves +0.680 ns there.
 
-Of rrp_f only frozen, electrical and slack were run here (not bench, DRC,
-LVS, antenna, IR drop and the rest).
+The sign-off did not check DRC inside the SRAMs or density, and its
+equivalence holds with ``scan_en`` at 0 only. Figures through the SRAMs,
+power and IR drop rest on their typical-only views and are estimates. The
+views check covers the slow and fast corners, not the typical corner or
+shift mode. The LEF comparison has no case on which it is seen to fail,
+and the exit status of ``make floorplan-f-case`` was not recorded with the
+other checks, although its log shows the expected failure.
