@@ -45,5 +45,6 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 21_eco_f_route,ce37720,stepping F metal-only ECO on derivative E's routed layout (extracted; drc counts the router's dead ends on the 8 cut nets),12.7,0.520,0.000,0.520,,,165,486791,41469,0.6453
 21_eco_f_join,2579ce5,stepping F with slices beside the hold muxes and the copy's nets joined there (extracted; new spare mix),12.7,0.697,0.000,0.697,-0.058,,0,,,
 21_eco_f_choice,e1728b7,stepping F on derivative E's final layout with each bit joined at its hold mux or taken beside its register (extracted; two buf_4 and two nand2_2 a cluster; hold from sign-off),12.7,0.517,0.000,0.517,0.125,,0,,,
+21_f_signoff,c360534,sign-off of rrp_f on stepping F's ECO database with --record (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,,0,486971,41497,0.6454
 22_e_signoff,dce248d,sign-off of rrp_e on derivative E with the shift hold pass (SIGNOFF PASS),12.7,0.769,0.000,0.769,0.106,0,0,470651,39444,
 23_e_signoff,bb960d2,sign-off of rrp_e on derivative E's final layout with spare clusters and the shift hold repair with --record (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,0,0,486971,41497,0.6454
