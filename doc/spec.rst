@@ -1091,4 +1091,187 @@ their 46 points.
 11.2 Metal-only ECO
 -------------------
 
-The metal-only ECO is described in section 11.3.
+Stepping F is made on derivative E's routed database (``build/pnr_e``) by
+the ECO of ``eco/f``, which ``make eco-f`` runs into ``build/eco_f``. Every
+mask below mcon is kept, so the patch is built from derivative E's spare
+cells alone, and no cell is added, removed, resized or moved. ``make
+eco-f-trial`` runs the same mapping on derivative E's placed database,
+which is how the spare plan was judged before the spares were fixed.
+
+The patch is found by comparing the function that the 13 flops of
+``u_peak.search_threshold`` load in stepping F's synthesized copy
+(``build/eco_f/syn/rrp.synth.v``) with derivative E's netlist. In
+derivative E each flop loads from a hold mux, and the pin of that mux that
+takes the copy (bit 0 at ``_39516_/A2``, bit 1 at ``_39518_/B1`` and so on)
+is the frontier of the change. The copy plus one, held at 8191, is mapped
+as a carry chain of alternating NAND and NOR gates, so that no carry needs
+an inverter of its own, an XOR or XNOR a bit for the sum, and an output gate
+a bit that gives 8191 when the last carry shows every bit at 1. The carry
+gate, sum gate and output gate of one bit form its slice, which is placed
+in the free cluster nearest the hold mux that it feeds. The complement of
+the last carry (``allb``) goes to every output gate. The gate that drives a
+hold mux takes its own cell type, and the others may take a spare of
+another type, with its spare input left on or moved to a tie as given
+below.
+
+========  ===========  ============================
+Function  Spare        Spare input
+========  ===========  ============================
+NAND      a21oi_2      B1 low
+NAND      o21ai_2      A2 low
+NOR       o21ai_2      B1 high
+NOR       a21oi_2      A2 high
+INV       nor2_2       B low
+INV       nand2_2      B high
+INV       xnor2_1      B low
+========  ===========  ============================
+
+Within a cluster the gates of one function take that function's spares
+strongest first, in the order of their loads.
+
+Each slice can read its bit of the copy in three ways. It can join the
+copy's net as derivative E routed it, with a stub from the old mux pin
+(``join``). It can take the copy beside its register, where the driver is
+strongest, on a net routed again (``register``). Or it can take that copy
+through the spare buf_4 nearest the register (``buffered``). The choice
+with the lower estimated load against its driver's reach is taken, and for
+the buffered choice the worse of its two nets counts. A joined net is
+estimated from its routed length in derivative E plus the stub, and the
+others from a rectilinear spanning tree of their pins. Every estimate takes
+0.20 fF/um and 1.25 times the tree's length. The reach of a driver is the
+load at which the slow-corner Liberty table, with a 0.5 ns input
+transition, gives 0.5 ns of output slew on nets up to 100 um and 0.45 ns
+on longer nets, because long routes strayed further from the estimate.
+Bit 0's hold mux takes a function of all 13 bits, so that bit is never
+joined. A gate that is still over its reach drives its net through the
+free buf_4 that leaves both resulting nets lowest against reach, and a
+buffer over its reach is split in the same way.
+
+The nets are handled by kind. A net that only loses a sink (the copy's net
+of a bit taken beside its register) keeps its wiring and is cut at the pin
+end on met1 to met3. Its cut branch is cleared back to its junction, or to
+a met4 jumper, which is kept with the wiring that leads to it, because it
+would otherwise float. A joined net keeps its wiring, is opened at the old
+mux pin and gains a stub. A used spare's input is cut from its cluster's
+tie net at the pin where the tie wiring leaves at least 0.34 um of the
+freed li1 pin clear, and the tie net is routed again where it does not.
+The new nets, the stubs and the register copies are routed in a scratch
+layout that holds every other net near the patch as fixed wiring, and the
+result is spliced into derivative E's database. The router's check then
+runs on the spliced layout.
+
+Met4, via4 and met5 carry the power grid and are held. Before the mapping,
+the met4 and met5 shapes of every net that the ECO touches are listed from
+derivative E's DEF. A net with such shapes is not routed again, and none of
+the register copies has any, so no held layer needs to change. A new net
+that breaks an antenna rule takes a spare diode or a jumper to met3.
+
+The mapping of run 21 uses 68 spares in 12 clusters (c023, c024, c043 to
+c047 and c065 to c069), with five substitutions (four carry NANDs on
+a21oi_2 and one inverter on xnor2_1). Bits 1 to 5 and 10 to 12 are joined,
+and bits 0 and 6 to 9 are taken beside their register through a buf_4.
+The spares used are given below by type, and each is listed by name in
+the patch table of the run's record.
+
+==========  ======  ==========================================
+Type        Used    Function
+==========  ======  ==========================================
+buf_4       23      drive of long patch nets and register copies
+nand2_2     14      carry NANDs, output gates of bits 1 to 12
+inv_2       7       complements of copy bits and of the last carry
+nor2_2      7       carry NORs, output gate of bit 0
+xnor2_1     7       sums, and one inverter
+xor2_1      6       sums
+a21oi_2     4       carry NANDs
+==========  ======  ==========================================
+
+No o21ai_2, mux2_2, diode or spare flop is used. The nets changed are given
+below.
+
+==========================  =====
+Kind                        Nets
+==========================  =====
+New patch nets              68
+Copy nets joined at a mux   8
+Register copies             5
+Copy net losing a mux       1
+Spare tie nets cut          4
+Spare tie nets rerouted     8
+==========================  =====
+
+These are the 94 nets that the frozen check counts as routed again. The
+touched nets hold 45 met4 wires on seven nets, all kept, and no antenna
+repair was needed.
+
+11.3 Sign-off and checks
+------------------------
+
+``signoff/rrp_f.toml`` includes the locked limits of stepping F, which equal
+derivative E's. Its design is stepping F's patched copy, its reference
+netlist is that copy synthesized, and its layout is ``build/eco_f/final``.
+Its frozen table starts from derivative E's routed DEF. The frozen items
+and figures of run 21 are given below.
+
+=================================  ==================
+Frozen item or figure              Run 21
+=================================  ==================
+ports, pins, pin_order             0 changes
+outline, clock_tree                0 changes
+base_layers                        0 changes
+met4, via4, met5                   0 changes
+Cells added, removed               0, 0
+Cells resized, moved               0, 0
+Nets routed again                  94
+=================================  ==================
+
+``make masks-f`` compares derivative E's GDS with stepping F's by KLayout
+XOR on every layer and datatype (53 layers), since li1 and mcon share a
+layer number. It passes only when no layer at or below li1 and none of
+met4, via4 and met5 differs. The layers that differ in run 21 are given
+below.
+
+=============  ===========  ========  ===========
+Layer          GDS          Polygons  Area
+=============  ===========  ========  ===========
+mcon           67/44        192       5.518 um2
+met1           68/20        319       261.201 um2
+via            68/44        366       8.235 um2
+met2           69/20        290       589.066 um2
+via2           69/44        227       9.080 um2
+met3           70/20        112       955.619 um2
+=============  ===========  ========  ===========
+
+The routed netlist is proved equivalent to stepping F's RTL (``make
+equiv-f``), and the two negative proofs of section 11.1 each end with 13
+points that differ, bits 0 to 12 of ``u_peak.search_threshold``, and none
+undecided. The project's own checks run on stepping F's layout with
+derivative E's chain order and targets: the scan shift simulation through
+the eight chains of 1,056 flops, the four-state reset simulation of the
+routed netlist, the SRAM input check (7 items) and the floorplan check (56
+items). The floorplan check's ``spare_kept`` lets the spares that the ECO's
+plan lists take new nets, and fails on any other change of a spare.
+
+The sign-off of run 21 gave SIGNOFF PASS with ``--record`` (30 checks
+passed), and every own check passed. Its main figures are given below beside
+derivative E's of run 23.
+
+=================================  ====================  ====================
+Figure                             E, run 23             F, run 21
+=================================  ====================  ====================
+Setup, every mode and corner       +0.643 ns             +0.643 ns
+Hold, every mode and corner        +0.125 ns             +0.125 ns
+Worst slew, slow corner            0.417 ns              0.417 ns
+Patch slew, slow corner                                  0.391 ns
+Placed cells                       41,497                41,497
+Wirelength                         1,996,456 um          2,004,067 um
+Workload power                     104.5 mW              104.5 mW
+IR drop, VDD and VSS               0.751 %, 0.789 %      0.751 %, 0.789 %
+Clock skew, port skew              0.318 ns, 0.163 ns    0.329 ns, 0.170 ns
+Latency, throughput                120, 96 cycles        120, 96 cycles
+DRC, LVS                           clean                 clean
+=================================  ====================  ====================
+
+The worst setup and hold paths are derivative E's. The patch's worst slew
+is at ``spare_c065_xor2_1_0/B``, and its path into the threshold flops keeps
++0.680 ns of slack through 14 buf_4. The clock tree is unchanged, so the
+higher clock and port skew come from the extracted wiring near it.
