@@ -16,7 +16,9 @@ resets and the crossing signals are on the north edge and the scan pins on
 the south edge. Routing inside the block uses met1 to met5, and the chip
 grid joins the block's met5 straps at their ends on the west and east edges.
 Derivative E is the same block in a smaller outline, with the same edges
-and new pin places (section 9).
+and new pin places (section 9). Stepping F is derivative E with a strict
+vertex threshold, made in the metal masks, and takes derivative E's place
+(section 10).
 
 2 Clocks and resets
 ===================
@@ -118,6 +120,7 @@ B, 12.7 ns        103.2 mW     0.88 %    0.65 %
 B, 12.0 ns        105.5 mW     0.90 %    0.66 %
 D, 12.7 ns        103.2 mW     0.88 %    0.65 %
 E, 12.7 ns        104.5 mW     0.751 %   0.789 %
+F, 12.7 ns        104.5 mW     0.751 %   0.789 %
 ================  ===========  ========  ========
 
 The chip grid's own drop to the feed points adds to the block's and must
@@ -138,8 +141,8 @@ straight from its pin.
 
 ``make handoff`` builds the views of each stepping into a folder of its own,
 ``build/handoff/a`` (13.2 ns), ``build/handoff/b`` (12.7 ns and 12.0 ns),
-``build/handoff/d`` (12.7 ns) and ``build/handoff/e`` (12.7 ns), as listed
-below.
+``build/handoff/d`` (12.7 ns), ``build/handoff/e`` (12.7 ns) and
+``build/handoff/f`` (12.7 ns), as listed below.
 
 ===========================  ===================================================================================
 File                         Contents
@@ -152,8 +155,8 @@ rrp_slow.lib and so on       timing view of each corner (slow, typical, fast), e
                              reset arcs of section 7.2
 rrp_slow_resets.txt          block share of each reset bound, with its worst end, that the reset arcs carry,
                              and the same for the other corners
-rrp_slow_reset_tables.txt    derivative E: the same share on each edge at each input transition, from which
-                             its reset arcs are written, and the same for the other corners
+rrp_slow_reset_tables.txt    derivative E and stepping F: the same share on each edge at each input transition,
+                             from which their reset arcs are written, and the same for the other corners
 rrp_slow.spef and so on      parasitics of each corner
 rrp.v                        routed netlist, without fill
 rrp_func.sdc, rrp_shift.sdc  constraints of the two modes at the stepping's period, as read by the timer
@@ -170,7 +173,8 @@ one set for both clocks. Stepping D's come from its functional ECO on
 stepping B's database (``eco/d``), and its LEF and SDC equal stepping B's.
 Derivative E's come from its own layout (section 9), built by the same
 stages with its own settings, so its folder holds no ``eco/`` and its LEF
-has a new outline and new pin places.
+has a new outline and new pin places. Stepping F's come from its
+metal-only ECO on derivative E's database (section 10).
 Every timing figure through the SRAMs, in the views as in this document,
 rests on their typical-only views and is an estimate.
 
@@ -591,7 +595,47 @@ the eight chains like every other flop, so every chain of the derivative is
 functional mode a spare flop holds 0 and drives only the scan input of the
 next flop in its chain.
 
-Stepping F, the first such change, takes its views from
-``build/handoff/f``. It shares derivative E's abstract, and ``make
-handoff`` stops when stepping F's LEF differs from derivative E's.
+Stepping F, the first such change, is described in section 10.
+
+10 Stepping F
+=============
+
+Stepping F is derivative E with one change of function, made by
+metal-only ECO on derivative E's routed database and signed off at 12.7 ns
+(run 21). A turn's winner is a vertex only when its window sum is greater
+than the crossing's threshold, so ``THRESHOLD`` now gives the greatest
+window sum that does not make a vertex (interface, section 4.3). Ports,
+registers, latency, throughput, resets and port budgets are derivative
+E's.
+
+The ECO changes met1 to met3 and their vias alone, on 94 nets, and adds,
+removes, resizes or moves no cell. Stepping F's outline, pins, pin order,
+power grid and clock tree are therefore derivative E's (section 9), and a
+chip built for derivative E takes stepping F in the same place. Its scan
+chains are derivative E's, with the same 1,056 flops each in the same
+order. The mean clock arrival of its sign-off lies within 0.005 ns of
+derivative E's at every corner, as given below in ns.
+
+===========  ======  =======  ======
+Clock        Slow    Typical  Fast
+===========  ======  =======  ======
+clk          3.608   2.003    1.337
+bx_clk       1.304   0.728    0.491
+clk_axi      3.622   1.994    1.331
+===========  ======  =======  ======
+
+Its skew over all registers is 0.329 ns and its port skew 0.170 ns, against
+0.318 ns and 0.163 ns for derivative E, with the same tree.
+
+The views are in ``build/handoff/f``, in the form of section 6 and without
+``eco/``. They are written from the ECO database with derivative E's
+settings, so the reset arcs carry both edges as for derivative E. The ECO
+database lists the pins in another order, so its LEF is not byte-equal to
+derivative E's. ``make handoff`` compares the two abstracts with
+``scripts/compare_abstracts.py`` and stops unless they hold the same
+header, the same 356 pins and the same obstruction in any order, so a top
+can keep derivative E's LEF. The timing views pass the hand-off view check
+(``make views-check-f``) at 12.7 ns, with 665 port figures at each of the
+slow and fast corners and no failure. Every figure lies within 7.4 ps of
+the flat block at the slow corner and 2.1 ps at the fast one.
 
