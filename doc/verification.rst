@@ -493,6 +493,45 @@ outside), and on that netlist with the D input of
 ``spare_c000_sdfrtp_1_0`` tied high. Stepping D's negative proofs still end
 with 46 points each.
 
+4.3 Spare cells
+---------------
+
+Derivative E's spare cells and stepping F's use of them are checked by the
+project's equivalence, floorplan, mask and negative-proof scripts
+("Region request pruner: specification", sections 10.9, 11.2 and 11.3).
+Each of these checks passes on the real layout and must be seen to fail on
+the cases below, which the listed targets build from the real layout or
+netlist. Every case failed as listed, in the integrated build.
+
+=================================  =============================================  ==========================================
+Target                             Case                                           Expected failure
+=================================  =============================================  ==========================================
+``make equiv-e-spare-cases``       a real register's D on a spare flop's Q        refused, the spare reaches a register
+                                   ``req_valid`` driven from a spare flop's Q     refused, the spare drives ``req_valid``
+                                   a spare flop's D on the high tie               refused, D not on the low tie net
+``make floorplan-e-cases``         a spare cell removed from cluster c017         ``spare_mix``
+                                   a spare cell of c017 renamed                   ``spare_names``
+                                   ``spare_c017_buf_4_0`` moved into a halo       ``spare_keepouts``
+                                   a tie input of ``spare_c017_nand2_2_0`` moved  ``spare_kept``
+                                   to the high tie
+``make floorplan-f-case``          stepping F with the first used spare left      ``spare_kept`` alone, on that spare's new
+                                   out of the ECO's list                          nets
+``make masks-case``                two equal windows of derivative E's GDS        passes, 0 layers differ
+                                   new mcon and met2 shapes                       passes, 2 layers differ
+                                   new poly, li1 and met4 shapes                  FAIL, naming those three layers
+``make negative-proof-cases-f``    stepping F's synthesized netlist against its   the change is missing (a proof)
+                                   own RTL
+                                   derivative E's netlist with the allowed bits   bit 12 lies outside the allowed bits
+                                   cut to 0 to 11
+                                   derivative E's netlist with the D input of     the spare flop is not tied off
+                                   ``spare_c000_sdfrtp_1_0`` tied high
+=================================  =============================================  ==========================================
+
+The floorplan cases of derivative E run in CI and with the own checks of
+``make signoff``, which also runs the cases of stepping F and the mask
+cases. ``make equiv-e-spare-cases`` is run by hand, because neither CI nor
+``make signoff`` includes it.
+
 5 Running
 =========
 
