@@ -1147,9 +1147,9 @@ joined. A gate that is still over its reach drives its net through the
 free buf_4 that leaves both resulting nets lowest against reach, and a
 buffer over its reach is split in the same way.
 
-The nets are handled by kind. A net that only loses a sink (the copy's net
-of a bit taken beside its register) keeps its wiring and is cut at the pin
-end on met1 to met3. Its cut branch is cleared back to its junction, or to
+The nets are handled by kind. A net that only loses a sink (``net13358``,
+which fed bit 0's hold mux) keeps its wiring and is cut at the pin end on
+met1 to met3. Its cut branch is cleared back to its junction, or to
 a met4 jumper, which is kept with the wiring that leads to it, because it
 would otherwise float. A joined net keeps its wiring, is opened at the old
 mux pin and gains a stub. A used spare's input is cut from its cluster's

@@ -294,8 +294,9 @@ derivative E's own (+0.643 ns and +0.125 ns).
 ==========
 
 The whole sign-off of ``rrp_f`` was run on the ECO layout of the integrated
-build with ``make signoff-run-f SIGNOFF_FLAGS=--record``, at commit c360534,
-and ended with these lines.
+build with ``make signoff-run-f SIGNOFF_FLAGS=--record``, whose recorded
+figures commit c360534 adds to ``runs/signoff.csv``. It ended with these
+lines.
 
 .. code-block:: text
 
