@@ -608,13 +608,13 @@ window sum that does not make a vertex (interface, section 4.3). Ports,
 registers, latency, throughput, resets and port budgets are derivative
 E's.
 
-The ECO changes met1 to met3 and their vias alone, on 94 nets, and adds,
-removes, resizes or moves no cell. Stepping F's outline, pins, pin order,
-power grid and clock tree are therefore derivative E's (section 9), and a
-chip built for derivative E takes stepping F in the same place. Its scan
-chains are derivative E's, with the same 1,056 flops each in the same
-order. The mean clock arrival of its sign-off lies within 0.005 ns of
-derivative E's at every corner, as given below in ns.
+The ECO changes only the mcon, met1, via, met2, via2 and met3 masks, on 94
+nets, and adds, removes, resizes or moves no cell. Stepping F's outline,
+pins, pin order, power grid and clock tree are therefore derivative E's
+(section 9), and a chip built for derivative E takes stepping F in the same
+place. Its scan chains are derivative E's, with the same 1,056 flops each in
+the same order. The mean clock arrival of its sign-off lies within 0.005 ns
+of derivative E's at every corner, as given below in ns.
 
 ===========  ======  =======  ======
 Clock        Slow    Typical  Fast
