@@ -48,3 +48,9 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 21_f_signoff,c360534,sign-off of rrp_f on stepping F's ECO database with --record (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,,0,486971,41497,0.6454
 22_e_signoff,dce248d,sign-off of rrp_e on derivative E with the shift hold pass (SIGNOFF PASS),12.7,0.769,0.000,0.769,0.106,0,0,470651,39444,
 23_e_signoff,bb960d2,sign-off of rrp_e on derivative E's final layout with spare clusters and the shift hold repair with --record (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,0,0,486971,41497,0.6454
+24_release_a,0ac2b47,make signoff --release from a clean checkout of release 1.5 (SIGNOFF PASS),13.2,0.996,0.000,0.496,0.084,0,0,461714,38555,0.4932
+24_release_b,0ac2b47,make signoff --release from a clean checkout of release 1.5 (SIGNOFF PASS),12.7,0.847,0.000,0.847,0.084,0,0,462470,38558,
+24_release_c,0ac2b47,make signoff --release from a clean checkout of release 1.5: rrp_c on stepping B's database (SIGNOFF PASS),12.0,0.147,0.000,0.847,0.084,0,0,462470,38558,
+24_release_d,0ac2b47,make signoff --release from a clean checkout of release 1.5: rrp_d on stepping D's database (SIGNOFF PASS),12.7,0.698,0.000,0.698,0.085,0,0,462721,38601,
+24_release_e,0ac2b47,make signoff --release from a clean checkout of release 1.5: rrp_e on derivative E's final layout (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,0,0,486971,41497,0.6454
+24_release_f,0ac2b47,make signoff --release from a clean checkout of release 1.5: rrp_f on stepping F's ECO database (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,0,0,486971,41497,0.6454
