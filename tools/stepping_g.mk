@@ -1,0 +1,67 @@
+# ==============================================================================
+# stepping_g.mk : stepping G synthesis, layout and proofs
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Stepping G's patched copy is synthesized as it stands. Its netlist is the
+# reference of stepping G's proofs and sign-off, and the start of its layout.
+STEP_G_SYN_DIR ?= $(STEP_G_DIR)/syn
+
+$(STEP_G_SYN_DIR)/rrp.synth.v: $(STEP_G_SRC)/patched.ok $(call stamp,constraints/rrp_func.sdc tools/synth.tcl)
+	mkdir -p $(STEP_G_SYN_DIR)
+	rm -rf $(STEP_G_SYN_DIR)/stages
+	RRP_CLK_PERIOD=$(SYN_PERIOD) $(GATESYN) tools/synth.tcl $(STEP_G_SYN_DIR) $(SYN_THREADS) $(STEP_G_RTL) \
+	    > $(STEP_G_SYN_DIR)/synth.log 2>&1 || { tail -20 $(STEP_G_SYN_DIR)/synth.log; exit 1; }
+	grep -h "\[FLOW-040\]" $(STEP_G_SYN_DIR)/synth.log
+	cat $(STEP_G_SYN_DIR)/counts.rpt
+
+.PHONY: step-g-syn
+step-g-syn: $(STEP_G_SYN_DIR)/rrp.synth.v
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# Derivative E's floorplan, grid, pins and spare grid, with each SRAM port
+# gate placed beside its macro clock pin before global placement.
+G_DIR      ?= build/pnr_g
+G_NETLIST  := $(STEP_G_SYN_DIR)/rrp.synth.v
+G_SETTINGS := flow/settings_g.tcl
+G_ENV      := FLOW_SETTINGS=$(G_SETTINGS) RRP_CLK_PERIOD=$(E_PERIOD)
+FINAL_G    := $(G_DIR)/final
+PLACED_G   := $(G_DIR)/7_detail_place
+
+$(eval $(call pnr_stages,$(G_DIR),$(G_NETLIST),$(G_ENV),$(G_SETTINGS) $(E_SETTINGS)))
+
+$(G_DIR)/4_global_place.odb: $(call stamp,flow/sram_gates.tcl)
+$(G_DIR)/5_scan_stitch.odb: $(call stamp,flow/spares.tcl)
+$(eval $(call gds_rule,$(G_DIR)))
+$(foreach stage,8_clock_tree final,$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
+    $(eval $(call clock_report,$(G_DIR),$(stage),$(corner),$(mode),$(G_ENV))))))
+$(eval $(call handoff_rule,g,$(G_DIR),$(E_PERIOD),$(G_ENV),$(G_SETTINGS) $(E_SETTINGS)))
+
+.PHONY: pnr-g-floorplan pnr-g-global-place pnr-g-place pnr-g-image pnr-g-cts pnr-g-route pnr-g-gds
+pnr-g-floorplan:    $(G_DIR)/3_scan_replace.odb
+pnr-g-global-place: $(G_DIR)/4_global_place.odb
+pnr-g-place:        $(PLACED_G).odb
+pnr-g-image:        $(G_DIR)/rrp_placed.png
+pnr-g-cts:          $(G_DIR)/8_clock_tree.odb $(call CLOCK_REPORTS,8_clock_tree,$(G_DIR))
+pnr-g-route:        $(FINAL_G).odb $(call CLOCK_REPORTS,final,$(G_DIR))
+pnr-g-gds:          $(FINAL_G).gds $(G_DIR)/rrp_routed.png
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# Stepping G's placed and routed netlists against its patched RTL
+.PHONY: equiv-g
+equiv-g: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
+	@failed=0; \
+	for netlist in $(PLACED_G).v $(FINAL_G).v; do \
+	    SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $$netlist \
+	        $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
