@@ -38,12 +38,19 @@ ECO_F_SRC     := $(ECO_F_DIR)/src
 ECO_F_PATCHES := $(sort $(wildcard eco/f/*.patch))
 ECO_F_RTL     := $(addprefix $(ECO_F_SRC)/,$(RTL_FILES))
 
+# Stepping G's sources: stepping F's copy with the patches of patches/g on top
+STEP_G_DIR     := build/step_g
+STEP_G_SRC     := $(STEP_G_DIR)/src
+STEP_G_PATCHES := $(sort $(wildcard patches/g/*.patch))
+STEP_G_RTL     := $(addprefix $(STEP_G_SRC)/,$(RTL_FILES))
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/derivative.mk
 include tools/eco_f_layout.mk
 include tools/eco.mk
 include tools/eco_f.mk
+include tools/stepping_g.mk
 include tools/sim.mk
 include tools/views.mk
 
@@ -205,6 +212,36 @@ bench-f-case: $(ECO_F_DIR)/cases/objects.txt
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Stepping G sources
+# ------------------------------------------------------------------------------
+
+# Stepping G's copy takes the patches of eco/d and eco/f, then those of
+# patches/g, which gate each SRAM port's clock. The function is stepping F's,
+# so stepping F's testbench, model and cases run on it unchanged.
+$(STEP_G_SRC)/patched.ok: $(call stamp,$(ECO_D_PATCHES) $(ECO_F_PATCHES) $(STEP_G_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/cells/*.v))
+	rm -rf $(STEP_G_SRC)
+	mkdir -p $(STEP_G_SRC)
+	cp -r rtl model tb $(STEP_G_SRC)/
+	test -n "$(ECO_D_PATCHES)" && test -n "$(ECO_F_PATCHES)" && test -n "$(STEP_G_PATCHES)"
+	for patch in $(ECO_D_PATCHES) $(ECO_F_PATCHES) $(STEP_G_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(STEP_G_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: step-g-source bench-g lock-g
+step-g-source: $(STEP_G_SRC)/patched.ok
+
+bench-g: $(STEP_G_SRC)/patched.ok $(ECO_F_DIR)/cases/objects.txt
+	$(call bench_root,$(STEP_G_DIR)/bench_root)
+	cp designs/rrp_g.json $(STEP_G_DIR)/bench_root/design.json
+	BENCH_BUILD=$(STEP_G_DIR)/bench BENCH_PERIOD_NS=12.7 $(STEP_G_DIR)/bench_root/tb/run_verilator.sh
+
+# Stepping G's locked limits, design description and testbench
+lock-g: $(STEP_G_SRC)/patched.ok $(ECO_F_DIR)/cases/objects.txt
+	$(SIGNOFF) run signoff/rrp_g.toml --only lock,design,bench --out $(SIGNOFF_DIR)/lock_g
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -250,7 +287,7 @@ signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds
 	done; \
 	test $$failed -eq 0
 
-.PHONY: signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f eco-worklist eco-worklist-c lock-b lock-c lock-d
+.PHONY: signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g eco-worklist eco-worklist-c lock-b lock-c lock-d
 # SIGNOFF_FLAGS takes --record after a change of the figures, or --release.
 SIGNOFF_FLAGS ?=
 
@@ -277,6 +314,10 @@ signoff-run-e: $(FINAL_E).gds $(ECO_D_DIR)/cases/objects.txt $(ECO_D_SYN_DIR)/rr
 signoff-run-f: $(ECO_F_DIR)/final.gds $(ECO_F_DIR)/cases/objects.txt $(ECO_F_SYN_DIR)/rrp.synth.v
 	@mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; $(SIGNOFF) run signoff/rrp_f.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_f 2>&1 | tee $(SIGNOFF_DIR)/rrp_f.log
+
+signoff-run-g: $(FINAL_G).gds $(ECO_F_DIR)/cases/objects.txt $(STEP_G_SYN_DIR)/rrp.synth.v
+	@mkdir -p $(SIGNOFF_DIR)
+	set -o pipefail; $(SIGNOFF) run signoff/rrp_g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_g 2>&1 | tee $(SIGNOFF_DIR)/rrp_g.log
 
 # Stepping B's configurations on stepping A's unchanged layout, which give
 # the failing items that the ECO rounds work on. Frozen refuses a layout

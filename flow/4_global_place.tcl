@@ -87,6 +87,16 @@ foreach macro [block_macros] {
 puts "capture regions: $region_count"
 
 # ------------------------------------------------------------------------------
+# SRAM port clock gates
+# ------------------------------------------------------------------------------
+
+if {[info exists SRAM_GATE_REACH]} {
+    source $flow_dir/sram_gates.tcl
+    place_sram_gates $SRAM_GATE_REACH
+    report_sram_gates $REPORTS_DIR/4_sram_gates.rpt 0
+}
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

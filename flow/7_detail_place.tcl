@@ -51,6 +51,12 @@ set groups_a [group_slacks]
 report_checks -path_delay max -group_path_count 10 -format end > $REPORTS_DIR/7_setup_endpoints.rpt
 report_checks -path_delay max -fields {slew cap fanout} > $REPORTS_DIR/7_setup_path.rpt
 
+# Setup slack of each SRAM port enable at its gate
+if {[info exists SRAM_GATE_REACH]} {
+    source $flow_dir/sram_gates.tcl
+    report_sram_gates $REPORTS_DIR/7_sram_gates.rpt 1
+}
+
 set ::env(RRP_CLK_PERIOD) $STEPPING_B_PERIOD
 read_sdc $SDC_FILE
 set period_b [get_property [get_clocks clk] period]
