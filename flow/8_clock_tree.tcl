@@ -40,6 +40,22 @@ proc count_masters {names} {
     return $count
 }
 
+# The tree builder balances a gate that drives one SRAM clock pin straight
+# badly: with the fourteen SRAM port gates so, the tree of stepping G grew
+# from 10-13 to 13-14 levels and came 1.2 ns later. A clock buffer behind each
+# gate, placed before the tree, gives it a buffered branch that it balances.
+if {[info exists SRAM_GATE_REACH]} {
+    source $flow_dir/sram_gates.tcl
+    set sram_buffers 0
+    foreach entry [sram_gates] {
+        set net [[[lindex $entry 0] findITerm GCLK] getNet]
+        insert_buffer -net [$net getName] -buffer_cell $SMALL_CLOCK_BUFFER \
+            -buffer_name sram_clock_buffer_[incr sram_buffers] -net_name sram_clock_net_$sram_buffers
+    }
+    set_placement_padding -masters $SPACED_MASTERS -left 1 -right 1
+    detailed_placement
+}
+
 run_hook clock_tree
 set buffers_before [count_masters $CTS_BUFFERS]
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER {*}$CTS_OPTIONS

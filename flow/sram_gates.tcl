@@ -3,26 +3,31 @@
 # ==============================================================================
 
 # Each SRAM clock pin with the clock gate that drives it, as
-# {gate macro pin}, in the order of the macros' names.
+# {gate macro pin}, in the order of the macros' names. After the clock tree
+# stage a buffer may stand between the gate and the pin.
+proc net_driver {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
+}
+
 proc sram_gates {} {
     set found {}
     foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [block_macros]] {
         foreach pin {clk0 clk1} {
-            set iterm [$macro findITerm $pin]
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                error "[$macro getName]/$pin has no net"
+            set net [[$macro findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+            while {$driver ne "" && [string match *buf* [[$driver getMaster] getName]]} {
+                set driver [net_driver [[$driver findITerm A] getNet]]
             }
-            set drivers {}
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal]} {
-                    lappend drivers [$driver getInst]
-                }
+            if {$driver eq "" || ![string match *dlclkp* [[$driver getMaster] getName]]} {
+                error "[$macro getName]/$pin is not driven by a clock gate"
             }
-            if {[llength $drivers] != 1 || ![string match *dlclkp* [[[lindex $drivers 0] getMaster] getName]]} {
-                error "[$macro getName]/$pin is not driven by one clock gate"
-            }
-            lappend found [list [lindex $drivers 0] $macro $pin]
+            lappend found [list $driver $macro $pin]
         }
     }
     return $found
