@@ -99,12 +99,12 @@ define four_state_run
 @start=$$(date +%s); \
 $(FOUR_STATE_SIM) --top $(1) $(2) > $(3) 2>&1; status=$$?; \
 verdict=$$(grep -E '^$(4) (PASS|FAIL)$$' $(3) | tail -1); \
-grep -E '^(scan chains|checked|mismatches|[0-9]+ (edges|request))|^ERROR' $(3) | head -20; \
+grep -E '^(scan chains|checked|mismatches|[0-9]+ (edges|request|SRAM))|^ERROR' $(3) | head -20; \
 echo "$(1): $${verdict:-no verdict}, exit $$status, $$(( $$(date +%s) - start )) s, log $(3)"; \
 test $$status -eq 0 && test "$$verdict" = "$(4) PASS"
 endef
 
-.PHONY: scan-shift scan-cases reset-sim reset-sim-netlist reset-cases
+.PHONY: scan-shift scan-cases reset-sim reset-sim-netlist reset-cases reset-clock-case
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -145,8 +145,35 @@ scan-cases: $(SRAM_MODELS)
 reset-sim: $(SRAM_MODELS)
 	$(call four_state_run,rrp_reset_tb,$(RTL_FILES) tb/rrp_reset_tb.sv,$(SIM_DIR)/reset_rtl.log,RESET)
 
+# A netlist run also holds the clk0 and clk1 pins of every SRAM macro known,
+# through a bench around the reset bench that probes each pin.
+RESET_NETLIST_BENCH = tb/rrp_reset_tb.sv tb/netlist/rrp_reset_netlist_tb.sv
+
 reset-sim-netlist: $(SRAM_MODELS)
-	$(call four_state_run,rrp_reset_tb,$(RESET_NETLIST) tb/rrp_reset_tb.sv,$(SIM_DIR)/reset_netlist.log,RESET)
+	tclsh scripts/sram_clocks.tcl $(RESET_NETLIST) $(SIM_DIR)/reset_probes
+	$(call four_state_run,rrp_reset_netlist_tb,-I $(SIM_DIR)/reset_probes $(RESET_NETLIST) $(RESET_NETLIST_BENCH),$(SIM_DIR)/reset_netlist.log,RESET)
+
+# The netlist with the first SRAM port gate enabled by a register that no
+# reset reaches must fail at the macro clock pin behind that gate.
+RESET_CLOCK_CASE = $(SIM_DIR)/reset_clock_case
+
+reset-clock-case: $(SRAM_MODELS)
+	rm -rf $(RESET_CLOCK_CASE)
+	tclsh tests/make_reset_clock_case.tcl $(RESET_NETLIST) $(RESET_CLOCK_CASE)
+	tclsh scripts/sram_clocks.tcl $(RESET_CLOCK_CASE)/netlist.v $(RESET_CLOCK_CASE)
+	@start=$$(date +%s); \
+	$(FOUR_STATE_SIM) --top rrp_reset_netlist_tb -I $(RESET_CLOCK_CASE) $(RESET_CLOCK_CASE)/netlist.v $(RESET_NETLIST_BENCH) \
+	    > $(RESET_CLOCK_CASE)/reset.log 2>&1; \
+	status=$$?; \
+	grep -E '^[0-9]+ (edges|request|SRAM)|^ERROR|^RESET ' $(RESET_CLOCK_CASE)/reset.log | head -20; \
+	echo "exit $$status, $$(( $$(date +%s) - start )) s, log $(RESET_CLOCK_CASE)/reset.log"; \
+	pin=$$(cat $(RESET_CLOCK_CASE)/expect); \
+	if [ $$status -ne 0 ] && grep -q '^RESET FAIL$$' $(RESET_CLOCK_CASE)/reset.log \
+	    && grep 'unknown SRAM clock pins' $(RESET_CLOCK_CASE)/reset.log | grep -qF " $$pin"; then \
+	    echo "case reset_clock fails, as it must, at $$pin"; \
+	else \
+	    echo "case reset_clock: not the expected failure at $$pin"; exit 1; \
+	fi
 
 reset-cases: $(SRAM_MODELS)
 	rm -rf $(SIM_DIR)/reset_cases
