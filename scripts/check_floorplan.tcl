@@ -46,6 +46,13 @@ set side_layers {west met3 east met3 north met2 south met2}
 # Spare clusters, held only where a targets file gives a pitch
 set spare_pitch             {}
 
+# SRAM port clock gates, held only where a targets file gives their reach
+set sram_gate_reach         {}
+set sram_gate_count         {}
+
+# Whether the layout must drop in for another, read from DROPIN_DEF
+set dropin                  0
+
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
@@ -246,6 +253,55 @@ if {$spare_pitch ne ""} {
     odb::dbChip_destroy [[ord::get_db] getChip]
 }
 
+# Outline, macros, pins and spare clusters of the layout to drop in for
+proc dropin_snapshot {block prefix} {
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set macro_places [dict create]
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            dict set macro_places $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        if {[regexp "^[string map {_ \\_} $prefix]c(\[0-9\]+)_" $name -> cluster]} {
+            set box [$inst getBBox]
+            if {![dict exists $clusters $cluster]} {
+                dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
+            }
+            lassign [dict get $clusters $cluster] x0 y0 x1 y1 members
+            dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}] [lappend members $name]]
+        }
+    }
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        set shapes {}
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend pins [list [$bterm getName] $shapes]
+    }
+    dict for {cluster entry} $clusters {
+        dict set clusters $cluster [lreplace $entry 4 4 [lsort [lindex $entry 4]]]
+    }
+    return [dict create outline $outline macros $macro_places pins $pins clusters $clusters]
+}
+
+if {$dropin} {
+    set dropin_def [input_path DROPIN_DEF ""]
+    if {$dropin_def eq "" || ![file readable $dropin_def]} {
+        puts "FAIL input: the layout to drop in for ($dropin_def) cannot be read"
+        exit 1
+    }
+    read_def $dropin_def
+    set reference [dropin_snapshot [ord::get_db_block] $spare_prefix]
+    odb::dbChip_destroy [[ord::get_db] getChip]
+}
+
 # A metal-only ECO rewires the spares that it uses, which keep their master
 # and place. It names them in a list of its own.
 set used_spares {}
@@ -439,6 +495,113 @@ foreach row [$block getRows] {
     }
 }
 check row_widths [expr {$short_rows == 0}] "$short_rows rows under $min_row_width um"
+
+# ------------------------------------------------------------------------------
+# SRAM port clock gates
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin is found with the clock gate behind it by the flow's
+# own query, which stops at the first pin without one.
+if {$sram_gate_reach ne ""} {
+    source [file join [file dirname [info script]] .. flow sram_gates.tcl]
+    proc block_macros {} {
+        return $::macros
+    }
+
+    check settings_gate_reach [expr {[info exists flow::SRAM_GATE_REACH] && $flow::SRAM_GATE_REACH <= $sram_gate_reach}] \
+        "SRAM_GATE_REACH [expr {[info exists flow::SRAM_GATE_REACH] ? $flow::SRAM_GATE_REACH : {unset}}], target $sram_gate_reach um"
+
+    if {[catch {sram_gates} gates]} {
+        check sram_gates 0 [string map {\\ {}} $gates]
+        set gates {}
+    } else {
+        set distinct [lsort -unique [lmap entry $gates {[lindex $entry 0] getName}]]
+        check sram_gates [expr {[llength $gates] == 2 * [llength $macros] && [llength $distinct] == $sram_gate_count}] \
+            "[llength $distinct] gates on [llength $gates] of [expr {2 * [llength $macros]}] macro clock pins, target $sram_gate_count"
+    }
+
+    set far {}
+    set loose {}
+    set worst 0.0
+    foreach entry $gates {
+        lassign $entry gate macro pin
+        set distance [gate_distance $gate $macro $pin]
+        set worst [expr {max($worst, $distance)}]
+        set label "[string map {\\ {}} [$macro getName]]/$pin"
+        if {$distance > $sram_gate_reach} {
+            lappend far [format "%s %.1f um" $label $distance]
+        }
+        if {[$gate getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+            lappend loose "$label [$gate getPlacementStatus]"
+        }
+    }
+    check sram_gate_reach [expr {[llength $gates] > 0 && [llength $far] == 0}] \
+        [format "worst %.1f um, limit %.1f um %s" $worst $sram_gate_reach [join [lrange $far 0 4] ", "]]
+    check sram_gate_fixed [expr {[llength $gates] > 0 && [llength $loose] == 0}] \
+        "[expr {[llength $gates] - [llength $loose]}] of [llength $gates] firm or fixed [join [lrange $loose 0 4] {, }]"
+}
+
+# ------------------------------------------------------------------------------
+# Drop-in for another layout
+# ------------------------------------------------------------------------------
+
+# Outline, macro places and orientations, pins in their order and the spare
+# grid must equal those of the layout that this one replaces.
+if {$dropin} {
+    set layout_now [dropin_snapshot $block $spare_prefix]
+    check dropin_outline [expr {[dict get $layout_now outline] eq [dict get $reference outline]}] \
+        "die and core of $placed_def against $dropin_def"
+
+    set wrong {}
+    dict for {name entry} [dict get $reference macros] {
+        if {![dict exists $layout_now macros $name]} {
+            lappend wrong "[string map {\\ {}} $name] missing"
+        } elseif {[dict get $layout_now macros $name] ne $entry} {
+            lassign [dict get $layout_now macros $name] master location orient
+            lappend wrong "[string map {\\ {}} $name] $master at $location $orient"
+        }
+    }
+    foreach name [dict keys [dict get $layout_now macros]] {
+        if {![dict exists $reference macros $name]} {
+            lappend wrong "[string map {\\ {}} $name] added"
+        }
+    }
+    check dropin_macros [expr {[llength $wrong] == 0}] \
+        "[dict size [dict get $layout_now macros]] macros, [llength $wrong] differ [join [lrange $wrong 0 4] {, }]"
+
+    set wrong {}
+    set reference_pins [dict get $reference pins]
+    set now_pins [dict get $layout_now pins]
+    foreach entry $now_pins other $reference_pins {
+        if {$entry ne $other} {
+            lappend wrong "[lindex $entry 0] where [lindex $other 0] stands"
+        }
+    }
+    check dropin_pins [expr {[llength $now_pins] > 0 && [llength $wrong] == 0}] \
+        "[llength $now_pins] pins against [llength $reference_pins], [llength $wrong] differ in name, order or shape\
+        [join [lrange $wrong 0 4] {, }]"
+
+    set wrong {}
+    set reference_clusters [dict get $reference clusters]
+    set now_clusters [dict get $layout_now clusters]
+    dict for {cluster entry} $reference_clusters {
+        if {![dict exists $now_clusters $cluster]} {
+            lappend wrong "c$cluster missing"
+        } elseif {[dict get $now_clusters $cluster] ne $entry} {
+            lassign [dict get $now_clusters $cluster] x0 y0 x1 y1
+            lappend wrong [format "c%s at %.2f,%.2f where %.2f,%.2f" $cluster [microns $x0] [microns $y0] \
+                [microns [lindex $entry 0]] [microns [lindex $entry 1]]]
+        }
+    }
+    foreach cluster [dict keys $now_clusters] {
+        if {![dict exists $reference_clusters $cluster]} {
+            lappend wrong "c$cluster added"
+        }
+    }
+    check dropin_spares [expr {[dict size $reference_clusters] > 0 && [llength $wrong] == 0}] \
+        "[dict size $now_clusters] clusters against [dict size $reference_clusters], [llength $wrong] differ in name,\
+        members or place [join [lrange $wrong 0 4] {, }]"
+}
 
 # ------------------------------------------------------------------------------
 # Capture registers
