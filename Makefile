@@ -488,6 +488,39 @@ floorplan-f-case: floorplan-final-f
 	    && test $$(grep -c "^FAIL" $(ECO_F_DIR)/floorplan_case/check.log) -eq 1
 	@echo "the floorplan check fails on a used spare that the ECO's list leaves out"
 
+# Stepping G is a new layout with chains of its own. Its floorplan check
+# takes derivative E's targets with the places of the SRAM port gates, and
+# holds the outline, macros, pins and spare grid to derivative E's final
+# layout, for which it must drop in.
+.PHONY: pnr-g-check scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g \
+        floorplan-final-g floorplan-g-case
+G_CHECK_ENV = FLOW_SETTINGS=$(G_SETTINGS) FLOORPLAN_TARGETS=scripts/floorplan_targets_g.tcl \
+              LIMITS_FILE=signoff/rrp_g.limits.toml RESULTS_DIR=$(G_DIR) DROPIN_DEF=$(FINAL_E).def
+
+pnr-g-check: $(PLACED_G).odb $(FINAL_E).odb
+	$(G_CHECK_ENV) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+scan-shift-final-g: $(FINAL_G).odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_G).v SCAN_CHAINS=$(G_DIR)/scan_chains.txt SIM_DIR=build/scan_g
+
+reset-sim-netlist-final-g: $(FINAL_G).odb
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_G).v SIM_DIR=build/scan_g
+
+reset-sim-g-case: $(FINAL_G).odb
+	$(MAKE) reset-clock-case RESET_NETLIST=$(FINAL_G).v SIM_DIR=build/scan_g
+
+sram-inputs-final-g: $(FINAL_G).odb
+	PLACED_DEF=$(FINAL_G).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
+
+floorplan-final-g: $(FINAL_G).odb $(FINAL_E).odb
+	$(G_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_G).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# A copy with one SRAM port gate moved by 100 um must fail at the gate's
+# reach, and one with a spare cluster moved at the spare grid of the drop-in.
+floorplan-g-case: $(FINAL_G).odb $(FINAL_E).odb
+	$(G_CHECK_ENV) OPENROAD="$(OPENROAD)" LAYOUT_DEF=$(FINAL_G).def CASES_DIR=$(G_DIR)/floorplan_cases \
+	    bash tests/run_floorplan_cases_g.sh
+
 # ------------------------------------------------------------------------------
 # Masks of stepping F
 # ------------------------------------------------------------------------------
@@ -600,4 +633,4 @@ abstracts-case: $(HANDOFF_DIR)/e/rrp.lef
 	@echo "the abstract comparison fails on a moved pin shape"
 
 clean:
-	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/handoff build/stamps
+	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/scan_g build/handoff build/stamps
