@@ -515,8 +515,9 @@ sram-inputs-final-g: $(FINAL_G).odb
 floorplan-final-g: $(FINAL_G).odb $(FINAL_E).odb
 	$(G_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_G).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-# A copy with one SRAM port gate moved by 100 um must fail at the gate's
-# reach, and one with a spare cluster moved at the spare grid of the drop-in.
+# Copies of the routed layout must fail at the item that each breaks: one
+# SRAM port gate moved by 100 um or no longer fixed, a spare cluster moved,
+# and a pin moved along its edge.
 floorplan-g-case: $(FINAL_G).odb $(FINAL_E).odb
 	$(G_CHECK_ENV) OPENROAD="$(OPENROAD)" LAYOUT_DEF=$(FINAL_G).def CASES_DIR=$(G_DIR)/floorplan_cases \
 	    bash tests/run_floorplan_cases_g.sh

@@ -1,11 +1,13 @@
 # ==============================================================================
-# make_floorplan_cases_g.tcl : stepping G layouts with a gate or cluster moved
+# make_floorplan_cases_g.tcl : stepping G layouts with a gate, cluster or pin moved
 # ==============================================================================
 
-# Writes two copies of LAYOUT_DEF into CASES_DIR: gate_moved.def, with the
-# clock gate of the first macro's clk0 pin 100 um along its row, and
-# spare_moved.def, with the first spare cluster ten sites east. Each case
-# names its object in CASES_DIR/moved.txt for the runner.
+# Writes copies of LAYOUT_DEF into CASES_DIR, each with one fault:
+# gate_moved.def, with the clock gate of the first macro's clk0 pin 100 um
+# along its row, gate_released.def, with that gate no longer fixed,
+# spare_moved.def, with the first spare cluster ten sites east, and
+# pin_moved.def, with the first signal pin one site along its edge. Each
+# case names its object in CASES_DIR/moved.txt for the runner.
 
 source $::env(FLOW_SETTINGS)
 
@@ -53,10 +55,12 @@ puts "[$gate getName] moved from [ord::dbu_to_microns $x] to [ord::dbu_to_micron
 
 $gate setPlacementStatus PLACED
 $gate setLocation $x $y
+write_def $cases_dir/gate_released.def
+puts "[$gate getName] released to PLACED"
 $gate setPlacementStatus $status
 
 # ------------------------------------------------------------------------------
-# Spare cluster ten sites east
+# Spare cluster ten sites east, and back
 # ------------------------------------------------------------------------------
 
 set members {}
@@ -81,7 +85,43 @@ foreach inst [dict get $members $cluster] {
 write_def $cases_dir/spare_moved.def
 puts "cluster $cluster moved [ord::dbu_to_microns $shift] um east"
 
+foreach inst [dict get $members $cluster] {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $shift}] $y
+    $inst setPlacementStatus $status
+}
+
+# ------------------------------------------------------------------------------
+# Signal pin one site along its edge
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+        break
+    }
+}
+set old_pin [lindex [$bterm getBPins] 0]
+set box [lindex [$old_pin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+if {$y1 == [$die yMax] || $y0 == [$die yMin]} {
+    lassign [list [expr {$x0 + $shift / 10}] [expr {$x1 + $shift / 10}]] x0 x1
+} else {
+    lassign [list [expr {$y0 + $shift / 10}] [expr {$y1 + $shift / 10}]] y0 y1
+}
+odb::dbBPin_destroy $old_pin
+set new_pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $new_pin $layer $x0 $y0 $x1 $y1
+$new_pin setPlacementStatus FIRM
+write_def $cases_dir/pin_moved.def
+puts "pin [$bterm getName] moved [ord::dbu_to_microns [expr {$shift / 10}]] um along its edge"
+
 set record [open $cases_dir/moved.txt w]
 puts $record "gate_moved [string map {\\ {}} [$macro getName]]/$pin"
+puts $record "gate_released [string map {\\ {}} [$macro getName]]/$pin"
 puts $record "spare_moved $cluster"
+puts $record "pin_moved [$bterm getName]"
 close $record

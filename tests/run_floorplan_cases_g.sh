@@ -6,8 +6,10 @@
 # Run from the repository root with stepping G's check settings in the
 # environment (FLOW_SETTINGS, FLOORPLAN_TARGETS, LIMITS_FILE, RESULTS_DIR,
 # DROPIN_DEF) and the layout to copy in LAYOUT_DEF. A moved gate must fail
-# at its reach and nowhere else. A moved spare cluster must fail at the
-# drop-in item, and may fail only at other spare items besides.
+# at its reach, a gate no longer fixed at its placement and a pin moved
+# along its edge at the drop-in pins, each nowhere else. A moved spare
+# cluster must fail at the drop-in spare grid, and may fail only at other
+# spare items besides.
 
 openroad=${OPENROAD:-openroad}
 cases_dir=${CASES_DIR:?}
@@ -18,7 +20,7 @@ mkdir -p "$cases_dir"
 rm -f "$cases_dir"/*.def "$cases_dir"/moved.txt
 CASES_DIR=$cases_dir "$openroad" -exit -no_splash tests/make_floorplan_cases_g.tcl \
     > "$cases_dir/make_cases.log" 2>&1 || { tail -5 "$cases_dir/make_cases.log"; echo "cases not made"; exit 1; }
-grep -E "moved (from|[0-9])" "$cases_dir/make_cases.log"
+grep -E " (moved|released) " "$cases_dir/make_cases.log"
 
 run_case() {
     local label=$1 expected=$2 others=$3
@@ -40,7 +42,9 @@ run_case() {
 }
 
 run_case gate_moved sram_gate_reach "sram_gate_reach"
+run_case gate_released sram_gate_fixed "sram_gate_fixed"
 run_case spare_moved dropin_spares "spare_[a-z]+"
+run_case pin_moved dropin_pins "dropin_pins"
 
 echo "floorplan cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]
