@@ -73,7 +73,7 @@ copy_netlist $netlist $job_dir
 
 # A spare flop (spare_*, D tied low, RESET_B tied high) has no register of
 # the RTL to pair with, and paired registers refuse it. Its Q reaches only
-# the scan input of the next chain flop, through buffers at most, and
+# the scan input of the next chain flop, through buffers or inverters, and
 # scan_en is held low, so the copy drives that net from the tie-low net
 # instead. The proofs of each netlist keep the spares and show them unseen.
 set channel [open $job_dir/rrp.net.v]
@@ -119,7 +119,7 @@ dict for {name instance} $instances {
         fail "spare flop $name does not have D tied low and RESET_B tied high"
     }
 
-    # Q, then buffers of one load each, to one scan input
+    # Q, then buffers or inverters of one load each, to one scan input
     set net [dict get $pins Q]
     while 1 {
         set net_loads [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}]
@@ -131,10 +131,11 @@ dict for {name instance} $instances {
         if {$load_pin eq "SCD"} {
             break
         }
-        if {$load_pin ne "A" || [lsort [dict keys $load_pins]] ne {A X}} {
+        set through [lsort [dict keys $load_pins]]
+        if {$load_pin ne "A" || $through ni {{A X} {A Y}}} {
             fail "spare flop $name reaches $load_name pin $load_pin, not a scan input"
         }
-        set net [dict get $load_pins X]
+        set net [dict get $load_pins [lindex $through 1]]
     }
 
     set q_net [dict get $pins Q]

@@ -7,11 +7,12 @@
 # logic reads is only caught if that changes a compare point. This reads the
 # netlist itself: every flop whose name starts with the prefix must have D
 # on its cluster's low tie net and RESET_B on the high one, and its output
-# may reach only scan inputs of flops and the scan_out port, through buffers
-# and delay cells. With scan enable held at 0 such a flop is unobservable.
+# may reach only scan inputs of flops and the scan_out port, through buffers,
+# inverters and delay cells. With scan enable held at 0 such a flop is
+# unobservable. Placement may repair a scan path with a pair of inverters.
 
 set spare_output_pins {X Y Q Q_N LO HI COUT SUM GCLK}
-set spare_through_cells {^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|bufbuf)[a-z0-9_]*$}
+set spare_through_cells {^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|bufbuf|inv|clkinv|bufinv)[a-z0-9_]*$}
 
 # Returns the number of spare flops; calls fail on the first breach
 proc check_spare_flops {netlist prefix} {
