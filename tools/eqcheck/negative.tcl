@@ -3,18 +3,21 @@
 # ==============================================================================
 #
 # tclsh tools/eqcheck/negative.tcl [-register NAME -bits FIRST:LAST] NETLIST WORK SOURCES..
+# tclsh tools/eqcheck/negative.tcl -sram-clocks [-except MACRO.PIN].. NETLIST WORK SOURCES..
 # Compares a netlist of rrp with RTL of another stepping (stepping B's
 # netlist with stepping D's RTL, stepping D's with the released RTL, and the
-# like for stepping F). Exits 0 only when eqcheck has decided every compare
-# point and the points that differ are one or more bits of the changed
-# register: by default the narrowing unit's result register, all in its
-# empty, phi and row fields, or else bits FIRST to LAST of register NAME. A
+# like for steppings F and G). Exits 0 only when eqcheck has decided every
+# compare point and the points that differ are one or more bits of the
+# changed register: by default the narrowing unit's result register, all in
+# its empty, phi and row fields, or else bits FIRST to LAST of register
+# NAME. With -sram-clocks the points that differ must be exactly the clk0
+# and clk1 pins of every SRAM macro, less those given with -except. A
 # proof, an undecided point, a point elsewhere, a tool that does not start
 # or a job that is refused exits 1.
 
 package require json
 
-set usage "usage: negative.tcl \[-register NAME -bits FIRST:LAST\] NETLIST WORK SOURCES.."
+set usage "usage: negative.tcl \[-register NAME -bits FIRST:LAST | -sram-clocks \[-except MACRO.PIN\]..\] NETLIST WORK SOURCES.."
 
 # Stepping D's change: empty (46), phi (45:41) and rows (39:0) of the result
 # register; narrowed (40) must not differ
@@ -26,6 +29,8 @@ for {set bit 0} {$bit <= 46} {incr bit} {
         lappend allowed_bits $bit
     }
 }
+set sram_clocks 0
+set excepted {}
 
 if {[lindex $argv 0] eq "-register"} {
     if {[lindex $argv 2] ne "-bits" || ![regexp {^(\d+):(\d+)$} [lindex $argv 3] -> first last] || $first > $last} {
@@ -39,6 +44,17 @@ if {[lindex $argv 0] eq "-register"} {
         lappend allowed_bits $bit
     }
     set argv [lrange $argv 4 end]
+} elseif {[lindex $argv 0] eq "-sram-clocks"} {
+    set sram_clocks 1
+    set argv [lrange $argv 1 end]
+    while {[lindex $argv 0] eq "-except"} {
+        if {![regexp {^\S+\.clk[01]$} [lindex $argv 1]]} {
+            puts stderr $usage
+            exit 2
+        }
+        lappend excepted [lindex $argv 1]
+        set argv [lrange $argv 2 end]
+    }
 }
 if {[llength $argv] < 3} {
     puts stderr $usage
@@ -151,6 +167,131 @@ close $channel
 puts "negative.tcl: $spare_count spare flops held low in the netlist copy"
 
 # ------------------------------------------------------------------------------
+# SRAM port clock gates
+# ------------------------------------------------------------------------------
+
+# Stepping G's port gates hold latches that stepping F's RTL lacks, and
+# paired registers refuse them. With -sram-clocks each gate that alone
+# drives a macro clock pin is read as its logic with the latch open,
+# GCLK = CLK & (GATE | SCE), in the netlist copy and in the reference alike,
+# so that its enable shows at the clock pin. The proofs of each netlist
+# keep the latch.
+proc mentioned {net text} {
+    set pattern {(^|[^\w$\\])}
+    append pattern [regsub -all {[][{}()*+?.^$|\\]} $net {\\&}]
+    append pattern [expr {[string index $net 0] eq "\\" ? {\s} : {([^\w$]|$)}}]
+    return [regexp $pattern $text]
+}
+
+proc open_port_gates {file_name} {
+    set channel [open $file_name]
+    set text [read $channel]
+    close $channel
+
+    # Instances, and the pins on each net
+    set pin_pattern {\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)}
+    set instances {}
+    set gates [dict create]
+    set buffers [dict create]
+    set uses [dict create]
+    foreach {match cell name body} [regexp -all -inline {\n\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $text] {
+        set pins [dict create]
+        foreach {pin_match pin net} [regexp -all -inline $pin_pattern $body] {
+            dict set pins $pin $net
+            dict incr uses $net
+        }
+        lappend instances [list $cell [string trimleft $name "\\"] $pins]
+        if {[string match sky130_fd_sc_hd__sdlclkp_* $cell] && [dict exists $pins GCLK]} {
+            dict set gates [dict get $pins GCLK] [list $match $name $pins]
+        } elseif {[lsort [dict keys $pins]] eq {A X}} {
+            dict set buffers [dict get $pins X] [dict get $pins A]
+        }
+    }
+
+    # A reference names each gate output again (gated_clk = port0_clk)
+    set aliases [dict create]
+    set assigned [dict create]
+    set other_assigns ""
+    foreach statement [regexp -all -inline {\n\s*assign\s[^;]*;} $text] {
+        if {[regexp {^\s*assign\s+(\\\S+|[\w$]+)\s*=\s*(\\\S+|[\w$]+)\s*;$} $statement -> left right]} {
+            dict lappend aliases $right $left
+            dict set assigned $left 1
+        } else {
+            append other_assigns $statement
+        }
+    }
+
+    set clock_pins {}
+    set changes {}
+    foreach instance $instances {
+        lassign $instance cell macro pins
+        if {$cell ni $::sram_names} {
+            continue
+        }
+        foreach pin {clk0 clk1} {
+            lappend clock_pins $macro.$pin
+            if {![dict exists $pins $pin]} {
+                continue
+            }
+
+            # Back from the pin through the clock tree's buffers to a gate
+            set net [dict get $pins $pin]
+            set chain [list $net]
+            while {[dict exists $buffers $net] && [llength $chain] <= 16} {
+                set net [dict get $buffers $net]
+                lappend chain $net
+            }
+            if {![dict exists $gates $net]} {
+                continue
+            }
+            lassign [dict get $gates $net] match name gate_pins
+            set gate [string trimleft $name "\\"]
+            set expected [regsub {u_macro$} $macro "u_port[string index $pin end]_gate.u_cell"]
+            if {$gate ne $expected} {
+                fail "$macro.$pin is driven by $gate, not by $expected"
+            }
+            if {[lsort [dict keys $gate_pins]] ne {CLK GATE GCLK SCE}} {
+                fail "port gate $gate has pins [lsort [dict keys $gate_pins]]"
+            }
+
+            # The gate output reaches the pin alone, or names that nothing reads
+            set reached 0
+            foreach step $chain {
+                if {[dict get $uses $step] != 2 || [dict exists $assigned $step] || [mentioned $step $other_assigns]} {
+                    set reached 1
+                }
+                foreach alias [expr {[dict exists $aliases $step] ? [dict get $aliases $step] : {}}] {
+                    if {[dict exists $uses $alias] || [dict exists $aliases $alias] || [mentioned $alias $other_assigns]} {
+                        set reached 1
+                    }
+                }
+            }
+            if {$reached} {
+                fail "port gate $gate drives more than $macro.$pin"
+            }
+            lappend changes $match [format "\n  sky130_fd_sc_hd__o21a_1 %s (.A1(%s ), .A2(%s ), .B1(%s ), .X(%s ));" \
+                $name [dict get $gate_pins GATE] [dict get $gate_pins SCE] [dict get $gate_pins CLK] $net]
+        }
+    }
+
+    set channel [open $file_name w]
+    puts -nonewline $channel [string map $changes $text]
+    close $channel
+    return [list $clock_pins [expr {[llength $changes] / 2}]]
+}
+
+if {$sram_clocks} {
+    lassign [open_port_gates $job_dir/rrp.net.v] clock_pins netlist_gates
+    lassign [open_port_gates $job_dir/rrp.ref.v] reference_pins reference_gates
+    puts "negative.tcl: port gates read as logic, $netlist_gates in the netlist copy and $reference_gates in the reference"
+    foreach pin $excepted {
+        if {$pin ni $clock_pins} {
+            fail "no SRAM clock pin $pin in $netlist"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Job
 # ------------------------------------------------------------------------------
 
@@ -234,6 +375,40 @@ if {$status == 2} {
 }
 if {[llength $points] == 0} {
     fail "no point differs"
+}
+
+# With -sram-clocks a point names a macro clock pin, and every clock pin but
+# those excepted must differ.
+if {$sram_clocks} {
+    set allowed {}
+    foreach pin $clock_pins {
+        if {$pin ni $excepted} {
+            lappend allowed $pin
+        }
+    }
+    set outside 0
+    foreach point $points {
+        if {$point in $allowed} {
+            puts "point      $point"
+        } else {
+            puts "outside    $point"
+            incr outside
+        }
+    }
+    if {$outside > 0} {
+        fail "$outside of [llength $points] points lie outside the [llength $allowed] SRAM clock pins allowed"
+    }
+    set missing {}
+    foreach pin $allowed {
+        if {$pin ni $points} {
+            lappend missing $pin
+        }
+    }
+    if {[llength $missing] > 0} {
+        fail "[llength $missing] of [llength $allowed] SRAM clock pins do not differ: $missing"
+    }
+    puts "negative.tcl: PASS [llength $points] points differ, the clk0 and clk1 pins of [expr {[llength $clock_pins] / 2}] SRAM macros"
+    exit 0
 }
 
 # A point names a register of the reference, a word cell whose Q net is the
