@@ -51,6 +51,7 @@ include tools/eco_f_layout.mk
 include tools/eco.mk
 include tools/eco_f.mk
 include tools/stepping_g.mk
+include tools/proofs_g.mk
 include tools/sim.mk
 include tools/views.mk
 
