@@ -34,7 +34,7 @@ endef
 # Check, stepping, layout folder and period. Stepping B's views are checked
 # at both of its clocks.
 VIEW_CHECKS = a:a:$(PNR_DIR):13.2 b:b:$(ECO_DIR):12.7 b_12p0:b:$(ECO_DIR):12.0 d:d:$(ECO_D_DIR):12.7 \
-              e:e:$(E_DIR):$(E_PERIOD) f:f:$(ECO_F_DIR):$(E_PERIOD)
+              e:e:$(E_DIR):$(E_PERIOD) f:f:$(ECO_F_DIR):$(E_PERIOD) g:g:$(G_DIR):$(E_PERIOD)
 view_field  = $(word $(1),$(subst :, ,$(2)))
 $(foreach check,$(VIEW_CHECKS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check_rule,$(call \
     view_field,1,$(check)),$(call view_field,2,$(check)),$(call view_field,3,$(check)),$(call \
@@ -42,13 +42,14 @@ $(foreach check,$(VIEW_CHECKS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(c
 
 view_checks = $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(1)/check_$(corner).ok)
 
-.PHONY: views-check views-check-a views-check-b views-check-d views-check-e views-check-f views-check-case views-fix-case
+.PHONY: views-check views-check-a views-check-b views-check-d views-check-e views-check-f views-check-g views-check-case views-fix-case
 views-check-a: $(call view_checks,a)
 views-check-b: $(call view_checks,b) $(call view_checks,b_12p0)
 views-check-d: $(call view_checks,d)
 views-check-e: $(call view_checks,e)
 views-check-f: $(call view_checks,f)
-views-check:   views-check-a views-check-b views-check-d views-check-e views-check-f
+views-check-g: $(call view_checks,g)
+views-check:   views-check-a views-check-b views-check-d views-check-e views-check-f views-check-g
 
 # ------------------------------------------------------------------------------
 # Failing cases
