@@ -246,7 +246,7 @@ lock-g: $(STEP_G_SRC)/patched.ok $(ECO_F_DIR)/cases/objects.txt
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e lock-f
+ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e lock-f lock-g
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -258,13 +258,13 @@ FINAL_D := $(ECO_D_DIR)/final
 
 # The whole run of the sign-off command on stepping A, on stepping B's ECO
 # database at 12.7 ns and at 12.0 ns, on stepping D's database, on
-# derivative E and on stepping F, then the project's own checks on the five
-# routed layouts, stepping F's mask list and the comparison of the released
-# steppings with release 1.4. Every step runs, and the target fails if any
+# derivative E, on stepping F and on stepping G, then the project's own
+# checks on the six routed layouts, stepping F's mask list and the comparison
+# of the released steppings with release 1.5. Every step runs, and the target fails if any
 # of them failed. The command exits 0 for OPEN too, so the last lines give
 # each configuration's verdict from its log.
-SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f
-SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f \
+SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f rrp_g
+SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g \
                 equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
                 equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
                 equiv-eco-d eco-d-cap eco-d-cap-case eco-d-round-cap-case negative-proofs negative-proof-cases \
@@ -273,9 +273,12 @@ SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-ru
                 floorplan-e-cases \
                 equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
                 scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f floorplan-f-case \
+                bench-g equiv-g negative-proof-g negative-proof-cases-g \
+                scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g floorplan-final-g floorplan-g-case \
                 release-compare release-compare-case abstracts-case
 
-signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route eco-f eco-f-cases eco-f-syn
+signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route eco-f eco-f-cases eco-f-syn \
+         step-g-syn pnr-g-gds pnr-g-route
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
@@ -553,13 +556,14 @@ masks-case: $(FINAL_E).gds
 	@echo "the mask comparison passes on equal layouts and on metal changes, and fails on base and held layers"
 
 # ------------------------------------------------------------------------------
-# Released steppings against release 1.4
+# Released steppings against release 1.5
 # ------------------------------------------------------------------------------
 
-# Release 1.4 is built from its own commit in a folder of its own, and the
-# layouts, extraction and hand-off views of steppings A, B and D must equal
-# this commit's. The GDS may differ only in their record dates.
-RELEASE_BASE     ?= 8162491
+# Release 1.5 is built from its own commit in a folder of its own, and the
+# layouts, extraction and hand-off views of steppings A, B, D and F and of
+# derivative E must equal this commit's. The GDS may differ only in their
+# record dates.
+RELEASE_BASE     ?= 0ac2b47
 RELEASE_BASE_DIR := build/base_$(RELEASE_BASE)
 
 .PHONY: release-compare release-compare-case
@@ -578,14 +582,15 @@ release-compare: handoff $(RELEASE_BASE_DIR)/built.ok
 release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 	rm -rf build/release_case
 	mkdir -p build/release_case
-	cp -rs $(CURDIR)/build/pnr $(CURDIR)/build/eco $(CURDIR)/build/eco_d $(CURDIR)/build/handoff build/release_case/
+	cp -rs $(CURDIR)/build/pnr $(CURDIR)/build/eco $(CURDIR)/build/eco_d $(CURDIR)/build/pnr_e $(CURDIR)/build/eco_f \
+	    $(CURDIR)/build/handoff build/release_case/
 	rm build/release_case/eco/final.def build/release_case/handoff/d/rrp_fast.lib
 	sed '1s/^/ /' build/eco/final.def > build/release_case/eco/final.def
 	python3 scripts/compare_release.py --base $(RELEASE_BASE_DIR)/build --current build/release_case \
 	    > build/release_case/compare.log 2>&1; status=$$?; grep -E "DIFFERS|MISSING|release comparison" build/release_case/compare.log; \
 	    test $$status -ne 0 && grep -q "^DIFFERS.*eco/final.def" build/release_case/compare.log \
 	    && grep -q "^MISSING handoff/d/rrp_fast.lib" build/release_case/compare.log \
-	    && grep -q "36 of 38 files equal" build/release_case/compare.log
+	    && grep -q "60 of 62 files equal" build/release_case/compare.log
 	@echo "the release comparison fails on a changed DEF and a missing view"
 
 # ------------------------------------------------------------------------------
@@ -595,17 +600,18 @@ release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 # Each stepping and derivative E get a folder of their own. Stepping B's
 # also holds the SDC of each mode at 12.0 ns (in 12p0/) and the ECO scripts
 # that made it from stepping A's database. The timing views do not depend on
-# the period. Stepping F's abstract must equal derivative E's but for the
-# order of its pins, since a metal-only change keeps the outline, pins and
-# blockages, so a top can keep derivative E's LEF.
+# the period. The abstracts of stepping F and stepping G must equal
+# derivative E's but for the order of their pins, since a metal-only change
+# and a drop-in layout keep the outline, pins and blockages, so a top can keep
+# derivative E's LEF.
 HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
 
-handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/final.gds \
-         $(foreach stepping,a b d e f,$(call handoff_views,$(stepping))) \
+handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/final.gds $(FINAL_G).gds \
+         $(foreach stepping,a b d e f g,$(call handoff_views,$(stepping))) \
          $(HANDOFF_DIR)/b/12p0/rrp_func.sdc $(HANDOFF_DIR)/b/12p0/rrp_shift.sdc
-	@for pair in a:$(FINAL) b:$(FINAL_B) d:$(FINAL_D) e:$(FINAL_E) f:$(ECO_F_DIR)/final; do \
+	@for pair in a:$(FINAL) b:$(FINAL_B) d:$(FINAL_D) e:$(FINAL_E) f:$(ECO_F_DIR)/final g:$(FINAL_G); do \
 	    folder=$(HANDOFF_DIR)/$${pair%%:*}; layout=$${pair#*:}; \
 	    cp $$layout.odb $$folder/rrp.odb; \
 	    cp $$layout.gds $$folder/rrp.gds; \
@@ -617,8 +623,9 @@ handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/
 	cp eco/eco.tcl eco/b/*.tcl $(HANDOFF_DIR)/b/eco/
 	cp eco/eco.tcl eco/d/*.tcl eco/d/*.patch $(HANDOFF_DIR)/d/eco/
 	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
+	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/g/rrp.lef
 	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco \
-	    $(HANDOFF_DIR)/e $(HANDOFF_DIR)/f
+	    $(HANDOFF_DIR)/e $(HANDOFF_DIR)/f $(HANDOFF_DIR)/g
 
 # The abstract comparison must pass on derivative E's LEF against itself and
 # fail on a copy with one pin shape moved by 0.1 um.
@@ -635,4 +642,4 @@ abstracts-case: $(HANDOFF_DIR)/e/rrp.lef
 	@echo "the abstract comparison fails on a moved pin shape"
 
 clean:
-	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/scan_g build/handoff build/stamps
+	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/step_g build/pnr_g build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/scan_g build/handoff build/stamps
