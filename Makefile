@@ -59,6 +59,8 @@ SIGNOFF      ?= signoff
 SIGNOFF_DIR  ?= build/signoff
 PLACED       := $(PNR_DIR)/7_detail_place
 
+include power_duty.mk
+
 .PHONY: all bench cases-check function early equiv-placed sram-inputs sram-inputs-case ci signoff signoff-run signoff-scripts handoff clean
 
 all: handoff
