@@ -217,6 +217,36 @@ foreach {group pins} [list registers $register_pins sram_clock_pins $macro_pins 
 }
 
 # ------------------------------------------------------------------------------
+# SRAM clock pins against their capture registers
+# ------------------------------------------------------------------------------
+
+# An SRAM read leaves half a cycle from the falling edge at the macro to its
+# capture registers, so each port's clock pin is given with the arrivals at
+# the registers behind its dout pins, and the pin's lag behind their mean.
+set port_captures [dict create]
+foreach capture [sram_captures] {
+    lassign $capture dout_iterm register_iterm
+    set macro [string map {\\ {}} [[$dout_iterm getInst] getName]]
+    set port [string index [[$dout_iterm getMTerm] getName] 4]
+    set clock_pin "[string map {\\ {}} [[$register_iterm getInst] getName]]/CLK"
+    if {![dict exists $core_arrivals $clock_pin]} {
+        error "clk reaches no capture register $clock_pin"
+    }
+    dict lappend port_captures $macro/clk$port $clock_pin
+}
+report_line $record ""
+report_line $record [format "%-16s %-40s %8s %6s %8s %8s %8s %8s" sram_captures pin arrival count min mean max lag]
+foreach pin [lsort $macro_pins] {
+    if {![dict exists $port_captures $pin]} {
+        continue
+    }
+    lassign [arrival_spread $core_arrivals [lsort -unique [dict get $port_captures $pin]]] count low mean high
+    set arrival [lindex [dict get $core_arrivals $pin] 1]
+    report_line $record [format "%-16s %-40s %8.3f %6d %8.3f %8.3f %8.3f %8.3f" "" $pin $arrival $count $low $mean $high \
+        [expr {$arrival - $mean}]]
+}
+
+# ------------------------------------------------------------------------------
 # Earliest and latest registers
 # ------------------------------------------------------------------------------
 
