@@ -729,10 +729,10 @@ release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 # Each stepping and derivative E get a folder of their own. Stepping B's
 # also holds the SDC of each mode at 12.0 ns (in 12p0/) and the ECO scripts
 # that made it from stepping A's database. The timing views do not depend on
-# the period. The abstracts of stepping F and stepping G must equal
-# derivative E's but for the order of their pins, since a metal-only change
-# and a drop-in layout keep the outline, pins and blockages, so a top can keep
-# derivative E's LEF.
+# the period. Stepping F's abstract must equal derivative E's but for the
+# order of its pins, since a metal-only change keeps the outline, pins and
+# blockages. Stepping G's must equal it pin by pin and in order but for the
+# antenna figures, which follow its own wiring.
 HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
@@ -752,14 +752,17 @@ handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/
 	cp eco/eco.tcl eco/b/*.tcl $(HANDOFF_DIR)/b/eco/
 	cp eco/eco.tcl eco/d/*.tcl eco/d/*.patch $(HANDOFF_DIR)/d/eco/
 	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
-	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/g/rrp.lef
+	python3 scripts/compare_abstracts.py --drop-in $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/g/rrp.lef
 	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco \
 	    $(HANDOFF_DIR)/e $(HANDOFF_DIR)/f $(HANDOFF_DIR)/g
 
 # The abstract comparison must pass on derivative E's LEF against itself and
-# fail on a copy with one pin shape moved by 0.1 um.
+# fail on a copy with one pin shape moved by 0.1 um. Its drop-in form must
+# fail on stepping G's LEF with a pin moved and with two pins swapped, and
+# the plain form on stepping G's LEF as it stands, whose antenna figures
+# differ.
 .PHONY: abstracts-case
-abstracts-case: $(HANDOFF_DIR)/e/rrp.lef
+abstracts-case: $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/g/rrp.lef
 	@mkdir -p build/abstracts_case
 	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/e/rrp.lef
 	awk '/^  PIN / && !done {pin = 1} pin && /^ *RECT / && !done {$$NF = ""; $$(NF - 1) = $$(NF - 1) + 0.1 " ;"; done = 1} {print}' \
@@ -768,7 +771,22 @@ abstracts-case: $(HANDOFF_DIR)/e/rrp.lef
 	    > build/abstracts_case/check.log 2>&1; status=$$?; cat build/abstracts_case/check.log; \
 	    test $$status -ne 0 && grep -q "^DIFFERS PIN .* differs" build/abstracts_case/check.log \
 	    && grep -q "^abstracts: 1 differences" build/abstracts_case/check.log
-	@echo "the abstract comparison fails on a moved pin shape"
+	awk '/^  PIN / && !done {pin = 1} pin && /^ *RECT / && !done {$$NF = ""; $$(NF - 1) = $$(NF - 1) + 0.1 " ;"; done = 1} {print}' \
+	    $(HANDOFF_DIR)/g/rrp.lef > build/abstracts_case/moved_g.lef
+	python3 scripts/compare_abstracts.py --drop-in $(HANDOFF_DIR)/e/rrp.lef build/abstracts_case/moved_g.lef \
+	    > build/abstracts_case/moved_g.log 2>&1; status=$$?; cat build/abstracts_case/moved_g.log; \
+	    test $$status -ne 0 && grep -q "^DIFFERS PIN .* differs" build/abstracts_case/moved_g.log \
+	    && grep -q "^abstracts: 1 differences" build/abstracts_case/moved_g.log
+	python3 -c "import sys; text = open(sys.argv[1]).read(); first = text.index('  PIN '); second = text.index('  PIN ', first + 1); \
+	    third = text.index('  PIN ', second + 1); sys.stdout.write(text[:first] + text[second:third] + text[first:second] + text[third:])" \
+	    $(HANDOFF_DIR)/g/rrp.lef > build/abstracts_case/swapped_g.lef
+	python3 scripts/compare_abstracts.py --drop-in $(HANDOFF_DIR)/e/rrp.lef build/abstracts_case/swapped_g.lef \
+	    > build/abstracts_case/swapped_g.log 2>&1; status=$$?; cat build/abstracts_case/swapped_g.log; \
+	    test $$status -ne 0 && grep -q "^DIFFERS the pins come in another order" build/abstracts_case/swapped_g.log
+	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/g/rrp.lef \
+	    > build/abstracts_case/plain_g.log 2>&1; status=$$?; tail -1 build/abstracts_case/plain_g.log; \
+	    test $$status -ne 0
+	@echo "the abstract comparison fails on a moved pin shape, and its drop-in form on a moved and a swapped pin"
 
 clean:
 	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/step_g build/pnr_g build/power_duty build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/scan_g build/handoff build/stamps

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# compare_abstracts.py : two LEF abstracts alike up to pin order
+# compare_abstracts.py : two LEF abstracts alike
 # ==============================================================================
 
 import sys
@@ -39,17 +39,33 @@ def blocks(path):
     return header, named
 
 
+# A drop-in layout has wiring of its own behind each pin, so its antenna
+# figures differ from the first abstract's, while every other line and the
+# pin order must stay.
+def without_antenna(named):
+    return {name: [line for line in lines if not line.strip().startswith("ANTENNA")] for name, lines in named.items()}
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: compare_abstracts.py FIRST.lef SECOND.lef")
-    first_header, first = blocks(sys.argv[1])
-    second_header, second = blocks(sys.argv[2])
+    arguments = sys.argv[1:]
+    drop_in = arguments[:1] == ["--drop-in"]
+    if drop_in:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        sys.exit("usage: compare_abstracts.py [--drop-in] FIRST.lef SECOND.lef")
+    first_header, first = blocks(arguments[0])
+    second_header, second = blocks(arguments[1])
     faults = []
+    if drop_in:
+        first = without_antenna(first)
+        second = without_antenna(second)
+        if [name for name in first if name in second] != [name for name in second if name in first]:
+            faults.append("the pins come in another order")
     if first_header != second_header:
         faults.append("the lines outside pins and obstructions differ")
     for name in sorted(set(first) | set(second)):
         if name not in first or name not in second:
-            faults.append(f"{name} only in {sys.argv[1] if name in first else sys.argv[2]}")
+            faults.append(f"{name} only in {arguments[0] if name in first else arguments[1]}")
         elif first[name] != second[name]:
             faults.append(f"{name} differs")
     pins = sum(name.startswith("PIN ") for name in first)
@@ -58,7 +74,10 @@ def main():
             print(f"DIFFERS {fault}")
         print(f"abstracts: {len(faults)} differences")
         sys.exit(1)
-    print(f"abstracts: alike, {pins} pins and the obstruction, in any order")
+    if drop_in:
+        print(f"abstracts: alike, {pins} pins in the same order and the obstruction, antenna figures aside")
+    else:
+        print(f"abstracts: alike, {pins} pins and the obstruction, in any order")
 
 
 if __name__ == "__main__":
