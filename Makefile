@@ -685,6 +685,85 @@ masks-case: $(FINAL_E).gds
 	@echo "the mask comparison passes on equal layouts and on metal changes, and fails on base and held layers"
 
 # ------------------------------------------------------------------------------
+# Clock skew of stepping F against derivative E
+# ------------------------------------------------------------------------------
+
+# Each layout's slow-corner SPEF and skew come from the sign-off's clocks
+# check. Stepping F's run waits for derivative E's, so that the two never
+# share the machine.
+STA           ?= sta
+SKEW_DIR      := build/skew_trace_f
+SKEW_SPEF     := parasitics/ss_100C_1v60.spef
+SKEW_E        := $(SIGNOFF_DIR)/e_skew
+SKEW_F        := $(SIGNOFF_DIR)/f_skew
+SKEW_SCRIPTS  := $(call stamp,scripts/clock_sinks.tcl constraints/rrp_func.sdc flow/settings.tcl)
+
+# The trace reads finished layouts and never starts a layout stage, so it
+# follows the content of their DEF and netlist through stamps of its own
+# rather than through the layout rules. A missing layout stops it.
+SKEW_LAYOUT_e := $(FINAL_E)
+SKEW_LAYOUT_f := $(FINAL_F)
+$(SKEW_DIR)/%_layout.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(SKEW_LAYOUT_$*).def $(SKEW_LAYOUT_$*).v > $@.$$$$.new || { rm -f $@.$$$$.new; exit 1; }; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+$(SKEW_E)/report.json: $(SKEW_DIR)/e_layout.md5
+	$(SIGNOFF) run signoff/rrp_e.toml --only clocks -j 4 --out $(SKEW_E)
+
+$(SKEW_F)/report.json: $(SKEW_DIR)/f_layout.md5 | $(SKEW_E)/report.json
+	$(SIGNOFF) run signoff/rrp_f.toml --only clocks -j 4 --out $(SKEW_F)
+
+# Arrival tables of one layout: netlist, SPEF, table name
+clock_sink_run = NETLIST=$(1).v SPEF=$(2) TABLE_PREFIX=$(SKEW_DIR)/$(3) \
+	$(STA) -no_init -no_splash -threads 4 -exit scripts/clock_sinks.tcl > $(SKEW_DIR)/$(3).log 2>&1
+clock_sink_tables = $(call clock_sink_run,$(1),$(2),$(3)) || { tail -5 $(SKEW_DIR)/$(3).log; exit 1; }; \
+	grep "^clock_sinks:" $(SKEW_DIR)/$(3).log
+
+$(SKEW_DIR)/e_sinks.tsv: $(SKEW_E)/report.json $(SKEW_SCRIPTS)
+	@mkdir -p $(SKEW_DIR)
+	$(call clock_sink_tables,$(FINAL_E),$(SKEW_E)/$(SKEW_SPEF),e)
+
+$(SKEW_DIR)/f_sinks.tsv: $(SKEW_F)/report.json $(SKEW_SCRIPTS)
+	@mkdir -p $(SKEW_DIR)
+	$(call clock_sink_tables,$(FINAL_F),$(SKEW_F)/$(SKEW_SPEF),f)
+
+# A sink counts as moved above 1 ps, the last digit of the sign-off's skew
+# figure, since a smaller move cannot change that figure on its own.
+SKEW_TRACE = python3 scripts/skew_trace.py --before-spef $(SKEW_E)/$(SKEW_SPEF) --after-spef $(SKEW_F)/$(SKEW_SPEF) \
+	--before-def $(FINAL_E).def --after-def $(FINAL_F).def \
+	--before-report $(SKEW_E)/report.json --after-report $(SKEW_F)/report.json \
+	--changed $(ECO_F_DIR)/plan_changed.txt --threshold-ps 1.0 --cap-ff 0.1 --tracks 3
+
+.PHONY: skew-trace-f skew-trace-f-case
+skew-trace-f: $(SKEW_DIR)/e_sinks.tsv $(SKEW_DIR)/f_sinks.tsv
+	$(SKEW_TRACE) --before $(SKEW_DIR)/e --after $(SKEW_DIR)/f --out $(SKEW_DIR)/trace
+
+# The tables must not be made from a SPEF that lacks the level-1 clock net
+# clknet_1_1_0_clk or stops halfway, and the comparison must stop on a sink
+# table without the latest register.
+SKEW_CASES := $(SKEW_DIR)/cases
+skew-trace-f-case: $(SKEW_DIR)/e_sinks.tsv $(SKEW_DIR)/f_sinks.tsv
+	@mkdir -p $(SKEW_CASES)
+	index=$$(awk '$$2 == "clknet_1_1_0_clk" {print $$1; exit}' $(SKEW_F)/$(SKEW_SPEF)); test -n "$$index" \
+	    && awk -v net="$$index" '$$1 == "*D_NET" && $$2 == net {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+	    $(SKEW_F)/$(SKEW_SPEF) > $(SKEW_CASES)/unannotated.spef
+	head -c 30000000 $(SKEW_F)/$(SKEW_SPEF) > $(SKEW_CASES)/truncated.spef
+	$(call clock_sink_run,$(FINAL_F),$(SKEW_CASES)/unannotated.spef,cases/unannotated); \
+	    status=$$?; grep -E "^clock_sinks:|^Error|^clkbuf" $(SKEW_CASES)/unannotated.log; \
+	    test $$status -ne 0 && grep -q "^clkbuf_1_1_0_clk/X" $(SKEW_CASES)/unannotated.log
+	$(call clock_sink_run,$(FINAL_F),$(SKEW_CASES)/truncated.spef,cases/truncated); \
+	    status=$$?; grep "^Error" $(SKEW_CASES)/truncated.log; \
+	    test $$status -ne 0 && grep -q "does not load" $(SKEW_CASES)/truncated.log
+	latest=$$(awk -F'\t' 'NR > 1 && $$2 == "register" && $$3 > max {max = $$3; pin = $$1} END {print pin}' $(SKEW_DIR)/f_sinks.tsv); \
+	    grep -vF "$$latest" $(SKEW_DIR)/f_sinks.tsv > $(SKEW_CASES)/missing_sinks.tsv; \
+	    cp $(SKEW_DIR)/f_tree.tsv $(SKEW_CASES)/missing_tree.tsv; \
+	    $(SKEW_TRACE) --before $(SKEW_DIR)/e --after $(SKEW_CASES)/missing --out $(SKEW_CASES)/missing_trace \
+	    > $(SKEW_CASES)/missing.log 2>&1; status=$$?; cat $(SKEW_CASES)/missing.log; \
+	    test $$status -ne 0 && grep -qF "1 only before ($$latest)" $(SKEW_CASES)/missing.log
+	@echo "the skew trace stops on a SPEF without a clock net, on a cut SPEF and on a missing sink"
+
+# ------------------------------------------------------------------------------
 # Released steppings against release 1.5
 # ------------------------------------------------------------------------------
 
