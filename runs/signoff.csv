@@ -89,3 +89,18 @@ rrp_f,setup_slack_ns,0.642805
 rrp_f,synth_cells,28120
 rrp_f,timed_endpoints,43678
 rrp_f,wire_length_um,2.00407e+06
+rrp_g,bench_crossing_cycles,96
+rrp_g,bench_latency_cycles,120
+rrp_g,cell_area_um2,491364
+rrp_g,core_area_um2,3.00779e+06
+rrp_g,die_area_um2,3.12297e+06
+rrp_g,excepted_endpoints,952
+rrp_g,exceptions,11
+rrp_g,hold_slack_ns,0.113526
+rrp_g,max_delays_ns,12.7
+rrp_g,period_ns,12.7
+rrp_g,power_mw,90.3418
+rrp_g,setup_slack_ns,0.804654
+rrp_g,synth_cells,27306
+rrp_g,timed_endpoints,43721
+rrp_g,wire_length_um,1.96491e+06
