@@ -26,7 +26,13 @@ derivative E's spare cells and stepping F with the requirements, the
 released project and the sign-off command's documentation. It worked the
 strict threshold through the peak finder at thresholds 0, 1, 2, 5100 and
 8191, found that exactly the 13 search-threshold bits differ between the
-functions, and gave G1 to G3.
+functions, and gave G1 to G3. The stepping G plan review read the plan's
+section on stepping G with the requirements, the released RTL, the workload
+case and the SRAM and clock-gate Liberty. It found every port enable to be
+a register or an OR of registers with about 10 ns of setup margin, no
+capture register that reads data from a cycle without a read, and the
+half-cycle read within its budget against a gate delay of 0.15 to 0.3 ns,
+and gave H1 to H3.
 Each finding below gives the failing case, its severity, the fix
 and the test or run that covers it. Run names are testbench runs
 (``+test=NAME``) or flow and check scripts.
@@ -457,3 +463,44 @@ and the test or run that covers it. Run names are testbench runs
        scan-shift-final-e``, eight chains of 1,056 flops, SCAN PASS in run
        23) and of stepping F (``make scan-shift-final-f``, on the same
        chains, SCAN PASS in runs 21 and 24)
+   * - H1
+     - The sign-off averages power over the whole workload run, 2,777 edges,
+       of which about 1,186 are reset, configuration and drain. A gate held
+       open from a crossing's first word to its last request saves the idle
+       edges alone and meets a goal of 98.0 mW, so such a goal does not show
+       whether gating by port works. Duties over the whole run also cannot be
+       compared with duties per 96 cycles.
+     - high
+     - The goal stays on the whole-run figure, as for every released power
+       figure, and is set at 93.0 mW, which only gating by port meets
+       (about 95 mW for the coarse gate). Steppings F and G are also
+       measured over whole sustained periods, edges 866 to 2,305, and both
+       figures and every port's duty are reported.
+     - the power goal of ``rrp_g`` (90.3 mW against 93.0 mW, run 26) and
+       the power and duty tables of ``make power-duty-g`` (run 27), whose
+       case target ``make power-duty-case`` fails on a missing signal, a
+       window past the run and a whole-run report given as a sustained one
+   * - H2
+     - The 2 kB table charges 13.81 pJ on each clock edge, not 9.59 pJ, so
+       the seven macros take 22.5 mW of clock-pin power, not 21.1 mW. A
+       lane's port 1 also reads less than its port 0 writes, since a hit on
+       a word in flight reads nothing.
+     - low
+     - Section 12.2 of the specification gives the corrected figures and
+       the measured duties.
+     - the duty and power tables of run 27: 22.58 mW of SRAM Liberty power
+       in stepping F against 22.47 mW from the clock-pin energies, and lane
+       port 1 duties of 1,108 to 1,155 edges against 1,536 on port 0
+   * - H3
+     - A tied scan enable on the SRAM gates is held by a constant cell, and
+       the released clock-tree stage counts every clock gate whose SCE has a
+       net and stops when the ``scan_en`` tree reaches fewer of them.
+       Section 2.3 also drives every gate's SCE from ``scan_en``.
+     - low
+     - The SRAM gates take ``scan_en``, so in shift the macros are clocked
+       on every cycle as before, and with ``scan_en`` at 0 the function is
+       unchanged.
+     - stepping G's clock-tree stage, whose ``scan_en`` tree reached all
+       8,554 SCE pins (run 26), and the scan shift simulation of its routed
+       netlist (``make scan-shift-final-g``, eight chains of 1,056 flops,
+       SCAN PASS)

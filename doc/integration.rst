@@ -108,9 +108,9 @@ straps, and the chip grid feeds it at both ends of each horizontal met5
 strap, on the west and east edges (16 pin shapes for each supply, 14 in
 derivative E). The block's share of the static IR-drop limit is 3 % of the
 supply on each rail, counted inside the block from those feed points, with
-9 mW for each of the seven SRAM macros. The drops of run 15 (release 1.3) and
-those of derivative E's final layout in run 23 are given below, with the
-workload run at each clock.
+9 mW for each of the seven SRAM macros. The drops of run 15 (release 1.3),
+those of derivative E's final layout in run 23 and those of stepping G in
+run 26 are given below, with the workload power at each clock.
 
 ================  ===========  ========  ========
 Stepping          Workload     VDD       VSS
@@ -121,7 +121,22 @@ B, 12.0 ns        105.5 mW     0.90 %    0.66 %
 D, 12.7 ns        103.2 mW     0.88 %    0.65 %
 E, 12.7 ns        104.5 mW     0.751 %   0.789 %
 F, 12.7 ns        104.5 mW     0.751 %   0.789 %
+G, 12.7 ns        90.3 mW      0.644 %   0.676 %
 ================  ===========  ========  ========
+
+Every workload power figure is the sign-off command's average over the whole
+workload run of the testbench, 2,777 edges of ``clk``, of which about 1,186
+are reset, lane clear, configuration and drain. Over whole sustained
+periods (edges 866 to 2,305, fifteen crossings at one every 96 cycles) the
+block takes more, as given below for steppings F and G from run 27. A chip
+that keeps the block busy should budget the sustained figure.
+
+================  ===========  ===========
+Stepping          Whole run    Sustained
+================  ===========  ===========
+F, 12.7 ns        104.5 mW     107.1 mW
+G, 12.7 ns        90.3 mW      98.0 mW
+================  ===========  ===========
 
 The chip grid's own drop to the feed points adds to the block's and must
 be budgeted at the chip level. Power and IR drop
@@ -595,7 +610,8 @@ the eight chains like every other flop, so every chain of the derivative is
 functional mode a spare flop holds 0 and drives only the scan input of the
 next flop in its chain.
 
-Stepping F, the first such change, is described in section 10.
+Stepping F, the first such change, is described in section 10. Stepping G,
+a new layout that takes stepping F's place, is described in section 11.
 
 10 Stepping F
 =============
@@ -638,4 +654,44 @@ can keep derivative E's LEF. The timing views pass the hand-off view check
 (``make views-check-f``) at 12.7 ns, with 665 port figures at each of the
 slow and fast corners and no failure. Every figure lies within 7.4 ps of
 the flat block at the slow corner and 2.1 ps at the fast one.
+
+11 Stepping G
+=============
+
+Stepping G has stepping F's function and gates the clock of each SRAM port
+by that port's enable, which lowers the workload power from 104.5 to 90.3
+mW over the whole run and from 107.1 to 98.0 mW over the sustained periods
+(run 27). It is a new layout in derivative E's outline, signed off at 12.7
+ns (run 26). Nothing changes at the ports: pins, pin order, port budgets,
+registers, latency, throughput and resets are stepping F's, and the
+outline, power grid, feed pins, macro places and spare grid are derivative
+E's, so a chip built for derivative E or stepping F takes stepping G in the
+same place. Its scan chains hold 1,056 flops each, in an order of their own.
+
+The clock tree is new. The mean clock arrivals of its sign-off are given
+below in ns, beside stepping F's.
+
+===========  =============  =============  =============
+Clock        Slow, F / G    Typical, F / G Fast, F / G
+===========  =============  =============  =============
+clk          3.608 / 3.598  2.003 / 1.998  1.337 / 1.331
+bx_clk       1.304 / 1.421  0.728 / 0.795  0.491 / 0.535
+clk_axi      3.622 / 3.612  1.994 / 2.002  1.331 / 1.336
+===========  =============  =============  =============
+
+``bx_clk`` reaches its registers 0.117 ns later at the slow corner than in
+stepping F, and a top that balances its own ``bx_clk`` tree against the
+block must take stepping G's figure. The skew over all registers is 0.288
+ns and the port skew 0.178 ns, against 0.329 ns and 0.170 ns for stepping F.
+
+The views are in ``build/handoff/g``, in the form of section 6. ``make
+handoff`` compares stepping G's abstract with derivative E's by
+``scripts/compare_abstracts.py --drop-in`` and stops unless they hold the
+same header, the same 356 pins with the same shapes in the same order and
+the same obstruction. The antenna figures of 310 pins differ, because they
+follow stepping G's own wiring behind each pin, so a top may keep derivative
+E's LEF for placement and routing but must take its antenna check from
+stepping G's. The timing views pass the hand-off view check (``make
+views-check-g``) at 12.7 ns, with 665 port figures at each of the slow and
+fast corners and no failure.
 

@@ -1273,5 +1273,246 @@ DRC, LVS                           clean                 clean
 
 The worst setup and hold paths are derivative E's. The patch's worst slew
 is at ``spare_c065_xor2_1_0/B``, and its path into the threshold flops keeps
-+0.680 ns of slack through 14 buf_4. The clock tree is unchanged, so the
-higher clock and port skew come from the extracted wiring near it.
++0.680 ns of slack through 14 buf_4. The clock tree is unchanged. The higher
+clock and port skew come from the ECO's wiring on tracks next to clock
+wires (run 28): the stub of bit 10's copy runs 96 um beside the level-1
+trunk over the half of the tree that holds the latest register, adds 3.6 fF
+to it and delays that half by about 6.9 ps, and a patch net beside the
+latest register's leaf adds 4.8 ps more, so the skew rises by 10.9 ps.
+
+12 Stepping G
+=============
+
+12.1 Purpose
+------------
+
+Stepping G is the next all-layer revision of derivative E. It carries
+stepping F's function and gates the clock of each SRAM port by that port's
+enable, which lowers the workload power below the 93.0 mW of its limits.
+It is a new layout that drops into the chip in stepping F's place, with
+derivative E's outline, pins, pin order, power grid, macro places and spare
+grid, so its abstract is alike derivative E's. It signs off at 12.7 ns
+(25.4 ns on ``clk_axi``) with every other target of derivative E. Ports,
+fields, registers, reset behaviour, the latency of 120 cycles and the
+throughput of one crossing every 96 cycles do not change.
+
+12.2 Where the power goes
+-------------------------
+
+Every released power figure is the sign-off command's average over the whole
+workload run. That run has 2,777 rising edges of ``clk`` (edges 0 to 2,776,
+edge n at (n + 1) x 12.7 ns). Sixteen crossings of 192 candidates, eight
+objects and 32 requests each, one every 96 cycles, fill edges 770 to about
+2,361. The other 1,186 edges or so are reset, lane clear, configuration
+and drain. The project therefore also measures the power over whole
+sustained periods, edges 866 to 2,305 (1,440 edges, fifteen crossings), with
+the same command, whose power check takes a window (``signoff/rrp_f_sustained.toml``
+and ``signoff/rrp_g_sustained.toml``). The groups are the command's: SRAM is
+its macro power, which holds the 9 mW per macro of the limits (63 mW in
+all), clock is its clock-network power, and logic is its sequential and
+combinational power. Stepping F's figures of run 27 are given below.
+
+================  ==============  ==============
+Group             Whole run       Sustained
+================  ==============  ==============
+SRAM              85.584 mW       85.629 mW
+Clock             8.410 mW        8.587 mW
+Logic             10.493 mW       12.919 mW
+Total             104.487 mW      107.135 mW
+================  ==============  ==============
+
+The SRAM power apart from the fixed 63 mW is almost all clock-pin power.
+The Liberty views charge 9.59 pJ (1 kB) and 13.81 pJ (2 kB table) on each
+edge of ``clk0`` and ``clk1``, rising and falling, whether ``csb`` is high
+or not. At 78.74 MHz that is 1.51 mW for each 1 kB port and 2.17 mW for each
+table port, 22.47 mW for the 14 ports, against the 22.58 mW measured. Today
+every port is clocked on every edge.
+
+The duty of a port is the share of rising edges on which its enable is
+high (``csb`` low). The duties measured on stepping F's workload run are
+given below, counted by ``scripts/sram_duty.py`` from a waveform of the
+testbench's workload run on stepping F's RTL copy (run 27).
+
+=====================  ====================  ====================  ========
+Port                   Whole run, edges      Sustained, edges      Per 96
+=====================  ====================  ====================  ========
+Lane port 0, each      1,536 (55.3 %)        1,200 (83.3 %)        80
+Lane 0 port 1          1,108 (39.9 %)        1,037 (72.0 %)        69.1
+Lane 1 port 1          1,120 (40.3 %)        1,051 (73.0 %)        70.1
+Lane 2 port 1          1,155 (41.6 %)        1,081 (75.1 %)        72.1
+Lane 3 port 1          1,113 (40.1 %)        1,040 (72.2 %)        69.3
+Aligner ports, each    512 (18.4 %)          480 (33.3 %)          32
+Table port 0           528 (19.0 %)          480 (33.3 %)          32
+Table port 1           512 (18.4 %)          480 (33.3 %)          32
+=====================  ====================  ====================  ========
+
+A lane's port 0 takes the 256-edge reset clear and, per crossing, 32 merge
+clears and 48 writes, as first estimated. Its port 1 reads less, 69 to 72 cycles of
+96 and not 80, because a hit on a word that is still in the write pipeline
+one to three stages ahead is forwarded and reads nothing, while port 0 still
+writes it back. In this workload every candidate passes the eta cut. The
+table's port 0 takes the 512 lookups and the 16 AXI writes to the table,
+and its port 1 the lookups alone.
+
+With each port clocked only on its enabled edges, the clock-pin power left
+is the sum over the ports of duty times the port's power: 7.71 mW over the
+whole run and 12.91 mW over the sustained periods, against 7.83 mW and
+13.07 mW measured on stepping G. The first estimates of at most 8.1 mW of
+clock-pin power and about 90 mW in all hold, and the sustained saving of
+about 8.9 mW comes out at 9.6 mW on the SRAMs. A gate held open from a crossing's first word
+to its last request would clock every port on about 1,591 of the 2,777
+edges and leave 22.5 x 1,591 / 2,777 = 12.9 mW of clock-pin power, about
+95 mW in all, so the 93.0 mW goal needs gating by port.
+
+12.3 The change
+---------------
+
+Each SRAM wrapper gates the clock of each of its two ports with a clock gate
+of its own (``rrp_clock_gate``, an sdlclkp_4), enabled by that port's
+enable, so the seven macros take fourteen gates (``u_port0_gate`` and
+``u_port1_gate``). ``csb`` stays driven by the inverted enable, so a macro
+never depends on the gate alone to hold its contents. The gate's SCE is
+``scan_en``, as for every clock gate, so in shift the macros are clocked on
+every cycle as before. ``scan_en`` reaches ``rrp_fill`` and ``rrp_aligner``
+through a new input of each. The reset clear of the lane SRAMs and every AXI
+access to the table raise their port enables, so they are clocked.
+
+The gate passes the whole high phase of ``clk``, so a clocked port registers
+its inputs on the gated rising edge and acts on the falling edge as before,
+and a port that is not clocked does nothing. Every port enable is a register
+or an OR of registers. The enable must now meet the gate's setup at the
+gate's clock pin, where before it met ``csb``'s setup at the macro.
+
+The patches in ``patches/g`` change the two SRAM wrappers, ``rrp_fill``,
+``rrp_aligner``, ``rrp_object_store`` and ``rrp``. They are applied after
+stepping D's and F's to a copy in ``build/step_g/src`` (``make
+step-g-source``), and the copy is synthesized as it stands (``make
+step-g-syn``, 27,306 cells). They are kept apart from ``eco/``, since
+stepping G makes no ECO. Stepping F's testbench, model and cases run
+unchanged on the copy (``make bench-g``, ``designs/rrp_g.json``).
+
+12.4 Layout
+-----------
+
+Stepping G's layout runs the project's stages from its synthesized copy into
+``build/pnr_g`` with ``flow/settings_g.tcl``, which reads derivative E's
+settings and adds the gate reach. The floorplan, pins, grid and spare grid
+are therefore derivative E's, and the floorplan check compares them with
+derivative E's layout item by item.
+
+Before global placement, each gate is fixed on the free site nearest to the
+clock pin that it drives, found by query (``flow/sram_gates.tcl``): the gate
+of ``clk0`` beside the macro's bottom edge (the left edge of the table,
+where its ``clk0`` lies) and that of ``clk1`` in the ``dout1`` strip. The
+farthest gate stands 9.8 um from its pin, against a reach of 30 um. At the
+first placement every enable meets the gate's setup with 7.58 to 10.85 ns of
+slack (``7_sram_gates.rpt``).
+
+A gate that drives its SRAM pin directly is balanced badly by the tree
+builder. With the fourteen gates so, the tree of ``clk`` grew from 10 to 13
+levels to 13 to 14, and its insertion from 3.43 to 3.69 ns to 4.62 to 4.86
+ns. The port budgets count from the tree's mean arrival, so the path from
+``scan_en`` to the accept queue's scan enables then missed its bound by 0.83
+ns, and global routing overflowed after the repair (run 25). The clock-tree
+stage therefore puts a clkbuf_4 behind each gate before the tree is built,
+and the tree comes out at 9 to 11 levels and 3.37 to 3.60 ns (run 26).
+
+The read of every SRAM leaves half a cycle from the falling edge at the
+macro to its capture registers. The tree balances each gate and its buffer
+against the registers, so the gate's delay does not make a macro clock pin
+late. The clock report gives each read port's clock pin against the mean
+arrival of the registers behind its read data (its lag). Its figures at
+the slow corner are given below, from the reports of derivative E and
+stepping G that run 26 extracted.
+
+==========================  ============  ============  ============  ============
+Read port                   Lag, E        Lag, G        Read slack E  Read slack G
+==========================  ============  ============  ============  ============
+Lane 0, clk1                +0.008 ns     +0.017 ns     5.169 ns      5.015 ns
+Lane 1, clk1                -0.101 ns     +0.003 ns     5.068 ns      5.185 ns
+Lane 2, clk1                +0.022 ns     +0.053 ns     5.071 ns      5.017 ns
+Lane 3, clk1                +0.012 ns     -0.070 ns     4.966 ns      5.025 ns
+Aligner high, clk1          +0.020 ns     +0.002 ns     5.116 ns      5.202 ns
+Aligner low, clk1           +0.053 ns     +0.012 ns     4.812 ns      5.014 ns
+Table, clk0                 -0.067 ns     -0.016 ns     4.846 ns      4.990 ns
+Table, clk1                 -0.030 ns     +0.013 ns     5.107 ns      4.986 ns
+==========================  ============  ============  ============  ============
+
+The worst lag is +0.053 ns in both layouts and the worst read slack rises
+from 4.812 to 4.986 ns, but five of the eight ports lag their capture
+registers by 9 to 104 ps more than in derivative E. The goal that no macro
+clock pin arrives later against its capture registers than in derivative E
+is therefore not met port by port. The differences are the spread of a tree
+built afresh, not the gate's delay. Taking each gate's clock one tree stage
+earlier, on a copy of the clock-tree stage, gave every port a lead of 0.15
+to 0.41 ns, but the added loads slowed the clkbuf_4 branches in the strips
+and raised the register skew at the clock-tree stage from 0.22 to 0.51 ns,
+so it was not kept (run 26).
+
+No cell of the logic was downsized for power, since the goal is met without.
+
+12.5 Clock skew
+---------------
+
+Derivative E's skew is set by branches of the tree that run along the
+``dout1`` capture strips under clkbuf_4 cells (section 10.10). Stepping G's
+tree is built anew and its latest register is again a capture register in a
+strip, ``g_lane[2].u_fill.read_capture[18]`` under lane 2, reached through
+a clkbuf_4 that drives 220 um back along the strip. No structure was given to
+these branches. Derivative E's study of nineteen tree settings (run 22)
+found none that cut the skew without a loss, among them a tree of clkbuf_8
+and clkbuf_16 alone and clusters at most 80 um across, and the strips leave
+the tree no room beside the registers. Stepping G's skew is lower than
+derivative E's without it. The figures of the sign-off are given below.
+
+=================  =============  =============
+Figure             E, run 24      G, run 26
+=================  =============  =============
+Clock skew         0.318 ns       0.288 ns
+Port skew          0.163 ns       0.178 ns
+=================  =============  =============
+
+12.6 Sign-off and checks
+------------------------
+
+``signoff/rrp_g.toml`` includes the locked limits of stepping G, which equal
+derivative E's with a goal of at most 93.0 mW on the workload power. Its
+design is stepping G's patched copy, its reference netlist is that copy
+synthesized, and its layout is ``build/pnr_g/final``. It has no frozen
+table, and its power check reads the whole workload run.
+
+The placed and routed netlists are proved equivalent to stepping G's RTL
+(``make equiv-g``). The proof of the routed netlist against stepping F's RTL
+(``make negative-proof-g``) must fail, and passes only when the points that
+differ are exactly the ``clk0`` and ``clk1`` pins of the seven macros. To
+pair the registers, the check reads each port gate, in the netlist copy and
+the reference alike, as its logic with the latch open. Its cases fail on a
+proof, on a ``csb0`` of the wrong polarity and with thirteen pins allowed
+(``make negative-proof-cases-g``). The project's own checks run on stepping
+G's routed layout: scan shift through the eight chains of 1,056 flops, the
+four-state reset simulation of the routed netlist, in which no SRAM clock
+pin may be unknown from edge 32 on (a gated clock is judged a quarter period
+into its high phase), the SRAM input check, and the floorplan check with
+derivative E's targets, the gate places (each within 30 um of its pin and
+fixed) and the drop-in items (outline, macros, pins in order and spare
+clusters equal to derivative E's layout). Each has a case on which it must
+fail. ``make handoff`` writes ``build/handoff/g``, and its abstract must
+equal derivative E's but for pin order.
+
+The sign-off of run 26 gave SIGNOFF PASS on every check but the record,
+which a run with ``--record`` then wrote. Its main figures are given below
+beside stepping F's of run 24.
+
+=================================  ====================  ====================
+Figure                             F, run 24             G, run 26
+=================================  ====================  ====================
+Setup, every mode and corner       +0.643 ns             +0.805 ns
+Hold, every mode and corner        +0.125 ns             +0.114 ns
+Standard cells, synthesized        28,120                27,306
+Placed cells                       41,497                42,500
+Workload power, whole run          104.5 mW              90.3 mW
+IR drop, VDD and VSS               0.751 %, 0.789 %      0.644 %, 0.676 %
+Clock skew, port skew              0.329 ns, 0.170 ns    0.288 ns, 0.178 ns
+Latency, throughput                120, 96 cycles        120, 96 cycles
+DRC, LVS                           clean                 clean
+=================================  ====================  ====================

@@ -528,9 +528,52 @@ Target                             Case                                         
 =================================  =============================================  ==========================================
 
 The floorplan cases of derivative E run in CI and with the own checks of
-``make signoff``, which also runs the cases of stepping F and the mask
-cases. ``make equiv-e-spare-cases`` is run by hand, because neither CI nor
-``make signoff`` includes it.
+``make signoff``, which also runs ``make equiv-e-spare-cases``, the cases of
+stepping F and the mask cases.
+
+4.4 Stepping G
+--------------
+
+Stepping G has stepping F's function, so stepping F's testbench, model and
+cases run unchanged on its patched copy (``make bench-g``, and the bench
+check of ``make lock-g`` in CI), and its coverage and mutants come from its
+own design description (``designs/rrp_g.json``). Its SRAM port gates, its
+layout and its power tables are checked by the project's scripts
+("Region request pruner: specification", section 12.6), each of which must
+be seen to fail on the cases below.
+
+=================================  =============================================  ==========================================
+Target                             Case                                           Expected failure
+=================================  =============================================  ==========================================
+``make negative-proof-cases-g``    stepping G's synthesized netlist against its   the change is missing (a proof)
+                                   own RTL
+                                   stepping G's netlist with the table's          1 of 15 points outside the 14 SRAM clock
+                                   ``csb0`` inverter made a buffer                pins
+                                   stepping G's netlist with lane 3's ``clk1``    1 of 14 points outside the 13 pins allowed
+                                   left out of the allowed pins
+``make reset-sim-g-case``          stepping G's netlist with the lane 0 port 0    unknown SRAM clock pin
+                                   gate enabled by a register that reset does     ``g_lane[0].u_fill.u_sram.u_macro/clk0``
+                                   not clear                                      from edge 32, RESET FAIL
+``make floorplan-g-case``          a port gate moved 100 um from its pin          ``sram_gate_reach`` alone
+                                   a port gate no longer fixed                    ``sram_gate_fixed`` alone
+                                   spare cluster c000 moved 4.6 um                ``dropin_spares`` (and ``spare_kept``)
+                                   pin ``bx_accept`` moved one site               ``dropin_pins`` alone
+``make power-duty-case``           a waveform without the table's ``csb1``        the signal is missing
+                                   an edge window past the end of the run         the window lies outside the run
+                                   a power window off the edges                   not edges 866 to 2306
+                                   the whole-run report given as the sustained    its workload time is not the window's
+                                   one
+=================================  =============================================  ==========================================
+
+The negative proof reads each port gate, in the netlist copy and in the
+reference, as its logic with the latch open, so that the registers pair. A
+fault in a gate's latch, enable or SCE then shows only at its clock pin,
+which may differ, so the negative proof does not see it. Only the proof of
+stepping G's netlists against its own RTL (``make equiv-g``) covers the
+gates, and it was not shown to fail on a gate replaced by a plain AND.
+With ``control_rule`` off, neither proof checks glitches on the gated
+clocks. The duty count reads the RTL's waveform, and its equality with the
+routed netlist's activity was checked once by hand, not in make.
 
 5 Running
 =========

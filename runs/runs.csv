@@ -54,3 +54,9 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 24_release_d,0ac2b47,make signoff --release from a clean checkout of release 1.5: rrp_d on stepping D's database (SIGNOFF PASS),12.7,0.698,0.000,0.698,0.085,0,0,462721,38601,
 24_release_e,0ac2b47,make signoff --release from a clean checkout of release 1.5: rrp_e on derivative E's final layout (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,0,0,486971,41497,0.6454
 24_release_f,0ac2b47,make signoff --release from a clean checkout of release 1.5: rrp_f on stepping F's ECO database (SIGNOFF PASS),12.7,0.643,0.000,0.643,0.125,0,0,486971,41497,0.6454
+25_g_place,197030b,stepping G detailed placement with the SRAM port gates fixed beside their pins,12.7,0.794,0.000,0.794,,,,457523,38283,0.6356
+25_g_tree,197030b,stepping G clock tree with each port gate driving its SRAM pin straight (13 to 14 levels; global route stopped on 105 overflows),12.7,-0.840,-100.570,-0.840,,105,,491389,41954,0.6468
+26_g_tree,0ac097b,stepping G clock tree with a clkbuf_4 behind each port gate (9 to 11 levels),12.7,0.583,0.000,0.583,0.150,,,489688,42185,0.6463
+26_g_route,0ac097b,stepping G detailed route (extracted by the clock report),12.7,0.692,0.000,0.692,0.128,0,0,491364,42500,0.6468
+26_g_signoff,0ac097b,sign-off of rrp_g on stepping G's layout (every check passed but record; record written by a second run with --record),12.7,0.805,0.000,0.805,0.114,0,0,491364,42500,0.6468
+27_power_duty,b74a30b,make power-duty-g: SRAM port duty and power by group of steppings F and G over the whole workload run and the sustained crossings (G 90.342 mW whole and 97.988 mW sustained),12.7,,,,,,,,,
