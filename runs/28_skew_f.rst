@@ -10,7 +10,8 @@ Run 28: stepping F's clock skew against derivative E's
 =====
 
 Stepping F's clock skew rose from 0.318 ns to 0.329 ns in run 21, with the
-clock tree of derivative E unchanged. ``make skew-trace-f`` runs the
+clock tree of derivative E unchanged. ``make skew-trace-f skew-trace-f-case``
+(commit 501bacf) runs the
 sign-off command's clocks check on derivative E and then on stepping F
 (``build/signoff/e_skew``, ``build/signoff/f_skew``), which extracts each
 layout at the slow corner and gives its skew. ``scripts/clock_sinks.tcl``
