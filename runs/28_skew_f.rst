@@ -10,9 +10,9 @@ Run 28: stepping F's clock skew against derivative E's
 =====
 
 Stepping F's clock skew rose from 0.318 ns to 0.329 ns in run 21, with the
-clock tree of derivative E unchanged. ``make skew-trace-f skew-trace-f-
-case`` (commit 501bacf) runs the sign-off command's clocks check on
-derivative E and then on stepping F (``build/signoff/e_skew``,
+clock tree of derivative E unchanged. ``make skew-trace-f
+skew-trace-f-case`` (commit 501bacf) runs the sign-off command's clocks
+check on derivative E and then on stepping F (``build/signoff/e_skew``,
 ``build/signoff/f_skew``), which extracts each layout at the slow corner and
 gives its skew. ``scripts/clock_sinks.tcl`` then loads each routed netlist
 with that SPEF in the static timer and writes the arrival at every clock
@@ -20,10 +20,11 @@ sink of ``clk`` and every net of its tree, without the SDC's derates, as the
 sign-off's skew figure reads them. ``scripts/skew_trace.py`` compares the
 two tables. It stops if a sink is missing from either, if a SPEF does not
 load or leaves a loaded net without parasitics, or if either table's
-register skew misses the sign-off's figure by more than 0.5 ps. ``make skew-
-trace-f-case`` shows it stopping on a SPEF without a clock net, on a cut
-SPEF and on a sink table without the latest register. The two layouts were
-built from this commit, and run 29 holds them to release 1.5 file by file.
+register skew misses the sign-off's figure by more than 0.5 ps. ``make
+skew-trace-f-case`` shows it stopping on a SPEF without a clock net, on a
+cut SPEF and on a sink table without the latest register. The two layouts
+were built from this commit, and run 29 holds them to release 1.5 file by
+file.
 
 2 Sinks that moved
 ==================
