@@ -1495,8 +1495,10 @@ pin may be unknown from edge 32 on (a gated clock is judged a quarter period
 into its high phase), the SRAM input check, and the floorplan check with
 derivative E's targets, the gate places (each within 30 um of its pin and
 fixed) and the drop-in items (outline, macros, pins in order and spare
-clusters equal to derivative E's layout). Each has a case on which it must
-fail. ``make handoff`` writes ``build/handoff/g``, and its abstract must
+clusters equal to derivative E's layout). The reset item and the floorplan
+items have cases on stepping G's layout on which they must fail, and the
+scan shift and SRAM input checks theirs on stepping A's, in CI. ``make
+handoff`` writes ``build/handoff/g``, and its abstract must
 equal derivative E's but for pin order.
 
 The sign-off of run 26 gave SIGNOFF PASS on every check but the record,
