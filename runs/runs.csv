@@ -61,3 +61,4 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 26_g_signoff,0ac097b,sign-off of rrp_g on stepping G's layout (every check passed but record; record written by a second run with --record),12.7,0.805,0.000,0.805,0.114,0,0,491364,42500,0.6468
 27_power_duty,b74a30b,make power-duty-g: SRAM port duty and power by group of steppings F and G over the whole workload run and the sustained crossings (G 90.342 mW whole and 97.988 mW sustained),12.7,,,,,,,,,
 28_skew_f,501bacf,make skew-trace-f: clock arrivals of stepping F against derivative E from the sign-off's slow extraction (skew 0.318147 to 0.329055 ns; cause coupling of ECO wires beside clock nets),12.7,,,,,,,,,
+29_release_g,2db0ddb,make signoff --release from a clean checkout of 2db0ddb: rrp_g on stepping G's layout (SIGNOFF PASS; run stopped before the own checks),12.7,0.805,0.000,0.805,0.114,0,0,491364,42500,0.6468
