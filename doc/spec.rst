@@ -1502,7 +1502,8 @@ handoff`` writes ``build/handoff/g``, and its abstract must
 equal derivative E's but for pin order.
 
 The sign-off of run 26 gave SIGNOFF PASS on every check but the record,
-which a run with ``--record`` then wrote. Its main figures are given below
+which a run with ``--record`` then wrote, and the release run 29 gave
+SIGNOFF PASS with the release bars on the same layout. Its main figures are given below
 beside stepping F's of run 24.
 
 =================================  ====================  ====================
