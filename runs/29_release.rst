@@ -20,8 +20,8 @@ built by the Makefile's own rule for it (``make build/base_0ac2b47/built.ok``)
 in the same clone, started by hand at 19:30 while ``rrp`` was being signed
 off, and took 12 minutes. Each sign-off took 24 to 36 minutes, most of it
 in the kit's DRC deck, which ran on one core. The run was stopped during the project's own
-checks, after the seven sign-offs, so that the work could be handed in, and
-commit 2db0ddb is therefore not a release.
+checks, after the seven sign-offs, so that the work could be handed in,
+and commit 2db0ddb is therefore not a release.
 
 2 Verdicts
 ==========
@@ -72,13 +72,22 @@ The 35 files counted as missing are stepping F's three SPEF files, which its
 clock reports write later in the run, and the 32 hand-off views, which the
 comparison step builds first.
 
-4 Not run
-=========
+4 Own checks
+============
 
-The own checks of ``make signoff`` on the seven layouts, the negative proofs
-and their cases, the mask list, the make's release comparison and its case,
-the abstract case, ``make handoff`` and ``make views-check`` did not run in
-this clone. In the working build, stepping G's own checks, proofs and cases
-and its view check passed on the layout of run 26, which the same commit
-rebuilds. The other steppings' own checks were not run on this commit.
-Release 1.6 needs the whole run again.
+The run went on into the project's own checks and was stopped at 22:45,
+during stepping G's floorplan cases, with no step failed. By then the own
+checks of steppings A, B and D and of derivative E and stepping F
+(equivalence, scan shift, reset simulation of the netlists with the SRAM
+clock item, SRAM inputs, floorplan checks and their cases, the ECO bounds),
+the negative proofs of steppings D and F with their cases, and stepping G's
+bench, equivalence proofs, negative proof with its three cases, scan shift,
+reset simulation and its case, SRAM input check and floorplan check had
+passed. Stepping G's last floorplan cases, the make's release comparison and
+its case, the abstract case, ``make handoff`` and ``make views-check`` did
+not run in this clone. In the working build, stepping G's floorplan cases,
+hand-off views and view check passed on the layout of run 26, which the
+clone rebuilt byte for byte. Release 1.6 needs the whole run again.
+
+CI (``.ci/run``, 28 steps, HOME empty) passed on a clean clone of commit
+11c5cfe in 19 minutes 40 seconds, while the run went on.
