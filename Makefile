@@ -371,6 +371,47 @@ power-duty-case: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/power_f_whole/r
 	    --window-ns $(call sustained_ns,f); \
 	test $$failed -eq 0
 
+# Stepping F's and stepping G's clock group by cell class and tree level, from
+# the routed netlists and the power checks' instance tables. The sum over the
+# traced clock cells must match each check's clock group figure. The cases
+# give stepping G's netlist with stepping F's table (a tree buffer of another
+# size), and G's table with its clock group figure raised by 0.01 mW.
+CLOCK_POWER_DIR   = $(POWER_DUTY_DIR)/clock
+CLOCK_POWER_CASES = $(CLOCK_POWER_DIR)/cases
+CLOCK_POWER_F     = --design F $(ECO_F_DIR)/final.v $(SIGNOFF_DIR)/power_f_whole
+CLOCK_POWER_G     = --design G $(FINAL_G).v $(SIGNOFF_DIR)/power_g_whole
+
+.PHONY: clock-power-g clock-power-case
+clock-power-g: $(SIGNOFF_DIR)/power_f_whole/report.json $(SIGNOFF_DIR)/power_g_whole/report.json
+	@mkdir -p $(CLOCK_POWER_DIR)
+	python3 scripts/clock_power.py $(CLOCK_POWER_F) $(CLOCK_POWER_G) --out $(CLOCK_POWER_DIR)/table.txt
+
+clock-power-case: $(SIGNOFF_DIR)/power_f_whole/report.json $(SIGNOFF_DIR)/power_g_whole/report.json
+	@mkdir -p $(CLOCK_POWER_CASES)/raised
+	ln -sfn $(abspath $(SIGNOFF_DIR)/power_g_whole/power) $(CLOCK_POWER_CASES)/raised/power
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    r["checks"]["power"]["figures"]["clock_power_mw"]["value"] += 0.01; \
+	    json.dump(r, open(sys.argv[2], "w"))' \
+	    $(SIGNOFF_DIR)/power_g_whole/report.json $(CLOCK_POWER_CASES)/raised/report.json
+	@failed=0; \
+	expect() { \
+	    name=$$1; message=$$2; shift 2; \
+	    "$$@" > $(CLOCK_POWER_CASES)/$$name.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "FAIL, $$message" $(CLOCK_POWER_CASES)/$$name.log; then \
+	        echo "case $$name fails, as it must: $$(grep FAIL $(CLOCK_POWER_CASES)/$$name.log)"; \
+	    else \
+	        echo "case $$name: not the expected failure, exit $$status (see $(CLOCK_POWER_CASES)/$$name.log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	expect swapped "G: clkbuf_2_0_0_clk is sky130_fd_sc_hd__clkbuf_16 in the netlist, sky130_fd_sc_hd__clkbuf_8 in the power table" \
+	    python3 scripts/clock_power.py --design G $(FINAL_G).v $(SIGNOFF_DIR)/power_f_whole \
+	    --out $(CLOCK_POWER_CASES)/swapped.txt; \
+	expect raised "G: the traced clock cells give 9.317 mW, the power check's clock group 9.327 mW" \
+	    python3 scripts/clock_power.py --design G $(FINAL_G).v $(CLOCK_POWER_CASES)/raised \
+	    --out $(CLOCK_POWER_CASES)/raised.txt; \
+	test $$failed -eq 0
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
