@@ -65,3 +65,24 @@ equiv-g: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
 	        $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# The proof must not pass a netlist in which one port gate is a plain AND of
+# its enable and clock (no latch, no SCE). eqcheck then finds the reference's
+# latch without a partner and ends without a proof, which prove.tcl fails.
+GATE_CASE_DIR  = $(STEP_G_DIR)/gate_case
+GATE_CASE_CELL = sky130_fd_sc_hd__sdlclkp_4 \u_aligner.u_sram_high.u_port0_gate.u_cell  (
+
+.PHONY: equiv-g-gate-case
+equiv-g-gate-case: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
+	@mkdir -p $(GATE_CASE_DIR)
+	test $$(grep -cF '$(GATE_CASE_CELL)' $(FINAL_G).v) -eq 1
+	sed '/$(subst \,\\,$(GATE_CASE_CELL))/,/);/{s/sdlclkp_4/and2_4/;s/\.GATE(/.A(/;s/\.GCLK(/.X(/;/\.SCE(/d;s/\.CLK(/.B(/}' \
+	    $(FINAL_G).v > $(GATE_CASE_DIR)/and.v
+	test $$(grep -c "sky130_fd_sc_hd__and2_4 .u_aligner.u_sram_high.u_port0_gate.u_cell " $(GATE_CASE_DIR)/and.v) -eq 1
+	test $$(grep -c "sdlclkp" $(GATE_CASE_DIR)/and.v) -eq $$(( $$(grep -c "sdlclkp" $(FINAL_G).v) - 1 ))
+	SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $(GATE_CASE_DIR)/and.v \
+	    $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) > $(GATE_CASE_DIR)/and.log 2>&1; \
+	    test $$? -ne 0 && grep "prove.tcl: no proof for" $(GATE_CASE_DIR)/and.log \
+	    && grep -o "registers without partner (clock gates): golden u_aligner.u_sram_high.u_port0_gate.u_cell$$" \
+	        $(GATE_CASE_DIR)/and.log
+	@echo "the proof of stepping G fails on a port gate replaced by an AND"
