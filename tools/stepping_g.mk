@@ -69,6 +69,9 @@ equiv-g: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
 # The proof must not pass a netlist in which one port gate is a plain AND of
 # its enable and clock (no latch, no SCE). eqcheck then finds the reference's
 # latch without a partner and ends without a proof, which prove.tcl fails.
+# Nor may it pass the gate enabled by the other port's enable: eqcheck names
+# the gate's latch input as the one point that differs, and ends either
+# NOT-EQUIVALENT or INCONCLUSIVE (no-reset) from run to run.
 GATE_CASE_DIR  = $(STEP_G_DIR)/gate_case
 GATE_CASE_CELL = sky130_fd_sc_hd__sdlclkp_4 \u_aligner.u_sram_high.u_port0_gate.u_cell  (
 
@@ -85,4 +88,12 @@ equiv-g-gate-case: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
 	    test $$? -ne 0 && grep "prove.tcl: no proof for" $(GATE_CASE_DIR)/and.log \
 	    && grep -o "registers without partner (clock gates): golden u_aligner.u_sram_high.u_port0_gate.u_cell$$" \
 	        $(GATE_CASE_DIR)/and.log
-	@echo "the proof of stepping G fails on a port gate replaced by an AND"
+	test $$(grep -cF '$(GATE_CASE_CELL).GATE(net1358),' $(FINAL_G).v) -eq 1
+	sed '/$(subst \,\\,$(GATE_CASE_CELL))/s/\.GATE(net1358)/.GATE(net1275)/' $(FINAL_G).v > $(GATE_CASE_DIR)/enable.v
+	test $$(grep -cF '$(GATE_CASE_CELL).GATE(net1275),' $(GATE_CASE_DIR)/enable.v) -eq 1
+	SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $(GATE_CASE_DIR)/enable.v \
+	    $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) > $(GATE_CASE_DIR)/enable.log 2>&1; \
+	    test $$? -ne 0 && grep "prove.tcl: no proof for" $(GATE_CASE_DIR)/enable.log \
+	    && grep -o "points that differ, with registers paired by name or behaviour (1): u_aligner.u_sram_high.u_port0_gate.u_cell:input$$" \
+	        $(GATE_CASE_DIR)/enable.log
+	@echo "the proof of stepping G fails on a port gate replaced by an AND and on a gate on the wrong enable"
