@@ -1364,6 +1364,16 @@ to its last request would clock every port on about 1,591 of the 2,777
 edges and leave 22.5 x 1,591 / 2,777 = 12.9 mW of clock-pin power, about
 95 mW in all, so the 93.0 mW goal needs gating by port.
 
+Stepping G's clock group is 0.907 mW above stepping F's over the whole run
+(9.317 against 8.410 mW, run 27). Summed over the traced clock cells by class
+(``make clock-power-g``, run 31), 0.082 mW of it is the fourteen port gates
+and the buffers behind them and 0.819 mW the tree buffers, almost all their
+internal power. Stepping G's tree, built afresh on its own placement with
+derivative E's settings, is two levels shallower and wider, with 1,332
+buffers against 1,251 and more clkbuf_16 and clkbuf_4 in place of
+clkbuf_8. Whether its placement or the gate inputs as sinks made the tree
+builder choose that tree was not traced.
+
 12.3 The change
 ---------------
 

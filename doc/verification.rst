@@ -558,6 +558,15 @@ Target                             Case                                         
                                    a port gate no longer fixed                    ``sram_gate_fixed`` alone
                                    spare cluster c000 moved 4.6 um                ``dropin_spares`` (and ``spare_kept``)
                                    pin ``bx_accept`` moved one site               ``dropin_pins`` alone
+``make equiv-g-gate-case``         stepping G's routed netlist with the aligner   no proof: the reference's gate latch has
+                                   high macro's port 0 gate written as an AND of  no partner
+                                   its enable and clock
+                                   that gate on the port 1 enable                 no proof, the gate's latch input the one
+                                                                                  point that differs
+``make clock-power-case``          stepping G's netlist read with stepping F's    a traced cell of another type
+                                   power table
+                                   stepping G's power table with its clock group  the traced cells miss the group by
+                                   raised by 0.01 mW                              0.010 mW
 ``make power-duty-case``           a waveform without the table's ``csb1``        the signal is missing
                                    an edge window past the end of the run         the window lies outside the run
                                    a power window off the edges                   not edges 866 to 2306
@@ -565,12 +574,20 @@ Target                             Case                                         
                                    one
 =================================  =============================================  ==========================================
 
+``make signoff`` runs the negative proof cases but not ``make
+equiv-g-gate-case`` and ``make clock-power-case``, which came after release
+1.6's commit and are run by hand (runs 31 and 32).
+
 The negative proof reads each port gate, in the netlist copy and in the
 reference, as its logic with the latch open, so that the registers pair. A
 fault in a gate's latch, enable or SCE then shows only at its clock pin,
 which may differ, so the negative proof does not see it. Only the proof of
 stepping G's netlists against its own RTL (``make equiv-g``) covers the
-gates, and it was not shown to fail on a gate replaced by a plain AND.
+gates. It names the latch input of a gate on the wrong enable as the one
+point that differs, and gives no proof for a gate replaced by a plain AND
+(``make equiv-g-gate-case``, run 32), but the latter because eqcheck finds
+the gate's latch without a partner, not through a trace that shows the
+clocks parting.
 With ``control_rule`` off, neither proof checks glitches on the gated
 clocks. The duty count reads the RTL's waveform, and its equality with the
 routed netlist's activity was checked once by hand, not in make.

@@ -170,4 +170,4 @@ of 93.0 mW.
 - The tree builder's handling of a gate that drives one pin was judged from
   its results only.
 - The clock power rose by 0.9 mW against stepping F's (run 27), with 81 more
-  tree buffers. It was not traced further.
+  tree buffers. Run 31 traces it to the tree buffers (0.819 mW).

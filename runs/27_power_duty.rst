@@ -62,7 +62,8 @@ given below, in mW.
 Stepping G's clock power is 0.9 mW higher. Its 14 port gates take 0.054 mW
 and its 14 buffers behind them little more, and the tree buffers of the
 clkbuf types take 9.14 mW against 8.25 mW in stepping F, from a tree built
-afresh with 81 more buffers (run 26). That was not traced further.
+afresh with 81 more buffers (run 26). Run 31 traces the rise by cell
+class and tree level.
 
 3 Duty
 ======
