@@ -371,6 +371,51 @@ power-duty-case: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/power_f_whole/r
 	    --window-ns $(call sustained_ns,f); \
 	test $$failed -eq 0
 
+# The duty tables of the RTL waveform against the routed netlists' workload
+# activity, which the power checks simulate: each port's clock pin must rise
+# on the table's clocked edges, and its csb must be low for the table's
+# enabled share within 0.1 %. The cases give a table with lane 2's port 1
+# one edge off, stepping F's table against stepping G's activity, and an
+# activity without the table's csb1.
+DUTY_ACTIVITY_CASES = $(POWER_DUTY_DIR)/activity_cases
+
+.PHONY: duty-activity duty-activity-case
+duty-activity: power-duty-g
+	python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/f/duty.txt $(SIGNOFF_DIR)/power_f_whole \
+	    --out $(POWER_DUTY_DIR)/f/activity.txt > /dev/null
+	python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/g/duty.txt $(SIGNOFF_DIR)/power_g_whole \
+	    --out $(POWER_DUTY_DIR)/g/activity.txt > /dev/null
+	tail -n 1 $(POWER_DUTY_DIR)/f/activity.txt $(POWER_DUTY_DIR)/g/activity.txt
+
+duty-activity-case: power-duty-g
+	@mkdir -p $(DUTY_ACTIVITY_CASES)/missing/activity
+	sed '/^g_lane\[2\].* p1 /s/1155/1154/g' $(POWER_DUTY_DIR)/g/duty.txt > $(DUTY_ACTIVITY_CASES)/off_by_one.txt
+	test $$(diff $(POWER_DUTY_DIR)/g/duty.txt $(DUTY_ACTIVITY_CASES)/off_by_one.txt | grep -c '^>') -eq 1
+	cp $(SIGNOFF_DIR)/power_g_whole/report.json $(DUTY_ACTIVITY_CASES)/missing/
+	grep -v 'u_objects.u_table.u_macro.csb1)' $(SIGNOFF_DIR)/power_g_whole/activity/activity.tcl \
+	    > $(DUTY_ACTIVITY_CASES)/missing/activity/activity.tcl
+	@failed=0; \
+	expect() { \
+	    name=$$1; message=$$2; shift 2; \
+	    "$$@" > $(DUTY_ACTIVITY_CASES)/$$name.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "FAIL, $$message" $(DUTY_ACTIVITY_CASES)/$$name.log; then \
+	        echo "case $$name fails, as it must: $$(grep -m1 "FAIL, " $(DUTY_ACTIVITY_CASES)/$$name.log)"; \
+	    else \
+	        echo "case $$name: not the expected failure, exit $$status (see $(DUTY_ACTIVITY_CASES)/$$name.log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	expect off_by_one "g_lane\[2\].u_fill.u_sram.u_macro p1: clocked on 1155 edges in the netlist, 1154 in the RTL run" \
+	    python3 scripts/duty_activity.py $(DUTY_ACTIVITY_CASES)/off_by_one.txt $(SIGNOFF_DIR)/power_g_whole \
+	    --out $(DUTY_ACTIVITY_CASES)/off_by_one.out; \
+	expect swapped "g_lane\[0\].u_fill.u_sram.u_macro p0: clocked on 1536 edges in the netlist, 2777 in the RTL run" \
+	    python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/f/duty.txt $(SIGNOFF_DIR)/power_g_whole \
+	    --out $(DUTY_ACTIVITY_CASES)/swapped.out; \
+	expect missing_pin "no activity for u_objects.u_table.u_macro.csb1 in" \
+	    python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/g/duty.txt $(DUTY_ACTIVITY_CASES)/missing \
+	    --out $(DUTY_ACTIVITY_CASES)/missing.out; \
+	test $$failed -eq 0
+
 # Stepping F's and stepping G's clock group by cell class and tree level, from
 # the routed netlists and the power checks' instance tables. The sum over the
 # traced clock cells must match each check's clock group figure. The cases
