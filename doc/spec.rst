@@ -1331,7 +1331,9 @@ every port is clocked on every edge.
 The duty of a port is the share of rising edges on which its enable is
 high (``csb`` low). The duties measured on stepping F's workload run are
 given below, counted by ``scripts/sram_duty.py`` from a waveform of the
-testbench's workload run on stepping F's RTL copy (run 27).
+testbench's workload run on stepping F's RTL copy (run 27). They equal the
+routed netlist's activity in the sign-off's power check, edge for edge on
+the clock pins (``make duty-activity``, run 33).
 
 =====================  ====================  ====================  ========
 Port                   Whole run, edges      Sustained, edges      Per 96

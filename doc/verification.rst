@@ -567,6 +567,11 @@ Target                             Case                                         
                                    power table
                                    stepping G's power table with its clock group  the traced cells miss the group by
                                    raised by 0.01 mW                              0.010 mW
+``make duty-activity-case``        stepping G's duty table with lane 2's port 1   clocked on 1155 edges in the netlist, 1154
+                                   one edge off                                   in the RTL run
+                                   stepping F's table against stepping G's        clocked on 1536 edges in the netlist, 2777
+                                   activity                                       in the RTL run
+                                   an activity without the table's ``csb1``       no activity for the pin
 ``make power-duty-case``           a waveform without the table's ``csb1``        the signal is missing
                                    an edge window past the end of the run         the window lies outside the run
                                    a power window off the edges                   not edges 866 to 2306
@@ -575,8 +580,9 @@ Target                             Case                                         
 =================================  =============================================  ==========================================
 
 ``make signoff`` runs the negative proof cases but not ``make
-equiv-g-gate-case`` and ``make clock-power-case``, which came after release
-1.6's commit and are run by hand (runs 31 and 32).
+equiv-g-gate-case``, ``make clock-power-case`` and ``make
+duty-activity-case``, which came after release 1.6's commit and are run by
+hand (runs 31 to 33).
 
 The negative proof reads each port gate, in the netlist copy and in the
 reference, as its logic with the latch open, so that the registers pair. A
@@ -589,8 +595,9 @@ point that differs, and gives no proof for a gate replaced by a plain AND
 the gate's latch without a partner, not through a trace that shows the
 clocks parting.
 With ``control_rule`` off, neither proof checks glitches on the gated
-clocks. The duty count reads the RTL's waveform, and its equality with the
-routed netlist's activity was checked once by hand, not in make.
+clocks. The duty count reads the RTL's waveform; ``make duty-activity``
+holds it to the routed netlists' activity in the power checks' simulation
+(run 33).
 
 5 Running
 =========

@@ -40,7 +40,8 @@ window outside the run. ``make power-duty-case`` saw it stop on a waveform
 without the table's ``csb1``, on an edge window to 2,900, on a power window
 that starts at 11,000.0 ns, and on the whole-run report given as the
 sustained one. The counts were compared once by hand with the activity of
-the sign-off's gate-level run and agree to the edge.
+the sign-off's gate-level run and agree to the edge; run 33 makes that
+comparison a make target.
 
 2 Power by group
 ================
@@ -102,7 +103,8 @@ of the specification gives the corrected derivation.
 =============
 
 - The duty comes from the RTL's waveform. Its agreement with the routed
-  netlist's activity was checked once by hand and is not part of make.
+  netlist's activity was checked once by hand here, and by ``make
+  duty-activity`` since run 33.
 - Whether the power check counts an event that falls exactly on a window
   edge is not documented. It matters by at most one edge in 1,440.
 - SRAM power rests on the typical Liberty view and the fixed 9 mW a macro,

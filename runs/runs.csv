@@ -64,3 +64,4 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 29_release_g,2db0ddb,make signoff --release from a clean checkout of 2db0ddb: rrp_g on stepping G's layout (SIGNOFF PASS; run stopped before the own checks),12.7,0.805,0.000,0.805,0.114,0,0,491364,42500,0.6468
 31_clock_power,06a73fc,make clock-power-g: clock group of steppings F and G by cell class and tree level (8.410 and 9.317 mW; 0.819 mW of the rise in the tree buffers),12.7,,,,,,,,,
 32_gate_case,36fdb20,make equiv-g-gate-case: stepping G's proof fails on a port gate written as an AND and on one on the wrong enable,12.7,,,,,,,,,
+33_duty_activity,f5b734d,make duty-activity: SRAM port duty of the RTL run against the routed netlists' activity (14 of 14 ports agree in F and G),12.7,,,,,,,,,
