@@ -33,9 +33,10 @@ changed no layout.
 All 14 ports of both steppings agree. Stepping F's clock pins rise on all
 2,777 edges; stepping G's gated pins rise on exactly the table's edges, for
 example 1,536 on each lane's port 0, 1,108 to 1,155 on the lanes' port 1,
-512 on the aligner ports and 528 on the table's port 0. Each ``csb`` is low
-for 0.01 % less of the time than the table's share of edges, on every port,
-which is the tail of the run after the last edge.
+512 on the aligner ports and 528 on the table's port 0. Each ``csb``'s share
+of time low is 0.003 to 0.009 % below the table's share of edges, in
+proportion to the share: the workload time (35,273.615 ns) runs 0.45 of a
+cycle past the 2,777 edges (35,267.9 ns), and no port is enabled then.
 
 3 Outcome
 =========
