@@ -87,7 +87,8 @@ passed. Stepping G's last floorplan cases, the make's release comparison and
 its case, the abstract case, ``make handoff`` and ``make views-check`` did
 not run in this clone. In the working build, stepping G's floorplan cases,
 hand-off views and view check passed on the layout of run 26, which the
-clone rebuilt byte for byte. Release 1.6 needs the whole run again.
+clone rebuilt byte for byte. Release 1.6 needs the whole run again; run
+30 made it.
 
 CI (``.ci/run``, 28 steps, HOME empty) passed on a clean clone of commit
 11c5cfe in 19 minutes 40 seconds, while the run went on.

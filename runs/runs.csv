@@ -62,6 +62,7 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 27_power_duty,b74a30b,make power-duty-g: SRAM port duty and power by group of steppings F and G over the whole workload run and the sustained crossings (G 90.342 mW whole and 97.988 mW sustained),12.7,,,,,,,,,
 28_skew_f,501bacf,make skew-trace-f: clock arrivals of stepping F against derivative E from the sign-off's slow extraction (skew 0.318147 to 0.329055 ns; cause coupling of ECO wires beside clock nets),12.7,,,,,,,,,
 29_release_g,2db0ddb,make signoff --release from a clean checkout of 2db0ddb: rrp_g on stepping G's layout (SIGNOFF PASS; run stopped before the own checks),12.7,0.805,0.000,0.805,0.114,0,0,491364,42500,0.6468
+30_release_g,05cbdfd,make signoff --release from a clean checkout of 05cbdfd: release 1.6 (seven SIGNOFF PASS; every own check passed; exit 0 after 15710 s),12.7,0.805,0.000,0.805,0.114,0,0,491364,42500,0.6468
 31_clock_power,06a73fc,make clock-power-g: clock group of steppings F and G by cell class and tree level (8.410 and 9.317 mW; 0.819 mW of the rise in the tree buffers),12.7,,,,,,,,,
 32_gate_case,36fdb20,make equiv-g-gate-case: stepping G's proof fails on a port gate written as an AND and on one on the wrong enable,12.7,,,,,,,,,
 33_duty_activity,f5b734d,make duty-activity: SRAM port duty of the RTL run against the routed netlists' activity (14 of 14 ports agree in F and G),12.7,,,,,,,,,
