@@ -22,7 +22,7 @@ Makefile's own rule for it (``make build/base_0ac2b47/built.ok``) in the
 same clone, started by hand at 00:55 while ``rrp_c`` was being signed off;
 it took 16 minutes. The target exited 0 after 15,710 s (4 h 22 min). Each
 sign-off took 22 to 40 minutes, most of it in the kit's DRC deck on one
-core; CI and the cases of runs 32 and 33 ran on the same machine meanwhile.
+core; CI and the runs 31 to 33 ran on the same machine meanwhile.
 ``make handoff`` then took 9 s and ``make -k views-check views-check-case
 views-fix-case`` 391 s in the same clone. Commit 05cbdfd is release 1.6.
 
