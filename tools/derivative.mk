@@ -40,7 +40,7 @@ pnr-e-gds:          $(FINAL_E).gds $(E_DIR)/rrp_routed.png
 equiv-e: $(ECO_D_SYN_DIR)/rrp.synth.v $(FINAL_E).odb
 	@failed=0; \
 	for netlist in $(PLACED_E).v $(FINAL_E).v; do \
-	    SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $$netlist \
+	    SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $$netlist \
 	        $(ECO_D_SYN_DIR)/stages $(ECO_D_SYN_DIR) $(ECO_D_RTL) || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
@@ -59,7 +59,7 @@ equiv-e-spare-cases: $(FINAL_E).odb
 $(E_DIR)/rrp_congestion.png: $(E_DIR)/8_clock_tree.odb $(call stamp,flow/congestion_map.tcl)
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen $(call pnr_env,$(E_DIR),$(E_NETLIST),$(E_ENV)) \
-	    $(OPENROAD) -gui -no_splash -threads $(PNR_THREADS) flow/congestion_map.tcl > $(E_DIR)/logs/congestion_map.log 2>&1
+	    $(SLOTS) $(PNR_THREADS) $(OPENROAD) -gui -no_splash -threads $(PNR_THREADS) flow/congestion_map.tcl > $(E_DIR)/logs/congestion_map.log 2>&1
 	grep -A9 "Final congestion report" $(E_DIR)/logs/congestion_map.log
 	test -s $@
 

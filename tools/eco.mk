@@ -33,7 +33,7 @@ $(1)/round_$(2).odb: $(strip $(3)).odb $(dir $(strip $(3)))reports/clocks_$(notd
 	ECO_ROUND=$(2) ECO_START=$(strip $(3)).odb ECO_SPEF=$(strip $(3)) ECO_PERIOD=$(strip $(4)) ECO_EDITS=$(wildcard $(5)/round_$(2).tcl) \
 	    ECO_TOUCHED=$(strip $(6)) ECO_BASE=$(ECO_BASE) $(strip $(7)) \
 	    $(PNR_ENV) SDC_FILE=constraints/rrp_func.sdc RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(1)/logs/round_$(2).log eco/eco.tcl
+	    $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(1)/logs/round_$(2).log eco/eco.tcl
 	$(if $(wildcard $(5)/round_$(2).tcl),,for view in odb def v; do cp $(strip $(3)).$$$$view $(1)/round_$(2).$$$$view; done)
 	cat $(1)/reports/round_$(2).rpt
 endef
@@ -114,7 +114,7 @@ $(1): $(3).odb $(dir $(3))reports/clocks_$(notdir $(3))_slow_func.ok \
 	ECO_ROUND=9 ECO_START=$(3).odb ECO_SPEF=$(3) ECO_PERIOD=$(7) ECO_EDITS= \
 	    ECO_TOUCHED=$(2)/touched.txt ECO_BASE=$(4) $(call eco_bound,$(5),$(6)) \
 	    $(PNR_ENV) SDC_FILE=constraints/rrp_func.sdc RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/round_9.log eco/eco.tcl; \
+	    $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/round_9.log eco/eco.tcl; \
 	    status=$$$$?; test $$$$status -ne 0 && grep -q "over the cap of $(8)" $(2)/logs/round_9.log
 	@echo "the round stops on a touched list over the cap"
 endef

@@ -13,7 +13,7 @@ ECO_F_SYN_DIR ?= $(ECO_F_DIR)/syn
 $(ECO_F_SYN_DIR)/rrp.synth.v: $(ECO_F_SRC)/patched.ok $(call stamp,constraints/rrp_func.sdc tools/synth.tcl)
 	mkdir -p $(ECO_F_SYN_DIR)
 	rm -rf $(ECO_F_SYN_DIR)/stages
-	RRP_CLK_PERIOD=$(SYN_PERIOD) $(GATESYN) tools/synth.tcl $(ECO_F_SYN_DIR) $(SYN_THREADS) $(ECO_F_RTL) \
+	RRP_CLK_PERIOD=$(SYN_PERIOD) $(SLOTS) $(SYN_THREADS) $(GATESYN) tools/synth.tcl $(ECO_F_SYN_DIR) $(SYN_THREADS) $(ECO_F_RTL) \
 	    > $(ECO_F_SYN_DIR)/synth.log 2>&1 || { tail -20 $(ECO_F_SYN_DIR)/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]" $(ECO_F_SYN_DIR)/synth.log
 	cat $(ECO_F_SYN_DIR)/counts.rpt
@@ -31,13 +31,13 @@ ECO_F_NETLIST ?= $(ECO_F_DIR)/final.v
 
 .PHONY: equiv-f
 equiv-f: $(ECO_F_SYN_DIR)/rrp.synth.v $(ECO_F_NETLIST)
-	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $(ECO_F_NETLIST) \
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(ECO_F_NETLIST) \
 	    $(ECO_F_SYN_DIR)/stages $(ECO_F_SYN_DIR) $(ECO_F_RTL)
 
 # Derivative E's routed netlist against stepping F's RTL, and a stepping F
 # netlist against stepping D's RTL. Each passes only with points that
 # differ, all in the peak finder's search threshold register (13 bits).
-NEGATIVE_F_RUN     = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/negative.tcl \
+NEGATIVE_F_RUN     = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/negative.tcl \
                      -register u_peak.search_threshold -bits 0:12
 NEGATIVE_E_NETLIST ?= $(E_DIR)/final.v
 
@@ -67,7 +67,7 @@ negative-proof-cases-f: $(ECO_F_SYN_DIR)/rrp.synth.v $(NEGATIVE_E_NETLIST)
 	$(NEGATIVE_F_RUN) $(ECO_F_SYN_DIR)/rrp.synth.v $(ECO_F_DIR)/negative_cases/equal $(ECO_F_RTL) \
 	    > $(ECO_F_DIR)/negative_cases/equal.log 2>&1; \
 	    test $$? -ne 0 && grep "so the change is missing" $(ECO_F_DIR)/negative_cases/equal.log
-	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/negative.tcl \
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/negative.tcl \
 	    -register u_peak.search_threshold -bits 0:11 $(NEGATIVE_E_NETLIST) $(ECO_F_DIR)/negative_cases/narrow $(ECO_F_RTL) \
 	    > $(ECO_F_DIR)/negative_cases/narrow.log 2>&1; \
 	    test $$? -ne 0 && grep "lie outside bits 0 to 11 of u_peak.search_threshold" $(ECO_F_DIR)/negative_cases/narrow.log \

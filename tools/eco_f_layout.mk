@@ -14,7 +14,7 @@ ECO_F_LIB       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 ECO_F_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 ECO_F_ENV        = $(call pnr_env,$(ECO_F_DIR),$(E_NETLIST),$(E_ENV)) REPORTS_DIR=$(ECO_F_DIR)/reports \
                    SDC_FILE=constraints/rrp_func.sdc
-ECO_F_RUN        = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+ECO_F_RUN        = $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # The function that the flops must load comes from stepping F's synthesized
 # copy, so the ECO waits for its synthesis.

@@ -14,7 +14,7 @@ PNR_SDC      ?= constraints/rrp_flow.sdc
 # copies in stepping A's folder.
 pnr_env = NETLIST=$(2) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(1) \
           REPORTS_DIR=$(1)/reports VIEWS_DIR=$(PNR_DIR)/views HOOK_DIR=tools/hooks $(3)
-pnr_run = $(call pnr_env,$(1),$(2),$(3)) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+pnr_run = $(call pnr_env,$(1),$(2),$(3)) $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 PNR_ENV = $(call pnr_env,$(PNR_DIR),$(PNR_NETLIST))
 PNR_COMMON = $(call stamp,flow/settings.tcl flow/load.tcl flow/scan.tcl flow/capture.tcl \
              $(PNR_SDC) $(wildcard constraints/*.sdc))
@@ -135,7 +135,7 @@ $(1)/reports/clocks_$(2)_$(3)_$(4).ok: $(1)/$(2).odb $(call stamp,flow/report_cl
 	@mkdir -p $(1)/logs $(1)/reports
 	rm -f $$@
 	STAGE=$(2) CORNER=$(3) MODE=$(4) $(PNR_ENV) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports $(5) \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(1)/logs/clocks_$(2)_$(3)_$(4).log flow/report_clocks.tcl
+	    $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(1)/logs/clocks_$(2)_$(3)_$(4).log flow/report_clocks.tcl
 	touch $$@
 endef
 $(foreach stage,8_clock_tree final,$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
@@ -163,7 +163,7 @@ pnr-check: $(PNR_DIR)/7_detail_place.odb
 # placement stage on a faulty database or SDC, and the floorplan check on
 # wrong settings and wrong layouts.
 pnr-cases: $(PNR_DIR)/7_detail_place.odb
-	$(PNR_ENV) PNR="$(PNR)" PNR_THREADS=$(PNR_THREADS) bash tools/pnr_gate_cases.sh
+	$(PNR_ENV) PNR="$(PNR)" PNR_THREADS=$(PNR_THREADS) $(SLOTS) $(PNR_THREADS) bash tools/pnr_gate_cases.sh
 	$(PNR_ENV) OPENROAD="$(OPENROAD)" bash tests/run_floorplan_cases.sh
 
 # ------------------------------------------------------------------------------
@@ -187,7 +187,7 @@ $(HANDOFF_DIR)/$(1)/rrp_%.lib: $(2)/reports/clocks_final_%_func.ok $(call stamp,
 	rm -f $$@
 	$(PNR_ENV) $(4) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_func.sdc \
 	    CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(3) \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*.log flow/12_handoff.tcl
+	    $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*.log flow/12_handoff.tcl
 	python3 scripts/fix_reset_arcs.py $(HANDOFF_DIR)/$(1)/rrp_$$*_model.lib $(HANDOFF_DIR)/$(1)/rrp_$$*_resets.txt $$@ \
 	    $$$$(find $(HANDOFF_DIR)/$(1) -maxdepth 1 -name rrp_$$*_reset_tables.txt)
 	rm $(HANDOFF_DIR)/$(1)/rrp_$$*_model.lib
@@ -203,6 +203,6 @@ $(HANDOFF_DIR)/$(1)/rrp_%.sdc: $(2)/final.odb $(call stamp,flow/12_handoff.tcl) 
 	@mkdir -p $(2)/logs
 	$(PNR_ENV) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports SDC_FILE=constraints/rrp_$$*.sdc \
 	    CORNER=slow VIEW=sdc HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(3) \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*_$(subst /,_,$(1))_sdc.log flow/12_handoff.tcl
+	    $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/12_handoff_$$*_$(subst /,_,$(1))_sdc.log flow/12_handoff.tcl
 endef
 $(eval $(call handoff_rule,a,$(PNR_DIR),13.2))

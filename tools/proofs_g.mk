@@ -10,7 +10,7 @@
 # netlist while the layout is not there. The proof passes only when the
 # points that differ are exactly the clk0 and clk1 pins of the 7 SRAM macros.
 NEGATIVE_G_NETLIST ?= $(if $(wildcard $(FINAL_G).v),$(FINAL_G).v,$(G_NETLIST))
-NEGATIVE_G_RUN      = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/negative.tcl -sram-clocks
+NEGATIVE_G_RUN      = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/negative.tcl -sram-clocks
 
 .PHONY: negative-proof-g negative-proof-cases-g
 negative-proof-g: $(NEGATIVE_G_NETLIST) $(ECO_F_SRC)/patched.ok

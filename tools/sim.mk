@@ -29,7 +29,7 @@ bench-four-state:
 	        name=$$(basename $$run); \
 	        log=$(BENCH_BUILD)/four_state/$${name}_$$period.log; \
 	        start=$$(date +%s.%N); \
-	        timeout --kill-after=10 $(BENCH_TIMEOUT) \
+	        $(SLOTS) $(SIM_THREADS) timeout --kill-after=10 $(BENCH_TIMEOUT) \
 	            $(POPPY) sim -f $(BENCH_BUILD)/files.f --top rrp_tb \
 	            --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1 \
 	            +test=$$run +period_ns=$$period > $$log 2>&1; \
@@ -86,7 +86,7 @@ $(SIM_DIR)/models/%.v: $(SRAM_SOURCE)/%.v
 # gates at zero, so that a flop behind a clock gate or clock buffer samples
 # before its neighbour changes, whatever order the simulator takes at an edge.
 # The RTL run takes the same models for its clock gate and clock mux.
-FOUR_STATE_SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps \
+FOUR_STATE_SIM = $(SLOTS) $(SIM_THREADS) timeout $(SIM_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps \
                  --threads $(SIM_THREADS) --seed 1 -nospecify \
                  -DFUNCTIONAL -DUNIT_DELAY=\#1 \
                  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \

@@ -13,7 +13,7 @@ STEP_G_SYN_DIR ?= $(STEP_G_DIR)/syn
 $(STEP_G_SYN_DIR)/rrp.synth.v: $(STEP_G_SRC)/patched.ok $(call stamp,constraints/rrp_func.sdc tools/synth.tcl)
 	mkdir -p $(STEP_G_SYN_DIR)
 	rm -rf $(STEP_G_SYN_DIR)/stages
-	RRP_CLK_PERIOD=$(SYN_PERIOD) $(GATESYN) tools/synth.tcl $(STEP_G_SYN_DIR) $(SYN_THREADS) $(STEP_G_RTL) \
+	RRP_CLK_PERIOD=$(SYN_PERIOD) $(SLOTS) $(SYN_THREADS) $(GATESYN) tools/synth.tcl $(STEP_G_SYN_DIR) $(SYN_THREADS) $(STEP_G_RTL) \
 	    > $(STEP_G_SYN_DIR)/synth.log 2>&1 || { tail -20 $(STEP_G_SYN_DIR)/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]" $(STEP_G_SYN_DIR)/synth.log
 	cat $(STEP_G_SYN_DIR)/counts.rpt
@@ -61,7 +61,7 @@ pnr-g-gds:          $(FINAL_G).gds $(G_DIR)/rrp_routed.png
 equiv-g: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
 	@failed=0; \
 	for netlist in $(PLACED_G).v $(FINAL_G).v; do \
-	    SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $$netlist \
+	    SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $$netlist \
 	        $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
@@ -83,7 +83,7 @@ equiv-g-gate-case: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
 	    $(FINAL_G).v > $(GATE_CASE_DIR)/and.v
 	test $$(grep -c "sky130_fd_sc_hd__and2_4 .u_aligner.u_sram_high.u_port0_gate.u_cell " $(GATE_CASE_DIR)/and.v) -eq 1
 	test $$(grep -c "sdlclkp" $(GATE_CASE_DIR)/and.v) -eq $$(( $$(grep -c "sdlclkp" $(FINAL_G).v) - 1 ))
-	SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $(GATE_CASE_DIR)/and.v \
+	SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(GATE_CASE_DIR)/and.v \
 	    $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) > $(GATE_CASE_DIR)/and.log 2>&1; \
 	    test $$? -ne 0 && grep "prove.tcl: no proof for" $(GATE_CASE_DIR)/and.log \
 	    && grep -o "registers without partner (clock gates): golden u_aligner.u_sram_high.u_port0_gate.u_cell$$" \
@@ -91,7 +91,7 @@ equiv-g-gate-case: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
 	test $$(grep -cF '$(GATE_CASE_CELL).GATE(net1358),' $(FINAL_G).v) -eq 1
 	sed '/$(subst \,\\,$(GATE_CASE_CELL))/s/\.GATE(net1358)/.GATE(net1275)/' $(FINAL_G).v > $(GATE_CASE_DIR)/enable.v
 	test $$(grep -cF '$(GATE_CASE_CELL).GATE(net1275),' $(GATE_CASE_DIR)/enable.v) -eq 1
-	SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $(GATE_CASE_DIR)/enable.v \
+	SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(GATE_CASE_DIR)/enable.v \
 	    $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) > $(GATE_CASE_DIR)/enable.log 2>&1; \
 	    test $$? -ne 0 && grep "prove.tcl: no proof for" $(GATE_CASE_DIR)/enable.log \
 	    && grep -o "points that differ, with registers paired by name or behaviour (1): u_aligner.u_sram_high.u_port0_gate.u_cell:input$$" \

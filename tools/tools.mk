@@ -6,6 +6,9 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 TCLSH   ?= tclsh
 
+# The thread count of prove.tcl's and negative.tcl's job files
+EQ_THREADS := 4
+
 RTL_FILES   ?= $(wildcard rtl/*.v)
 SYN_DIR     ?= build/syn
 SYN_THREADS ?= 4
@@ -29,7 +32,7 @@ synth: $(SYN_DIR)/rrp.synth.v
 $(SYN_DIR)/rrp.synth.v: $(call stamp,$(RTL_FILES) constraints/rrp_func.sdc tools/synth.tcl)
 	mkdir -p $(SYN_DIR)
 	rm -rf $(SYN_DIR)/stages
-	RRP_CLK_PERIOD=$(SYN_PERIOD) $(GATESYN) tools/synth.tcl $(SYN_DIR) $(SYN_THREADS) $(RTL_FILES) \
+	RRP_CLK_PERIOD=$(SYN_PERIOD) $(SLOTS) $(SYN_THREADS) $(GATESYN) tools/synth.tcl $(SYN_DIR) $(SYN_THREADS) $(RTL_FILES) \
 	    > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]" $(SYN_DIR)/synth.log
 	cat $(SYN_DIR)/counts.rpt
@@ -41,7 +44,7 @@ ECO_D_SYN_DIR ?= $(ECO_D_DIR)/syn
 $(ECO_D_SYN_DIR)/rrp.synth.v: $(ECO_D_SRC)/patched.ok $(call stamp,constraints/rrp_func.sdc tools/synth.tcl)
 	mkdir -p $(ECO_D_SYN_DIR)
 	rm -rf $(ECO_D_SYN_DIR)/stages
-	RRP_CLK_PERIOD=$(SYN_PERIOD) $(GATESYN) tools/synth.tcl $(ECO_D_SYN_DIR) $(SYN_THREADS) $(ECO_D_RTL) \
+	RRP_CLK_PERIOD=$(SYN_PERIOD) $(SLOTS) $(SYN_THREADS) $(GATESYN) tools/synth.tcl $(ECO_D_SYN_DIR) $(SYN_THREADS) $(ECO_D_RTL) \
 	    > $(ECO_D_SYN_DIR)/synth.log 2>&1 || { tail -20 $(ECO_D_SYN_DIR)/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]" $(ECO_D_SYN_DIR)/synth.log
 	cat $(ECO_D_SYN_DIR)/counts.rpt
@@ -52,14 +55,14 @@ $(ECO_D_SYN_DIR)/rrp.synth.v: $(ECO_D_SRC)/patched.ok $(call stamp,constraints/r
 
 equiv: $(SYN_DIR)/rrp.synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
-	    $(TCLSH) tools/eqcheck/prove.tcl $(EQ_NETLIST) $(SYN_DIR)/stages $(SYN_DIR) $(RTL_FILES)
+	    $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(EQ_NETLIST) $(SYN_DIR)/stages $(SYN_DIR) $(RTL_FILES)
 
 # Each round of stepping D is proved against the patched RTL.
 .PHONY: equiv-eco-d negative-proofs negative-proof-cases
 equiv-eco-d: $(ECO_D_SYN_DIR)/rrp.synth.v $(ECO_D_DIR)/final.odb
 	@failed=0; \
 	for round in $(ECO_D_ROUNDS); do \
-	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/prove.tcl $(ECO_D_DIR)/round_$$round.v \
+	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(ECO_D_DIR)/round_$$round.v \
 	        $(ECO_D_SYN_DIR)/stages $(ECO_D_SYN_DIR) $(ECO_D_RTL) || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
@@ -67,7 +70,7 @@ equiv-eco-d: $(ECO_D_SYN_DIR)/rrp.synth.v $(ECO_D_DIR)/final.odb
 # Stepping B's netlist against the patched RTL, and stepping D's against the
 # released RTL. Each passes only with points that differ, all in the
 # narrowing unit's result register.
-NEGATIVE_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck/negative.tcl
+NEGATIVE_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/negative.tcl
 
 negative-proofs: $(ECO_DIR)/final.odb $(ECO_D_DIR)/final.odb $(ECO_D_SRC)/patched.ok
 	@failed=0; \

@@ -6,7 +6,7 @@ VIEW_CHECK_DIR     ?= build/views
 VIEW_CHECK_CORNERS  = slow fast
 
 VIEW_CHECK_ENV = $(PNR_ENV) SDC_FILE=constraints/rrp_func.sdc
-VIEW_CHECK_PNR = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+VIEW_CHECK_PNR = $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # ------------------------------------------------------------------------------
 # Checks of each stepping
