@@ -44,6 +44,12 @@ STEP_G_SRC     := $(STEP_G_DIR)/src
 STEP_G_PATCHES := $(sort $(wildcard patches/g/*.patch))
 STEP_G_RTL     := $(addprefix $(STEP_G_SRC)/,$(RTL_FILES))
 
+# Under make -j N each command of more than one thread takes one of make's N
+# job slots for every thread, so the threads that run at once never pass N.
+# N must not pass the machine's cores (nproc). Without -j each command runs
+# alone.
+SLOTS := python3 $(CURDIR)/scripts/job_slots.py
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/derivative.mk
@@ -69,7 +75,7 @@ all: handoff
 # ------------------------------------------------------------------------------
 
 bench:
-	tb/run_verilator.sh
+	BENCH_THREADS=$(BENCH_THREADS) $(SLOTS) $(BENCH_THREADS) tb/run_verilator.sh
 
 cases-check:
 	python3 model/gen_cases.py --check
@@ -170,7 +176,8 @@ ln -s $(CURDIR)/build $(1)/build
 ln -s $(CURDIR)/tb $(1)/tb
 ln -s $(CURDIR)/$(ECO_F_DIR)/cases $(1)/tests/cases
 endef
-ECO_F_BENCH = BENCH_PERIOD_NS=12.7 $(ECO_F_DIR)/bench_root/tb/run_verilator.sh
+BENCH_THREADS := 4
+ECO_F_BENCH    = BENCH_PERIOD_NS=12.7 BENCH_THREADS=$(BENCH_THREADS) $(SLOTS) $(BENCH_THREADS) $(ECO_F_DIR)/bench_root/tb/run_verilator.sh
 
 .PHONY: eco-f-source eco-f-cases bench-f bench-f-case
 eco-f-source: $(ECO_F_SRC)/patched.ok
@@ -237,7 +244,8 @@ step-g-source: $(STEP_G_SRC)/patched.ok
 bench-g: $(STEP_G_SRC)/patched.ok $(ECO_F_DIR)/cases/objects.txt
 	$(call bench_root,$(STEP_G_DIR)/bench_root)
 	cp designs/rrp_g.json $(STEP_G_DIR)/bench_root/design.json
-	BENCH_BUILD=$(STEP_G_DIR)/bench BENCH_PERIOD_NS=12.7 $(STEP_G_DIR)/bench_root/tb/run_verilator.sh
+	BENCH_BUILD=$(STEP_G_DIR)/bench BENCH_PERIOD_NS=12.7 BENCH_THREADS=$(BENCH_THREADS) \
+	    $(SLOTS) $(BENCH_THREADS) $(STEP_G_DIR)/bench_root/tb/run_verilator.sh
 
 # Stepping G's locked limits, design description and testbench
 lock-g: $(STEP_G_SRC)/patched.ok $(ECO_F_DIR)/cases/objects.txt
@@ -267,7 +275,7 @@ $(POWER_DUTY_DIR)/$(1)/workload.vcd: $(3) $(ECO_F_DIR)/cases/objects.txt \
 	$$(call bench_root,$(POWER_DUTY_DIR)/$(1)/bench_root)
 	cp $(2) $(POWER_DUTY_DIR)/$(1)/bench_root/design.json
 	BENCH_BUILD=$(CURDIR)/$(POWER_DUTY_DIR)/$(1)/bench $(POWER_DUTY_DIR)/$(1)/bench_root/tb/run_verilator.sh --files
-	cd $(POWER_DUTY_DIR)/$(1)/bench_root && verilator --binary --timing --trace -j $(DUTY_THREADS) \
+	cd $(POWER_DUTY_DIR)/$(1)/bench_root && $(SLOTS) $(DUTY_THREADS) verilator --binary --timing --trace -j $(DUTY_THREADS) \
 	    --top-module sram_duty_tb -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --Mdir ../bench/trace -o sram_duty_tb -f ../bench/files.f \
 	    $(CURDIR)/scripts/sram_duty.vlt $(CURDIR)/scripts/sram_duty_tb.sv > ../bench/trace.log 2>&1 \
@@ -286,27 +294,33 @@ $(eval $(call duty_waveform,g,designs/rrp_g.json,$(STEP_G_SRC)/patched.ok))
 # Power runs
 # ------------------------------------------------------------------------------
 
-# Power alone, over the whole workload run with the released configuration
-# and over the sustained crossings with its windowed copy.
+# The power over the whole workload run is that of the sign-off runs of
+# steppings F and G, which the analyses read from their folders. Each such
+# report needs a sign-off run before it, which make signoff makes first.
+SIGNOFF_REPORTS = $(foreach config,rrp_e rrp_f rrp_g,$(SIGNOFF_DIR)/$(config)/report.json)
+
+$(SIGNOFF_REPORTS):
+	@test -f $@ || { echo "no sign-off report $@: run make signoff-run-$(subst rrp_,,$(notdir $(@D))) first"; exit 1; }
+
+# Power alone over the sustained crossings, with the windowed copy of each
+# released configuration.
 # $(1) output folder, $(2) configuration, $(3) layout, $(4) included files
 define power_run
 $(SIGNOFF_DIR)/$(1)/report.json: $(3) $(ECO_F_DIR)/cases/objects.txt $(call stamp,$(2) $(4))
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $$(SIGNOFF) run $(2) --only power --out $(SIGNOFF_DIR)/$(1) 2>&1 | tee $(SIGNOFF_DIR)/$(1).log
+	set -o pipefail; $$(SIGNOFF_RUN) $(2) --only power --out $(SIGNOFF_DIR)/$(1) 2>&1 | tee $(SIGNOFF_DIR)/$(1).log
 	grep -q "^PASS  power" $(SIGNOFF_DIR)/$(1).log
 endef
 
 POWER_F_INCLUDES := signoff/rrp_f.limits.toml signoff/rrp_common.toml designs/rrp_f.json
 POWER_G_INCLUDES := signoff/rrp_g.limits.toml signoff/rrp_common.toml designs/rrp_g.json
 
-$(eval $(call power_run,power_f_whole,signoff/rrp_f.toml,$(ECO_F_DIR)/final.gds,$(POWER_F_INCLUDES)))
 $(eval $(call power_run,power_f_sustained,signoff/rrp_f_sustained.toml,$(ECO_F_DIR)/final.gds,signoff/rrp_f.toml $(POWER_F_INCLUDES)))
-$(eval $(call power_run,power_g_whole,signoff/rrp_g.toml,$(FINAL_G).gds,$(POWER_G_INCLUDES)))
 $(eval $(call power_run,power_g_sustained,signoff/rrp_g_sustained.toml,$(FINAL_G).gds,signoff/rrp_g.toml $(POWER_G_INCLUDES)))
 
-POWER_F_RUNS = --run "F whole" $(SIGNOFF_DIR)/power_f_whole signoff/rrp_f.toml \
+POWER_F_RUNS = --run "F whole" $(SIGNOFF_DIR)/rrp_f signoff/rrp_f.toml \
                --run "F sustained" $(SIGNOFF_DIR)/power_f_sustained signoff/rrp_f_sustained.toml
-POWER_G_RUNS = --run "G whole" $(SIGNOFF_DIR)/power_g_whole signoff/rrp_g.toml \
+POWER_G_RUNS = --run "G whole" $(SIGNOFF_DIR)/rrp_g signoff/rrp_g.toml \
                --run "G sustained" $(SIGNOFF_DIR)/power_g_sustained signoff/rrp_g_sustained.toml
 
 # ------------------------------------------------------------------------------
@@ -316,7 +330,7 @@ POWER_G_RUNS = --run "G whole" $(SIGNOFF_DIR)/power_g_whole signoff/rrp_g.toml \
 # Both windows of the duty count must be the power window of the sustained
 # configurations.
 .PHONY: power-duty-f power-duty-g power-duty-case
-power-duty-f: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/power_f_whole/report.json \
+power-duty-f: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/rrp_f/report.json \
               $(SIGNOFF_DIR)/power_f_sustained/report.json
 	python3 scripts/sram_duty.py $(POWER_DUTY_DIR)/f/workload.vcd --window $(SUSTAINED_EDGES) \
 	    --window-ns $(call sustained_ns,f) --out $(POWER_DUTY_DIR)/f/duty.txt > /dev/null
@@ -326,7 +340,7 @@ power-duty-f: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/power_f_whole/repo
 	  echo "Stepping F, SRAM port duty"; echo; cat $(POWER_DUTY_DIR)/f/duty.txt; } > $(POWER_DUTY_DIR)/f/table.txt
 	cat $(POWER_DUTY_DIR)/f/table.txt
 
-power-duty-g: $(POWER_DUTY_DIR)/g/workload.vcd $(SIGNOFF_DIR)/power_g_whole/report.json \
+power-duty-g: $(POWER_DUTY_DIR)/g/workload.vcd $(SIGNOFF_DIR)/rrp_g/report.json \
               $(SIGNOFF_DIR)/power_g_sustained/report.json power-duty-f
 	python3 scripts/sram_duty.py $(POWER_DUTY_DIR)/g/workload.vcd --window $(SUSTAINED_EDGES) \
 	    --window-ns $(call sustained_ns,g) --out $(POWER_DUTY_DIR)/g/duty.txt > /dev/null
@@ -343,7 +357,7 @@ power-duty-g: $(POWER_DUTY_DIR)/g/workload.vcd $(SIGNOFF_DIR)/power_g_whole/repo
 # edges, and the power table on a whole-run report given as the sustained one.
 POWER_DUTY_CASES := $(POWER_DUTY_DIR)/cases
 
-power-duty-case: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/power_f_whole/report.json
+power-duty-case: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/rrp_f/report.json
 	@mkdir -p $(POWER_DUTY_CASES)
 	sed '/scope module u_table /,/upscope/ s/ csb1 \$$end/ csb1_cut $$end/' \
 	    $(POWER_DUTY_DIR)/f/workload.vcd > $(POWER_DUTY_CASES)/no_csb1.vcd
@@ -366,8 +380,8 @@ power-duty-case: $(POWER_DUTY_DIR)/f/workload.vcd $(SIGNOFF_DIR)/power_f_whole/r
 	expect power_window "power window 11000.0 to 29298.9 ns is not edges 866 to 2306" \
 	    python3 scripts/sram_duty.py $(POWER_DUTY_DIR)/f/workload.vcd --window $(SUSTAINED_EDGES) \
 	    --window-ns 11000.0 29298.9; \
-	expect whole_as_sustained "$(SIGNOFF_DIR)/power_f_whole/report.json: workload_ns is" \
-	    python3 scripts/power_groups.py --run "F sustained" $(SIGNOFF_DIR)/power_f_whole signoff/rrp_f.toml \
+	expect whole_as_sustained "$(SIGNOFF_DIR)/rrp_f/report.json: workload_ns is" \
+	    python3 scripts/power_groups.py --run "F sustained" $(SIGNOFF_DIR)/rrp_f signoff/rrp_f.toml \
 	    --window-ns $(call sustained_ns,f); \
 	test $$failed -eq 0
 
@@ -381,9 +395,9 @@ DUTY_ACTIVITY_CASES = $(POWER_DUTY_DIR)/activity_cases
 
 .PHONY: duty-activity duty-activity-case
 duty-activity: power-duty-g
-	python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/f/duty.txt $(SIGNOFF_DIR)/power_f_whole \
+	python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/f/duty.txt $(SIGNOFF_DIR)/rrp_f \
 	    --out $(POWER_DUTY_DIR)/f/activity.txt > /dev/null
-	python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/g/duty.txt $(SIGNOFF_DIR)/power_g_whole \
+	python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/g/duty.txt $(SIGNOFF_DIR)/rrp_g \
 	    --out $(POWER_DUTY_DIR)/g/activity.txt > /dev/null
 	tail -n 1 $(POWER_DUTY_DIR)/f/activity.txt $(POWER_DUTY_DIR)/g/activity.txt
 
@@ -391,8 +405,8 @@ duty-activity-case: power-duty-g
 	@mkdir -p $(DUTY_ACTIVITY_CASES)/missing/activity
 	sed '/^g_lane\[2\].* p1 /s/1155/1154/g' $(POWER_DUTY_DIR)/g/duty.txt > $(DUTY_ACTIVITY_CASES)/off_by_one.txt
 	test $$(diff $(POWER_DUTY_DIR)/g/duty.txt $(DUTY_ACTIVITY_CASES)/off_by_one.txt | grep -c '^>') -eq 1
-	cp $(SIGNOFF_DIR)/power_g_whole/report.json $(DUTY_ACTIVITY_CASES)/missing/
-	grep -v 'u_objects.u_table.u_macro.csb1)' $(SIGNOFF_DIR)/power_g_whole/activity/activity.tcl \
+	cp $(SIGNOFF_DIR)/rrp_g/report.json $(DUTY_ACTIVITY_CASES)/missing/
+	grep -v 'u_objects.u_table.u_macro.csb1)' $(SIGNOFF_DIR)/rrp_g/activity/activity.tcl \
 	    > $(DUTY_ACTIVITY_CASES)/missing/activity/activity.tcl
 	@failed=0; \
 	expect() { \
@@ -406,10 +420,10 @@ duty-activity-case: power-duty-g
 	    fi; \
 	}; \
 	expect off_by_one "g_lane\[2\].u_fill.u_sram.u_macro p1: clocked on 1155 edges in the netlist, 1154 in the RTL run" \
-	    python3 scripts/duty_activity.py $(DUTY_ACTIVITY_CASES)/off_by_one.txt $(SIGNOFF_DIR)/power_g_whole \
+	    python3 scripts/duty_activity.py $(DUTY_ACTIVITY_CASES)/off_by_one.txt $(SIGNOFF_DIR)/rrp_g \
 	    --out $(DUTY_ACTIVITY_CASES)/off_by_one.out; \
 	expect swapped "g_lane\[0\].u_fill.u_sram.u_macro p0: clocked on 1536 edges in the netlist, 2777 in the RTL run" \
-	    python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/f/duty.txt $(SIGNOFF_DIR)/power_g_whole \
+	    python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/f/duty.txt $(SIGNOFF_DIR)/rrp_g \
 	    --out $(DUTY_ACTIVITY_CASES)/swapped.out; \
 	expect missing_pin "no activity for u_objects.u_table.u_macro.csb1 in" \
 	    python3 scripts/duty_activity.py $(POWER_DUTY_DIR)/g/duty.txt $(DUTY_ACTIVITY_CASES)/missing \
@@ -423,21 +437,21 @@ duty-activity-case: power-duty-g
 # size), and G's table with its clock group figure raised by 0.01 mW.
 CLOCK_POWER_DIR   = $(POWER_DUTY_DIR)/clock
 CLOCK_POWER_CASES = $(CLOCK_POWER_DIR)/cases
-CLOCK_POWER_F     = --design F $(ECO_F_DIR)/final.v $(SIGNOFF_DIR)/power_f_whole
-CLOCK_POWER_G     = --design G $(FINAL_G).v $(SIGNOFF_DIR)/power_g_whole
+CLOCK_POWER_F     = --design F $(ECO_F_DIR)/final.v $(SIGNOFF_DIR)/rrp_f
+CLOCK_POWER_G     = --design G $(FINAL_G).v $(SIGNOFF_DIR)/rrp_g
 
 .PHONY: clock-power-g clock-power-case
-clock-power-g: $(SIGNOFF_DIR)/power_f_whole/report.json $(SIGNOFF_DIR)/power_g_whole/report.json
+clock-power-g: $(SIGNOFF_DIR)/rrp_f/report.json $(SIGNOFF_DIR)/rrp_g/report.json
 	@mkdir -p $(CLOCK_POWER_DIR)
 	python3 scripts/clock_power.py $(CLOCK_POWER_F) $(CLOCK_POWER_G) --out $(CLOCK_POWER_DIR)/table.txt
 
-clock-power-case: $(SIGNOFF_DIR)/power_f_whole/report.json $(SIGNOFF_DIR)/power_g_whole/report.json
+clock-power-case: $(SIGNOFF_DIR)/rrp_f/report.json $(SIGNOFF_DIR)/rrp_g/report.json
 	@mkdir -p $(CLOCK_POWER_CASES)/raised
-	ln -sfn $(abspath $(SIGNOFF_DIR)/power_g_whole/power) $(CLOCK_POWER_CASES)/raised/power
+	ln -sfn $(abspath $(SIGNOFF_DIR)/rrp_g/power) $(CLOCK_POWER_CASES)/raised/power
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	    r["checks"]["power"]["figures"]["clock_power_mw"]["value"] += 0.01; \
 	    json.dump(r, open(sys.argv[2], "w"))' \
-	    $(SIGNOFF_DIR)/power_g_whole/report.json $(CLOCK_POWER_CASES)/raised/report.json
+	    $(SIGNOFF_DIR)/rrp_g/report.json $(CLOCK_POWER_CASES)/raised/report.json
 	@failed=0; \
 	expect() { \
 	    name=$$1; message=$$2; shift 2; \
@@ -450,7 +464,7 @@ clock-power-case: $(SIGNOFF_DIR)/power_f_whole/report.json $(SIGNOFF_DIR)/power_
 	    fi; \
 	}; \
 	expect swapped "G: clkbuf_2_0_0_clk is sky130_fd_sc_hd__clkbuf_16 in the netlist, sky130_fd_sc_hd__clkbuf_8 in the power table" \
-	    python3 scripts/clock_power.py --design G $(FINAL_G).v $(SIGNOFF_DIR)/power_f_whole \
+	    python3 scripts/clock_power.py --design G $(FINAL_G).v $(SIGNOFF_DIR)/rrp_f \
 	    --out $(CLOCK_POWER_CASES)/swapped.txt; \
 	expect raised "G: the traced clock cells give 9.317 mW, the power check's clock group 9.327 mW" \
 	    python3 scripts/clock_power.py --design G $(FINAL_G).v $(CLOCK_POWER_CASES)/raised \
@@ -471,40 +485,109 @@ FINAL   := $(PNR_DIR)/final
 FINAL_B := $(ECO_DIR)/final
 FINAL_D := $(ECO_D_DIR)/final
 
-# The whole run of the sign-off command on stepping A, on stepping B's ECO
-# database at 12.7 ns and at 12.0 ns, on stepping D's database, on
-# derivative E, on stepping F and on stepping G, then the project's own
-# checks on the six routed layouts, stepping F's mask list and the comparison
-# of the released steppings with release 1.5. Every step runs, and the target fails if any
-# of them failed. The command exits 0 for OPEN too, so the last lines give
-# each configuration's verdict from its log.
+# make signoff builds every stepping to GDS, runs the sign-off command on
+# stepping A, on stepping B's ECO database at 12.7 ns and at 12.0 ns, on
+# stepping D's database, on derivative E, on stepping F and on stepping G,
+# then the project's own checks and cases on the routed layouts, the
+# analyses of steppings F and G, the hand-off views and the comparison of
+# the released steppings with release 1.6. Each of these is a make target
+# with its own prerequisites, so make -j runs what is independent side by
+# side, and make -k goes on past a failed step. Each step that passes
+# leaves a mark in build/steps, and the target fails unless every step left
+# one and every configuration gave SIGNOFF PASS. The command exits 0 for OPEN
+# too, so each configuration's verdict is read from its log.
 SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f rrp_g
-SIGNOFF_STEPS = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g \
-                equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
-                equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
-                equiv-eco-d eco-d-cap eco-d-cap-case eco-d-round-cap-case negative-proofs negative-proof-cases \
-                scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d \
-                equiv-e equiv-e-spare-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e \
-                floorplan-e-cases \
-                equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
-                scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f floorplan-f-case \
-                bench-g equiv-g negative-proof-g negative-proof-cases-g \
-                scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g floorplan-final-g floorplan-g-case \
-                release-compare release-compare-case abstracts-case
+SIGNOFF_BUILDS  = pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route \
+                  eco-f eco-f-cases eco-f-syn step-g-syn pnr-g-gds pnr-g-route handoff
+SIGNOFF_RUNS    = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g
+SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
+                  equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
+                  equiv-eco-d eco-d-cap eco-d-cap-case eco-d-round-cap-case negative-proofs negative-proof-cases \
+                  scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d \
+                  equiv-e equiv-e-spare-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e \
+                  floorplan-e-cases \
+                  equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
+                  scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f floorplan-f-case \
+                  skew-trace-f skew-trace-f-case \
+                  bench-g equiv-g equiv-g-gate-case negative-proof-g negative-proof-cases-g \
+                  scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g floorplan-final-g floorplan-g-case \
+                  power-duty-g power-duty-case duty-activity duty-activity-case clock-power-g clock-power-case \
+                  slots-case abstracts-case release-base release-compare release-compare-case
+SIGNOFF_STEPS   = $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
+STEP_DIR       := build/steps
 
-signoff: pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route eco-f eco-f-cases eco-f-syn \
-         step-g-syn pnr-g-gds pnr-g-route
-	@failed=0; \
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
+signoff:
+	@rm -rf $(STEP_DIR)
+	@mkdir -p $(STEP_DIR)
+	@start=$$(date +%s); \
+	JOB_SLOTS_LOG=$(CURDIR)/$(STEP_DIR)/jobs.log $(MAKE) --no-print-directory -k signoff-steps; \
+	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	    test -f $(STEP_DIR)/$$step.passed || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
 	done; \
-	echo "signoff steps failed: $$failed"; \
+	echo "signoff steps failed: $$failed of $(words $(SIGNOFF_STEPS))"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_DIR)/$$config.log 2>/dev/null | tail -1); \
 	    echo "verdict $$config: $${verdict:-none (no verdict line in $(SIGNOFF_DIR)/$$config.log)}"; \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
+	echo "signoff wall time: $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
+
+signoff-steps: $(addprefix $(STEP_DIR)/,$(addsuffix .passed,$(SIGNOFF_STEPS)))
+
+$(STEP_DIR)/%.passed: %
+	@mkdir -p $(@D)
+	@echo "$$(date '+%Y-%m-%d %H:%M:%S') passed $*" | tee $@
+
+# Each sign-off run takes 5 cores and one of two places. Three runs side by
+# side at -j 5 (run 34) held 46.4 GB of the machine's 47 GB at their peak,
+# 13.5 to 16.8 GB each, so two at once leave room for a layout run beside
+# them. The core count moved no figure of the runs but their run times.
+SIGNOFF_CORES   := 5
+SIGNOFF_AT_ONCE := 2
+SIGNOFF_RUN      = $(SLOTS) --one-of build/slots/signoff $(SIGNOFF_AT_ONCE) $(SIGNOFF_CORES) $(SIGNOFF) run -j $(SIGNOFF_CORES)
+
+# In make signoff the layouts and views are built first, beside stepping
+# A's sign-off run alone, so that no layout step waits for the cores that
+# other runs hold. The other sign-off runs, the checks and release 1.6 wait
+# for them. Checks that share a proof folder run one after another, and the
+# analyses wait for the sign-off runs that they read.
+ifneq ($(filter signoff-steps,$(MAKECMDGOALS)),)
+$(filter-out signoff-run,$(SIGNOFF_RUNS)) $(SIGNOFF_CHECKS): | $(SIGNOFF_BUILDS)
+$(RELEASE_BASE_DIR)/built.ok $(POWER_DUTY_DIR)/f/workload.vcd $(POWER_DUTY_DIR)/g/workload.vcd \
+    $(SIGNOFF_DIR)/power_f_sustained/report.json $(SIGNOFF_DIR)/power_g_sustained/report.json \
+    $(ECO_F_DIR)/reports/timing.rpt: | $(SIGNOFF_BUILDS)
+equiv-eco: | equiv-final
+equiv-e: | equiv-eco-d
+equiv-g-gate-case: | equiv-g
+$(SIGNOFF_DIR)/rrp_e/report.json: signoff-run-e
+$(SIGNOFF_DIR)/rrp_f/report.json: signoff-run-f
+$(SIGNOFF_DIR)/rrp_g/report.json: signoff-run-g
+endif
+
+# Checks that run the simulator or the proofs through a make of their own
+# need every input made first, so that two such makes never make one file.
+negative-proofs-f: $(FINAL_E).odb $(ECO_F_DIR)/final.odb $(ECO_F_SRC)/patched.ok $(ECO_D_SRC)/patched.ok
+equiv-final equiv-eco: $(SYN_DIR)/rrp.synth.v
+
+SIM_FOLDERS = build/scan build/scan_b build/scan_d build/scan_e build/scan_f build/scan_g
+sram_models = $(foreach master,$(SRAM_MASTERS),$(1)/models/$(master).v)
+
+define sim_folder_models
+$(1)/models/%.v: $(SRAM_SOURCE)/%.v
+	@mkdir -p $$(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $$< > $$@
+endef
+$(foreach folder,$(filter-out $(SIM_DIR),$(SIM_FOLDERS)),$(eval $(call sim_folder_models,$(folder))))
+
+scan-shift-final reset-sim reset-sim-netlist-final: $(call sram_models,build/scan)
+scan-shift-final-b reset-sim-netlist-final-b: $(call sram_models,build/scan_b)
+scan-shift-final-d reset-sim-netlist-final-d: $(call sram_models,build/scan_d)
+scan-shift-final-e reset-sim-netlist-final-e: $(call sram_models,build/scan_e)
+scan-shift-final-f reset-sim-netlist-final-f: $(call sram_models,build/scan_f)
+scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case: $(call sram_models,build/scan_g)
 
 .PHONY: signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g eco-worklist eco-worklist-c lock-b lock-c lock-d
 # SIGNOFF_FLAGS takes --record after a change of the figures, or --release.
@@ -512,31 +595,31 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL).gds
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $(SIGNOFF) run signoff/rrp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp 2>&1 | tee $(SIGNOFF_DIR)/rrp.log
+	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp 2>&1 | tee $(SIGNOFF_DIR)/rrp.log
 
 signoff-run-b: $(FINAL_B).gds
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $(SIGNOFF) run signoff/rrp_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_b 2>&1 | tee $(SIGNOFF_DIR)/rrp_b.log
+	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_b 2>&1 | tee $(SIGNOFF_DIR)/rrp_b.log
 
 signoff-run-c: $(FINAL_B).gds
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $(SIGNOFF) run signoff/rrp_c.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_c 2>&1 | tee $(SIGNOFF_DIR)/rrp_c.log
+	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_c.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_c 2>&1 | tee $(SIGNOFF_DIR)/rrp_c.log
 
 signoff-run-d: $(FINAL_D).gds $(ECO_D_DIR)/cases/objects.txt $(ECO_D_SYN_DIR)/rrp.synth.v
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $(SIGNOFF) run signoff/rrp_d.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_d 2>&1 | tee $(SIGNOFF_DIR)/rrp_d.log
+	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_d.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_d 2>&1 | tee $(SIGNOFF_DIR)/rrp_d.log
 
 signoff-run-e: $(FINAL_E).gds $(ECO_D_DIR)/cases/objects.txt $(ECO_D_SYN_DIR)/rrp.synth.v
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $(SIGNOFF) run signoff/rrp_e.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_e 2>&1 | tee $(SIGNOFF_DIR)/rrp_e.log
+	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_e.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_e 2>&1 | tee $(SIGNOFF_DIR)/rrp_e.log
 
 signoff-run-f: $(ECO_F_DIR)/final.gds $(ECO_F_DIR)/cases/objects.txt $(ECO_F_SYN_DIR)/rrp.synth.v
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $(SIGNOFF) run signoff/rrp_f.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_f 2>&1 | tee $(SIGNOFF_DIR)/rrp_f.log
+	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_f.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_f 2>&1 | tee $(SIGNOFF_DIR)/rrp_f.log
 
 signoff-run-g: $(FINAL_G).gds $(ECO_F_DIR)/cases/objects.txt $(STEP_G_SYN_DIR)/rrp.synth.v
 	@mkdir -p $(SIGNOFF_DIR)
-	set -o pipefail; $(SIGNOFF) run signoff/rrp_g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_g 2>&1 | tee $(SIGNOFF_DIR)/rrp_g.log
+	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_g 2>&1 | tee $(SIGNOFF_DIR)/rrp_g.log
 
 # Stepping B's configurations on stepping A's unchanged layout, which give
 # the failing items that the ECO rounds work on. Frozen refuses a layout
@@ -748,7 +831,7 @@ floorplan-g-case: $(FINAL_G).odb $(FINAL_E).odb
 # Stepping F may redraw derivative E's masks from mcon to via3 and no other.
 # The comparison runs KLayout's XOR on every layer and datatype.
 MASK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-MASK_COMPARE  = $(MASK_PYTHON) scripts/compare_masks.py --threads $(PNR_THREADS)
+MASK_COMPARE  = $(SLOTS) $(PNR_THREADS) $(MASK_PYTHON) scripts/compare_masks.py --threads $(PNR_THREADS)
 MASK_CASES   := build/masks_case
 
 .PHONY: masks-f masks-case
@@ -774,35 +857,18 @@ masks-case: $(FINAL_E).gds
 # Clock skew of stepping F against derivative E
 # ------------------------------------------------------------------------------
 
-# Each layout's slow-corner SPEF and skew come from the sign-off's clocks
-# check. Stepping F's run waits for derivative E's, so that the two never
-# share the machine.
+# Each layout's slow-corner SPEF and skew come from the clocks check of its
+# sign-off run.
 STA           ?= sta
 SKEW_DIR      := build/skew_trace_f
 SKEW_SPEF     := parasitics/ss_100C_1v60.spef
-SKEW_E        := $(SIGNOFF_DIR)/e_skew
-SKEW_F        := $(SIGNOFF_DIR)/f_skew
+SKEW_E        := $(SIGNOFF_DIR)/rrp_e
+SKEW_F        := $(SIGNOFF_DIR)/rrp_f
 SKEW_SCRIPTS  := $(call stamp,scripts/clock_sinks.tcl constraints/rrp_func.sdc flow/settings.tcl)
-
-# The trace reads finished layouts and never starts a layout stage, so it
-# follows the content of their DEF and netlist through stamps of its own
-# rather than through the layout rules. A missing layout stops it.
-SKEW_LAYOUT_e := $(FINAL_E)
-SKEW_LAYOUT_f := $(FINAL_F)
-$(SKEW_DIR)/%_layout.md5: FORCE
-	@mkdir -p $(@D)
-	@md5sum $(SKEW_LAYOUT_$*).def $(SKEW_LAYOUT_$*).v > $@.$$$$.new || { rm -f $@.$$$$.new; exit 1; }; \
-	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
-
-$(SKEW_E)/report.json: $(SKEW_DIR)/e_layout.md5
-	$(SIGNOFF) run signoff/rrp_e.toml --only clocks -j 4 --out $(SKEW_E)
-
-$(SKEW_F)/report.json: $(SKEW_DIR)/f_layout.md5 | $(SKEW_E)/report.json
-	$(SIGNOFF) run signoff/rrp_f.toml --only clocks -j 4 --out $(SKEW_F)
 
 # Arrival tables of one layout: netlist, SPEF, table name
 clock_sink_run = NETLIST=$(1).v SPEF=$(2) TABLE_PREFIX=$(SKEW_DIR)/$(3) \
-	$(STA) -no_init -no_splash -threads 4 -exit scripts/clock_sinks.tcl > $(SKEW_DIR)/$(3).log 2>&1
+	$(SLOTS) 4 $(STA) -no_init -no_splash -threads 4 -exit scripts/clock_sinks.tcl > $(SKEW_DIR)/$(3).log 2>&1
 clock_sink_tables = $(call clock_sink_run,$(1),$(2),$(3)) || { tail -5 $(SKEW_DIR)/$(3).log; exit 1; }; \
 	grep "^clock_sinks:" $(SKEW_DIR)/$(3).log
 
@@ -850,22 +916,54 @@ skew-trace-f-case: $(SKEW_DIR)/e_sinks.tsv $(SKEW_DIR)/f_sinks.tsv
 	@echo "the skew trace stops on a SPEF without a clock net, on a cut SPEF and on a missing sink"
 
 # ------------------------------------------------------------------------------
-# Released steppings against release 1.5
+# Job slots
 # ------------------------------------------------------------------------------
 
-# Release 1.5 is built from its own commit in a folder of its own, and the
-# layouts, extraction and hand-off views of steppings A, B, D and F and of
-# derivative E must equal this commit's. The GDS may differ only in their
-# record dates.
-RELEASE_BASE     ?= 0ac2b47
+# Under make -j 6, six commands of three threads must never hold more than
+# six threads at once, and without the slots they must. Three commands with
+# two places must run two at a time, and a command of more threads than
+# the machine has cores must fail.
+SLOTS_CASES := build/slots_case
+slots_peak   = sort -k3 $(1) | awk '{ held += ($$1 == "start" ? $$2 : -$$2); if (held > peak) peak = held } END { print peak + 0 }'
+
+.PHONY: slots-case
+slots-case:
+	rm -rf $(SLOTS_CASES)
+	mkdir -p $(SLOTS_CASES)/free
+	env -u MAKEFLAGS -u MFLAGS make --no-print-directory -s -j6 -f tests/cases/slots.mk wide placed \
+	    SLOTS="$(SLOTS)" OUT=$(SLOTS_CASES)
+	env -u MAKEFLAGS -u MFLAGS make --no-print-directory -s -j6 -f tests/cases/slots.mk wide \
+	    SLOTS=tests/cases/no_slots.sh OUT=$(SLOTS_CASES)/free
+	@wide=$$($(call slots_peak,$(SLOTS_CASES)/wide.log)); placed=$$($(call slots_peak,$(SLOTS_CASES)/placed.log)); \
+	    free=$$($(call slots_peak,$(SLOTS_CASES)/free/wide.log)); \
+	    echo "threads at once: $$wide with slots, $$free without; commands with two places at once: $$placed"; \
+	    test $$(grep -c '^end' $(SLOTS_CASES)/wide.log) -eq 6 && test $$(grep -c '^end' $(SLOTS_CASES)/placed.log) -eq 3 \
+	    && test $$wide -le 6 && test $$free -gt 6 && test $$placed -eq 2
+	$(SLOTS) 999 true > $(SLOTS_CASES)/wide.err 2>&1; status=$$?; cat $(SLOTS_CASES)/wide.err; \
+	    test $$status -ne 0 && grep -q "999 threads asked for on" $(SLOTS_CASES)/wide.err
+	@echo "the job slots hold six threads of -j 6 to six and two places to two, and refuse more threads than cores"
+
+# ------------------------------------------------------------------------------
+# Released steppings against release 1.6
+# ------------------------------------------------------------------------------
+
+# Release 1.6 is built from its own commit in a folder of its own, and the
+# layouts, extraction and hand-off views of steppings A, B, D, F and G and
+# of derivative E must equal this commit's. The GDS may differ only in their
+# record dates. The release's own make runs one step at a time outside this
+# make's job slots, on as many slots as its widest step has threads.
+RELEASE_BASE     ?= 05cbdfd
 RELEASE_BASE_DIR := build/base_$(RELEASE_BASE)
 
-.PHONY: release-compare release-compare-case
+.PHONY: release-base release-compare release-compare-case
+release-base: $(RELEASE_BASE_DIR)/built.ok
+
 $(RELEASE_BASE_DIR)/built.ok:
 	rm -rf $(RELEASE_BASE_DIR)
 	mkdir -p $(RELEASE_BASE_DIR)
 	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_BASE_DIR)
-	$(MAKE) -C $(RELEASE_BASE_DIR) --no-print-directory handoff > $(RELEASE_BASE_DIR).log 2>&1 || { tail -20 $(RELEASE_BASE_DIR).log; exit 1; }
+	$(SLOTS) $(PNR_THREADS) env -u MAKEFLAGS -u MFLAGS make -C $(RELEASE_BASE_DIR) --no-print-directory handoff \
+	    > $(RELEASE_BASE_DIR).log 2>&1 || { tail -20 $(RELEASE_BASE_DIR).log; exit 1; }
 	touch $@
 
 release-compare: handoff $(RELEASE_BASE_DIR)/built.ok
@@ -877,14 +975,14 @@ release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 	rm -rf build/release_case
 	mkdir -p build/release_case
 	cp -rs $(CURDIR)/build/pnr $(CURDIR)/build/eco $(CURDIR)/build/eco_d $(CURDIR)/build/pnr_e $(CURDIR)/build/eco_f \
-	    $(CURDIR)/build/handoff build/release_case/
+	    $(CURDIR)/build/pnr_g $(CURDIR)/build/handoff build/release_case/
 	rm build/release_case/eco/final.def build/release_case/handoff/d/rrp_fast.lib
 	sed '1s/^/ /' build/eco/final.def > build/release_case/eco/final.def
 	python3 scripts/compare_release.py --base $(RELEASE_BASE_DIR)/build --current build/release_case \
 	    > build/release_case/compare.log 2>&1; status=$$?; grep -E "DIFFERS|MISSING|release comparison" build/release_case/compare.log; \
 	    test $$status -ne 0 && grep -q "^DIFFERS.*eco/final.def" build/release_case/compare.log \
 	    && grep -q "^MISSING handoff/d/rrp_fast.lib" build/release_case/compare.log \
-	    && grep -q "60 of 62 files equal" build/release_case/compare.log
+	    && grep -q "72 of 74 files equal" build/release_case/compare.log
 	@echo "the release comparison fails on a changed DEF and a missing view"
 
 # ------------------------------------------------------------------------------

@@ -30,7 +30,7 @@ def main():
 
     base = Path(args.base)
     current = Path(args.current)
-    steppings = {"layouts": ["pnr", "eco", "eco_d", "pnr_e", "eco_f"], "handoff": ["a", "b", "d", "e", "f"]}
+    steppings = {"layouts": ["pnr", "eco", "eco_d", "pnr_e", "eco_f", "pnr_g"], "handoff": ["a", "b", "d", "e", "f", "g"]}
     compare_gds = Path(__file__).with_name("compare_gds.py")
 
     differ = 0
