@@ -951,7 +951,8 @@ slots-case:
 # layouts, extraction and hand-off views of steppings A, B, D, F and G and
 # of derivative E must equal this commit's. The GDS may differ only in their
 # record dates. The release's own make runs one step at a time outside this
-# make's job slots, on as many slots as its widest step has threads.
+# make's job slots, on as many slots as its widest step has threads, and
+# with a place of its own, so that it goes before the checks.
 RELEASE_BASE     ?= 05cbdfd
 RELEASE_BASE_DIR := build/base_$(RELEASE_BASE)
 
@@ -962,7 +963,7 @@ $(RELEASE_BASE_DIR)/built.ok:
 	rm -rf $(RELEASE_BASE_DIR)
 	mkdir -p $(RELEASE_BASE_DIR)
 	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_BASE_DIR)
-	$(SLOTS) $(PNR_THREADS) env -u MAKEFLAGS -u MFLAGS make -C $(RELEASE_BASE_DIR) --no-print-directory handoff \
+	$(SLOTS) --one-of build/slots/base 1 $(PNR_THREADS) env -u MAKEFLAGS -u MFLAGS make -C $(RELEASE_BASE_DIR) --no-print-directory handoff \
 	    > $(RELEASE_BASE_DIR).log 2>&1 || { tail -20 $(RELEASE_BASE_DIR).log; exit 1; }
 	touch $@
 

@@ -53,6 +53,21 @@ def take_place(folder, count):
         time.sleep(2)
 
 
+def others_first(folder):
+    """Whether a command of a limited kind, which goes first, waits for slots in folder."""
+    try:
+        names = os.listdir(folder)
+    except FileNotFoundError:
+        return False
+    for name in names:
+        try:
+            os.kill(int(name), 0)
+            return True
+        except (ValueError, ProcessLookupError):
+            continue
+    return False
+
+
 def note(text):
     """Adds a line to the log that JOB_SLOTS_LOG names, if any."""
     log = os.environ.get("JOB_SLOTS_LOG")
@@ -87,10 +102,13 @@ def main():
     # The command lends its own slot back while it waits, and takes all the
     # slots that it needs at once or none: one that waited with a part of
     # them would keep those idle and hold back narrower commands that fit.
+    # A command with a place, such as a long sign-off run, goes first: other
+    # commands take no slots while one of them waits.
     server_fd = open_server(server) if extra else None
     lent = False
     tokens = b""
     child = None
+    waiting = None
 
     def forward(number, frame):
         if child is not None:
@@ -107,7 +125,15 @@ def main():
             lent = True
         if places:
             place = take_place(*places)
+        first = server[5:] + ".first" if extra else None
+        waiting = os.path.join(first, str(os.getpid())) if places and extra else None
+        if waiting:
+            os.makedirs(first, exist_ok=True)
+            open(waiting, "w").close()
         while extra:
+            if not waiting and others_first(first):
+                time.sleep(1)
+                continue
             fcntl.flock(server_fd, fcntl.LOCK_EX)
             try:
                 while len(tokens) < extra + 1:
@@ -123,6 +149,9 @@ def main():
             if tokens:
                 break
             time.sleep(1)
+        if waiting:
+            os.remove(waiting)
+            waiting = None
         note(f"start {threads} {' '.join(command)[:240]}")
         started = time.time()
         try:
@@ -134,6 +163,8 @@ def main():
     except KeyboardInterrupt:
         status = 130
     finally:
+        if waiting:
+            os.remove(waiting)
         # The first slot taken is the make job's own again. A command stopped
         # before it took one leaves make one slot more until make ends.
         tokens = tokens[1:]
