@@ -579,10 +579,9 @@ Target                             Case                                         
                                    one
 =================================  =============================================  ==========================================
 
-``make signoff`` runs the negative proof cases but not ``make
+``make signoff`` runs every case of the table, those of ``make
 equiv-g-gate-case``, ``make clock-power-case`` and ``make
-duty-activity-case``, which came after release 1.6's commit and are run by
-hand (runs 31 to 33).
+duty-activity-case`` (runs 31 to 33) since release 1.7.
 
 The negative proof reads each port gate, in the netlist copy and in the
 reference, as its logic with the latch open, so that the registers pair. A
