@@ -50,6 +50,12 @@ STEP_G_RTL     := $(addprefix $(STEP_G_SRC)/,$(RTL_FILES))
 # alone.
 SLOTS := python3 $(CURDIR)/scripts/job_slots.py
 
+# make signoff reads this file before stepping G is routed, and its negative
+# proof must take the routed netlist all the same.
+ifneq ($(filter signoff-steps,$(MAKECMDGOALS)),)
+NEGATIVE_G_NETLIST = $(FINAL_G).v
+endif
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/derivative.mk
@@ -549,27 +555,13 @@ SIGNOFF_CORES   := 5
 SIGNOFF_AT_ONCE := 2
 SIGNOFF_RUN      = $(SLOTS) --one-of build/slots/signoff $(SIGNOFF_AT_ONCE) $(SIGNOFF_CORES) $(SIGNOFF) run -j $(SIGNOFF_CORES)
 
-# In make signoff the layouts and views are built first, beside stepping
-# A's sign-off run alone, so that no layout step waits for the cores that
-# other runs hold. The other sign-off runs, the checks and release 1.6 wait
-# for them. Checks that share a proof folder run one after another, and the
-# analyses wait for the sign-off runs that they read.
-ifneq ($(filter signoff-steps,$(MAKECMDGOALS)),)
-$(filter-out signoff-run,$(SIGNOFF_RUNS)) $(SIGNOFF_CHECKS): | $(SIGNOFF_BUILDS)
-$(RELEASE_BASE_DIR)/built.ok $(POWER_DUTY_DIR)/f/workload.vcd $(POWER_DUTY_DIR)/g/workload.vcd \
-    $(SIGNOFF_DIR)/power_f_sustained/report.json $(SIGNOFF_DIR)/power_g_sustained/report.json \
-    $(ECO_F_DIR)/reports/timing.rpt: | $(SIGNOFF_BUILDS)
-equiv-eco: | equiv-final
-equiv-e: | equiv-eco-d
-equiv-g-gate-case: | equiv-g
-$(SIGNOFF_DIR)/rrp_e/report.json: signoff-run-e
-$(SIGNOFF_DIR)/rrp_f/report.json: signoff-run-f
-$(SIGNOFF_DIR)/rrp_g/report.json: signoff-run-g
-endif
-
 # Checks that run the simulator or the proofs through a make of their own
 # need every input made first, so that two such makes never make one file.
 negative-proofs-f: $(FINAL_E).odb $(ECO_F_DIR)/final.odb $(ECO_F_SRC)/patched.ok $(ECO_D_SRC)/patched.ok
+
+# The netlists that the layout stages write beside their databases
+$(FINAL_E).v: $(FINAL_E).odb
+$(FINAL_G).v: $(FINAL_G).odb
 equiv-final equiv-eco: $(SYN_DIR)/rrp.synth.v
 
 SIM_FOLDERS = build/scan build/scan_b build/scan_d build/scan_e build/scan_f build/scan_g
@@ -1054,3 +1046,25 @@ abstracts-case: $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/g/rrp.lef
 
 clean:
 	rm -rf build/base_* build/release_case build/syn build/pnr build/pnr_e build/eco build/eco_d build/eco_f build/step_g build/pnr_g build/power_duty build/bench build/signoff build/scan build/scan_b build/scan_c build/scan_d build/scan_e build/scan_g build/handoff build/stamps
+
+# ------------------------------------------------------------------------------
+# Order of make signoff
+# ------------------------------------------------------------------------------
+
+# In make signoff the layouts and views are built first, beside stepping
+# A's sign-off run alone, so that no layout step waits for the cores that
+# other runs hold. The other sign-off runs, the checks and release 1.6 wait
+# for them. Checks that share a proof folder run one after another, and the
+# analyses wait for the sign-off runs that they read.
+ifneq ($(filter signoff-steps,$(MAKECMDGOALS)),)
+$(filter-out signoff-run,$(SIGNOFF_RUNS)) $(SIGNOFF_CHECKS): | $(SIGNOFF_BUILDS)
+$(RELEASE_BASE_DIR)/built.ok $(POWER_DUTY_DIR)/f/workload.vcd $(POWER_DUTY_DIR)/g/workload.vcd \
+    $(SIGNOFF_DIR)/power_f_sustained/report.json $(SIGNOFF_DIR)/power_g_sustained/report.json \
+    $(ECO_F_DIR)/reports/timing.rpt: | $(SIGNOFF_BUILDS)
+equiv-eco: | equiv-final
+equiv-e: | equiv-eco-d
+equiv-g-gate-case: | equiv-g
+$(SIGNOFF_DIR)/rrp_e/report.json: signoff-run-e
+$(SIGNOFF_DIR)/rrp_f/report.json: signoff-run-f
+$(SIGNOFF_DIR)/rrp_g/report.json: signoff-run-g
+endif
