@@ -28,15 +28,15 @@ against 1.85 s for ``rrp_g``), which measures the machine, not the design,
 so the core count of a sign-off run moves none of its design figures. The
 measured figures are given below.
 
-==============================  ==========  ==========  ==========
-Figure                          ``rrp``     ``rrp_c``   ``rrp_g``
-==============================  ==========  ==========  ==========
-Wall time                       43 min 29 s 43 min 38 s 37 min 21 s
-DRC check alone                 2,594 s     2,611 s     2,228 s
-Processor time                  7,210 s     7,339 s     6,369 s
-Peak memory of its processes    15.8 GB     16.8 GB     13.5 GB
-Largest single process          9.4 GB      9.4 GB      7.8 GB
-==============================  ==========  ==========  ==========
+==============================  ============  ============  ============
+Figure                          ``rrp``       ``rrp_c``     ``rrp_g``
+==============================  ============  ============  ============
+Wall time                       43 min 29 s   43 min 38 s   37 min 21 s
+DRC check alone                 2,594 s       2,611 s       2,228 s
+Processor time                  7,210 s       7,339 s       6,369 s
+Peak memory of its processes    15.8 GB       16.8 GB       13.5 GB
+Largest single process          9.4 GB        9.4 GB        7.8 GB
+==============================  ============  ============  ============
 
 The memory in use peaked at 46.4 GB of 47 GB about 15 minutes into the
 runs, shortly before their gate-level simulation and power checks ended
