@@ -1531,3 +1531,207 @@ Clock skew, port skew              0.329 ns, 0.170 ns    0.288 ns, 0.178 ns
 Latency, throughput                120, 96 cycles        120, 96 cycles
 DRC, LVS                           clean                 clean
 =================================  ====================  ====================
+
+13 Releases
+===========
+
+13.1 Release list
+-----------------
+
+Each release is one commit, built and signed off from a clean checkout by
+``make signoff SIGNOFF_FLAGS=--release`` in the run given. The releases are
+listed below with the configurations that gave SIGNOFF PASS in that run.
+
+=======  =========  ====  ===========================================================
+Release  Commit     Run   SIGNOFF PASS
+=======  =========  ====  ===========================================================
+1.0      d5907fa    09    ``rrp`` (``rrp_b`` failed its frozen table)
+1.1      a9270cb    11    ``rrp``, ``rrp_c`` (``rrp_b`` failed its frozen table)
+1.2      74f04c0    13    ``rrp``, ``rrp_b``, ``rrp_c``
+1.3      ea06de1    15    as 1.2, and ``rrp_d``
+1.4      8162491    18    as 1.3, and ``rrp_e``
+1.5      0ac2b47    24    as 1.4, and ``rrp_f``
+1.6      05cbdfd    30    as 1.5, and ``rrp_g``
+1.7      71628c7    35    as 1.6
+=======  =========  ====  ===========================================================
+
+Release 1.7 changes no RTL, patch, layout, constraint or limit of release
+1.6. It runs the release as one graph of make targets side by side, adds
+the analyses of steppings F and G to it, and holds every stepping to
+release 1.6.
+
+13.2 Release run
+----------------
+
+``make -j15 signoff SIGNOFF_FLAGS=--release`` builds every stepping to GDS
+and its hand-off views, runs the sign-off command on the seven
+configurations, the project's own checks and their cases on the six routed
+layouts, the analyses of steppings F and G (sections 11.3 and 12.2) with
+their cases, and compares steppings A, B, D, E, F and G with release 1.6,
+which it builds from its own commit. Each of these steps is a make target
+with its real prerequisites: stepping A's database, then stepping B's
+rounds, then stepping D's round; stepping D's patched copy, then derivative
+E, then stepping F's ECO; stepping G's patched copy, then its layout. A
+step that passes leaves a mark in ``build/steps``, and the target fails,
+after every other step has run, unless all 88 steps left one and every
+configuration gave SIGNOFF PASS.
+
+Every command of more than one thread takes one of make's job slots for
+each thread (``scripts/job_slots.py``), so the threads that run at once
+never exceed the 15 of ``-j15``, which is the machine's core count. The
+thread counts are pinned: 8 for the layout tool, 4 for synthesis, the
+proofs and the simulators, and 5 for each sign-off run. A command takes all
+its slots at once or none, and while a sign-off run or the build of release
+1.6 waits for slots, no other command takes any, so that the longest steps
+are not held back by a stream of short checks. The memory decides how many sign-off runs may
+run at once. Three runs side by side at 5 cores each (run 34) held
+46.4 GB of the machine's 47 GB at their common peak, about 15 minutes into
+the runs, with 13.5 to 16.8 GB in each run's processes. At most two
+therefore run at once. Stepping A's sign-off run starts as soon as its
+layout exists, and the other runs, the checks and the build of release 1.6
+wait until every layout and view of this commit is built, so that no layout
+step waits for cores that a check holds.
+
+The figures of run 35 are given below.
+
+=============================  ==============================================
+Figure                         Run 35
+=============================  ==============================================
+Wall time                      9,000 s (2 h 30 min), target at most 2 h 30 min
+Builds, last layout and view   18.8 min
+Sign-off runs                  24 to 38 min each, at most two at a time
+Peak memory in use             25.9 GB of 47 GB, at 73 min
+Peak job slots held            14 of 15
+=============================  ==============================================
+
+The run met its target with nothing to spare. The chain that set its time
+is the second place for sign-off runs, from ``rrp_b`` at 19 minutes through
+``rrp_g``, ``rrp_f`` and ``rrp_e`` to the skew trace at 150 minutes. The
+build of release 1.6 waited until 46 minutes for 8 free slots and then kept
+that place idle for 18 minutes, and the rule that long steps go first held
+most checks back until 64 minutes. Building release 1.6 before this
+commit's sign-off runs would shorten the run by up to about 20 minutes
+(run 35, section 3).
+
+13.3 Open items
+---------------
+
+The following items are open. Each names the section or run that holds its
+figures.
+
+- Stepping G does not meet, port by port, the goal that no SRAM clock pin
+  arrives later against its capture registers than in derivative E. Five of
+  eight read ports lag by 9 to 104 ps more, with the same worst lag
+  (+0.053 ns) and a higher worst read slack (section 12.4, run 26).
+- Stepping G's clock power rose by 0.9 mW against stepping F's, 0.82 mW of
+  it in a wider tree that the tree builder built afresh (run 31). Which of
+  its inputs made it choose that tree was not traced. The capture-strip
+  branches of the tree were given no structure of their own (section 12.5).
+- Stepping G's negative proof reads each port gate as an open latch, so a
+  fault in a gate shows only in the proof against its own RTL. That proof
+  fails on a gate without its latch, because the latch finds no partner,
+  and on a gate on the wrong enable, as one differing point, with a verdict
+  that varied between runs (run 32). Neither proof checks glitches on the
+  gated clocks.
+- Derivative E's clock skew, 0.318 ns, stays above stepping B's, because
+  its ``clk`` pin stands in the north-east corner. No tree setting cut it
+  without a loss of setup, hold or port skew, and a real cut needs a pin
+  move, which the derivative's fixed pins do not allow (section 10.10, run
+  22).
+- Derivative E and stepping D are not signed off at 12.0 ns (section 10.6,
+  runs 16 and 14).
+- Stepping F's spare mapping judges its nets by estimated loads, and its
+  worst routed patch net, 0.391 ns against 0.5 ns, came out of several
+  mappings tried on the final layout (section 11.2, run 21). The hand-off
+  view check covers the slow and fast corners in functional mode only
+  (integration notes, section 7).
+- The SRAMs have typical-only timing views, so every figure through them is
+  an estimate (section 4). The sign-off run did not check DRC inside the
+  SRAMs or of density, and its LVS check takes the SRAMs as black boxes.
+- Four drawn mutants survive, listed with their reasons in section 7 of the
+  verification plan. The block is flat, so flat timing across a hierarchy
+  does not apply to it.
+- The pins of stepping D's patch were found by random simulation, and their
+  completeness rests on the round's equivalence proof. Its two negative
+  proofs end undecided and are judged on their 46 differing points (section
+  9.4).
+
+13.4 Make targets
+-----------------
+
+The test command ``.ci/run`` runs on a clean checkout: the tool check, the model and case checks, the
+testbench in both simulators, the sign-off command's lock, design, bench,
+coverage and mutant checks of ``rrp`` and its lock and design checks of the
+other configurations, with the benches of steppings D, F and G on their
+patched copies (``make lock-d``, ``make lock-f``, ``make lock-g``), synthesis and the
+layouts of stepping A and derivative E up to detailed placement with their
+equivalence proofs, early sign-off runs and own checks, and the cases on
+which those checks must fail. Derivative E's floorplan check holds its
+spare clusters there to their names, mix, keep-outs, grid, regions, count
+and area, and its cases include a spare removed, renamed, moved into a halo
+and with a tie input moved. Each step is also a make target. The other main
+targets are given below.
+
+==========================  ===================================================================
+Target                      Result
+==========================  ===================================================================
+``make pnr-gds``            stepping A's clock tree, routing and ``build/pnr/final.gds``
+``make eco``                stepping B's ECO rounds, ``build/eco/final.gds`` and its pictures
+``make eco-d``              stepping D's ECO round, ``build/eco_d/final.gds`` and its pictures
+``make pnr-e-gds``          derivative E from stepping D's netlist to ``build/pnr_e/final.gds``
+``make eco-f-trial``        stepping F's patch mapped onto the spares of derivative E's
+                            placed database, with its slew and slack
+``make eco-f``              stepping F's metal-only ECO on derivative E's routed database
+``make masks-f``            the GDS layers that differ between derivative E and stepping F
+``make equiv-f``            stepping F's routed netlist against its patched RTL
+``make negative-proofs-f``  derivative E's netlist against stepping F's RTL, and stepping
+                            F's against stepping D's
+``make pnr-g-gds``          stepping G from its synthesized copy to ``build/pnr_g/final.gds``
+``make negative-proof-g``   stepping G's netlist against stepping F's RTL, which must differ
+                            at the 14 SRAM clock pins alone
+``make power-duty-g``       SRAM port duty and power by group of steppings F and G, over the
+                            whole workload run and the sustained crossings
+``make skew-trace-f``       clock arrivals of stepping F against derivative E's
+``make clock-power-g``      clock power of steppings F and G by cell class and tree level
+``make duty-activity``      the SRAM port duties of the RTL run against the routed netlists'
+                            activity
+``make equiv-g-gate-case``  stepping G's proof on a port gate written as an AND and on one
+                            on the wrong enable, each of which must fail
+``make signoff``            every stepping to GDS, the sign-off of ``rrp``, ``rrp_b``,
+                            ``rrp_c``, ``rrp_d``, ``rrp_e``, ``rrp_f`` and ``rrp_g``, the
+                            negative proofs, the own checks and the comparison with release
+                            1.5 (not in CI)
+``make release-compare``    the released steppings' layouts and views against release 1.6,
+                            built from its own commit
+``make handoff``            database, GDS, LEF, Liberty, netlist, SPEF and SDC of each
+                            stepping in ``build/handoff/a``, ``b``, ``d``, ``e``, ``f`` and ``g``
+``make views-check``        each stepping's timing views against flat block timing
+==========================  ===================================================================
+
+13.5 Repository
+---------------
+
+The repository is laid out as given in the following table.
+
+====================  ==========================================================
+Folder                Contents
+====================  ==========================================================
+``doc/``              specification, interface, design review, verification plan
+``rtl/``              Verilog, one module per file
+``model/``            reference model and test case generator
+``tb/``               self-checking testbench
+``tests/cases/``      test inputs written here, generated ones with their generator
+``constraints/``      SDC by mode
+``flow/``             floorplan, grid, scan, placement, routing and hand-off scripts,
+                      settings of stepping A, derivative E and stepping G
+``eco/``              ECO stage, stepping B's edit scripts in ``eco/b``, and the edit
+                      scripts and source patches of steppings D and F in ``eco/d``, ``eco/f``
+``patches/g/``        stepping G's RTL patches, applied after those of steppings D and F
+``scripts/``          floorplan, scan, SRAM input, ECO round, view, duty, skew and job slot
+                      scripts
+``signoff/``          sign-off configurations and locked limits
+``designs/``          design descriptions of stepping B at 12.7 and 12.0 ns and of
+                      the patched copies of steppings D, F and G, for the sign-off command
+``tools/``            tool-specific scripts and make includes
+``runs/``             run table and run records
+====================  ==========================================================
