@@ -109,3 +109,8 @@ of the specification gives the corrected derivation.
   edge is not documented. It matters by at most one edge in 1,440.
 - SRAM power rests on the typical Liberty view and the fixed 9 mW a macro,
   without glitch power, as the sign-off notes say.
+
+Since release 1.7, ``make signoff`` runs ``make power-duty-g`` and its case,
+with the whole-run power read from the sign-off runs of steppings F and G
+(``build/signoff/rrp_f`` and ``rrp_g``). Their tables in run 35 equal this
+run's but for those folder names.

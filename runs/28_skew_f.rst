@@ -112,3 +112,8 @@ a track free on each side of the clock nets in its scratch session.
 - The search for parallel runs in the DEFs finds only runs on one layer
   within three tracks, at default widths.
 - The 0.5 ps match with the sign-off's skew has no failing case of its own.
+
+Since release 1.7, ``make signoff`` runs ``make skew-trace-f`` and its case
+on the clocks checks of the sign-off runs of derivative E and stepping F
+(``build/signoff/rrp_e`` and ``rrp_f``). Its tables and report in run 35
+equal this run's.

@@ -92,3 +92,6 @@ stage run again on one of them changed, which was not done.
 The clock rise is the tree, not the gates: the port gates and their
 buffers take 0.082 mW against the 14.752 mW that they save in the SRAMs.
 The power goal is met with the wider tree, so the tree was not rebuilt.
+
+Since release 1.7, ``make signoff`` runs ``make clock-power-g`` and its case
+on the sign-off runs' folders. Its table in run 35 equals this run's.

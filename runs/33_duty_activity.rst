@@ -42,4 +42,8 @@ cycle past the 2,777 edges (35,267.9 ns), and no port is enabled then.
 =========
 
 The duties of run 27 and the specification's section 12.2 are the routed
-netlists' as well. The check is not run by ``make signoff``.
+netlists' as well.
+
+Since release 1.7, ``make signoff`` runs ``make duty-activity`` and its case
+on the sign-off runs' folders. Its tables in run 35 equal this run's but for
+those folder names.
