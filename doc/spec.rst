@@ -1697,10 +1697,10 @@ Target                      Result
                             activity
 ``make equiv-g-gate-case``  stepping G's proof on a port gate written as an AND and on one
                             on the wrong enable, each of which must fail
-``make signoff``            every stepping to GDS, the sign-off of ``rrp``, ``rrp_b``,
+``make -j15 signoff``       every stepping to GDS, the sign-off of ``rrp``, ``rrp_b``,
                             ``rrp_c``, ``rrp_d``, ``rrp_e``, ``rrp_f`` and ``rrp_g``, the
-                            negative proofs, the own checks and the comparison with release
-                            1.5 (not in CI)
+                            negative proofs, the own checks, the analyses and the comparison
+                            with release 1.6, side by side (not in CI)
 ``make release-compare``    the released steppings' layouts and views against release 1.6,
                             built from its own commit
 ``make handoff``            database, GDS, LEF, Liberty, netlist, SPEF and SDC of each

@@ -17,7 +17,8 @@ and the load every 5 s. Every build, sign-off run, own check, case and
 analysis ran as a make target of its own, 88 in all, under the job slots of
 ``-j15``. The target exited 0 at 09:03:28, after 9,000 s (2 h 30 min 0 s), which
 meets the target of at most 2 h 30 min with nothing to spare. The memory in
-use peaked at 25.9 GB, 73 minutes into the run. Commit 71628c7 is release
+use peaked at 25.9 GB, 73 minutes into the run, and the load averaged 6.9
+with a peak of 15.1. Commit 71628c7 is release
 1.7.
 
 A first start on commit 504a6be, at 06:15:57, was stopped after 17 minutes.
@@ -168,4 +169,5 @@ ps, and both cases failed as they must.
 
 CI (``.ci/run``, 28 steps, HOME empty) passed on a clean clone of commit
 3fb95eb in 1,422 s, while the test run on release 1.6's layouts shared the
-machine.
+machine, and on a clean clone of commit 377ab64 in 1,098 s after this run.
+The commits after 377ab64 change documents and run records only.
