@@ -72,7 +72,7 @@ SIGNOFF_DIR  ?= build/signoff
 PLACED       := $(PNR_DIR)/7_detail_place
 
 
-.PHONY: all bench cases-check function early equiv-placed sram-inputs sram-inputs-case ci signoff signoff-run signoff-scripts handoff clean
+.PHONY: all bench cases-check function early equiv-placed sram-inputs sram-inputs-case reset-reach reset-reach-synth reset-reach-case ci signoff signoff-run signoff-scripts handoff clean
 
 all: handoff
 
@@ -114,6 +114,33 @@ sram-inputs-case: $(PLACED).odb
 	    status=$$?; cat $(PNR_DIR)/cases/sram_input.log | grep -E "^(PASS|FAIL|    )|check:"; \
 	    test $$status -ne 0 && grep -q "^FAIL u_objects.u_table.u_macro" $(PNR_DIR)/cases/sram_input.log \
 	    && grep -q "6 passed, 1 failed" $(PNR_DIR)/cases/sram_input.log
+
+# No reset may reach the data or enable input of a register that keeps
+# running, or an SRAM input, between two edges of its clock.
+RESET_REACH = $(OPENROAD) -exit -no_splash scripts/check_reset_reach.tcl
+
+reset-reach: $(PLACED).odb
+	PLACED_DEF=$(PLACED).def $(RESET_REACH)
+
+reset-reach-synth: $(SYN_DIR)/rrp.synth.v
+	NETLIST_V=$(SYN_DIR)/rrp.synth.v $(RESET_REACH)
+
+# The check must fail on a layout in which a register is cleared by rst_n
+# from the pin, and on one in which the core's copy of the bx reset is
+# cleared from the bx domain, and name the register in each.
+reset-reach-case: $(PLACED).odb
+	@mkdir -p $(PNR_DIR)/cases
+	@for case in pin domain; do \
+	    CASE=$$case PLACED_DEF=$(PLACED).def CASE_DEF=$(PNR_DIR)/cases/reach_$$case.def \
+	        $(OPENROAD) -exit -no_splash tests/make_reset_reach_cases.tcl > $(PNR_DIR)/cases/reach_$$case.make.log 2>&1 \
+	        || { cat $(PNR_DIR)/cases/reach_$$case.make.log; exit 1; }; \
+	    PLACED_DEF=$(PNR_DIR)/cases/reach_$$case.def $(RESET_REACH) > $(PNR_DIR)/cases/reach_$$case.log 2>&1; \
+	    status=$$?; grep -E "^FAIL|check:" $(PNR_DIR)/cases/reach_$$case.log | head -5; \
+	    test $$status -ne 0 || { echo "reset reach case $$case passed the check"; exit 1; }; \
+	done
+	grep -q "when rst_n falls, from register u_sequencer.crossing_cycle" $(PNR_DIR)/cases/reach_pin.log
+	grep -q "when bx_rst_n falls, from register u_accept_queue.u_bx_running_sync.stage2" $(PNR_DIR)/cases/reach_domain.log
+	@echo "the reset reach check fails on both cases"
 
 # ------------------------------------------------------------------------------
 # Stepping D sources
@@ -481,7 +508,7 @@ clock-power-case: $(SIGNOFF_DIR)/rrp_f/report.json $(SIGNOFF_DIR)/rrp_g/report.j
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth equiv pnr-place pnr-check equiv-placed sram-inputs early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e lock-f lock-g
+ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth reset-reach-synth equiv pnr-place pnr-check equiv-placed sram-inputs reset-reach early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case reset-reach-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e lock-f lock-g
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -506,17 +533,17 @@ SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f rrp_g
 SIGNOFF_BUILDS  = pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route \
                   eco-f eco-f-cases eco-f-syn step-g-syn pnr-g-gds pnr-g-route handoff
 SIGNOFF_RUNS    = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g
-SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final floorplan-final \
-                  equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b \
+SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final reset-reach-final floorplan-final \
+                  equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b reset-reach-final-b floorplan-final-b \
                   equiv-eco-d eco-d-cap eco-d-cap-case eco-d-round-cap-case negative-proofs negative-proof-cases \
-                  scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d \
-                  equiv-e equiv-e-spare-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e \
+                  scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d reset-reach-final-d floorplan-final-d \
+                  equiv-e equiv-e-spare-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e reset-reach-final-e floorplan-final-e \
                   floorplan-e-cases \
                   equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
-                  scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f floorplan-f-case \
+                  scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f reset-reach-final-f floorplan-final-f floorplan-f-case \
                   skew-trace-f skew-trace-f-case \
                   bench-g equiv-g equiv-g-gate-case negative-proof-g negative-proof-cases-g \
-                  scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g floorplan-final-g floorplan-g-case \
+                  scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g reset-reach-final-g floorplan-final-g floorplan-g-case \
                   power-duty-g power-duty-case duty-activity duty-activity-case clock-power-g clock-power-case \
                   slots-case abstracts-case release-base release-compare release-compare-case
 SIGNOFF_STEPS   = $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
@@ -641,7 +668,7 @@ lock-f: $(ECO_F_DIR)/cases/objects.txt
 # Checks of the routed layouts
 # ------------------------------------------------------------------------------
 
-.PHONY: equiv-final scan-shift-final reset-sim-netlist-final sram-inputs-final floorplan-final
+.PHONY: equiv-final scan-shift-final reset-sim-netlist-final sram-inputs-final reset-reach-final floorplan-final
 equiv-final: $(FINAL).odb
 	$(MAKE) equiv EQ_NETLIST=$(FINAL).v
 
@@ -654,12 +681,15 @@ reset-sim-netlist-final: $(FINAL).odb
 sram-inputs-final: $(FINAL).odb
 	PLACED_DEF=$(FINAL).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
 
+reset-reach-final: $(FINAL).odb
+	PLACED_DEF=$(FINAL).def $(RESET_REACH)
+
 floorplan-final: $(FINAL).odb
 	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # Stepping B keeps stepping A's scan chains. Each ECO round's netlist is
 # proved against the RTL.
-.PHONY: equiv-eco scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b floorplan-final-b
+.PHONY: equiv-eco scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b reset-reach-final-b floorplan-final-b
 equiv-eco: $(FINAL_B).odb
 	@failed=0; \
 	for round in $(ECO_ROUNDS); do \
@@ -676,13 +706,16 @@ reset-sim-netlist-final-b: $(FINAL_B).odb
 sram-inputs-final-b: $(FINAL_B).odb
 	PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
 
+reset-reach-final-b: $(FINAL_B).odb
+	PLACED_DEF=$(FINAL_B).def $(RESET_REACH)
+
 floorplan-final-b: $(FINAL_B).odb
 	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # Stepping D keeps stepping B's scan chains. Its rounds are proved against
 # the patched RTL (equiv-eco-d), and every instance that they added, changed
 # or rewired counts against 1 % of stepping A's instances.
-.PHONY: eco-d-cap eco-d-cap-case scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d floorplan-final-d
+.PHONY: eco-d-cap eco-d-cap-case scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d reset-reach-final-d floorplan-final-d
 ECO_D_CAP = python3 scripts/check_eco_cap.py --base $(ECO_BASE) --percent $(ECO_D_CAP_PERCENT)
 
 eco-d-cap: $(FINAL_D).odb
@@ -706,12 +739,15 @@ reset-sim-netlist-final-d: $(FINAL_D).odb
 sram-inputs-final-d: $(FINAL_D).odb
 	PLACED_DEF=$(FINAL_D).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
 
+reset-reach-final-d: $(FINAL_D).odb
+	PLACED_DEF=$(FINAL_D).def $(RESET_REACH)
+
 floorplan-final-d: $(FINAL_D).odb
 	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_D).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # Derivative E is a new layout, so it has scan chains of its own. Its
 # floorplan check reads the derivative's settings and targets.
-.PHONY: lock-e early-e pnr-e-check floorplan-e-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e floorplan-final-e
+.PHONY: lock-e early-e pnr-e-check floorplan-e-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e reset-reach-final-e floorplan-final-e
 E_CHECK_ENV = FLOW_SETTINGS=$(E_SETTINGS) FLOORPLAN_TARGETS=scripts/floorplan_targets_e.tcl \
               LIMITS_FILE=signoff/rrp_e.limits.toml RESULTS_DIR=$(E_DIR)
 
@@ -739,6 +775,9 @@ reset-sim-netlist-final-e: $(FINAL_E).odb
 sram-inputs-final-e: $(FINAL_E).odb
 	PLACED_DEF=$(FINAL_E).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
 
+reset-reach-final-e: $(FINAL_E).odb
+	PLACED_DEF=$(FINAL_E).def $(RESET_REACH)
+
 floorplan-final-e: $(FINAL_E).odb
 	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_E).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
@@ -751,7 +790,7 @@ ir-worst-nodes:
 
 # Stepping F keeps derivative E's cells and chains, so its checks read E's
 # chain order and targets. The spares that the ECO used may take new nets.
-.PHONY: scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f floorplan-final-f
+.PHONY: scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f reset-reach-final-f floorplan-final-f
 FINAL_F := $(ECO_F_DIR)/final
 
 scan-shift-final-f: $(FINAL_F).odb
@@ -762,6 +801,9 @@ reset-sim-netlist-final-f: $(FINAL_F).odb
 
 sram-inputs-final-f: $(FINAL_F).odb
 	PLACED_DEF=$(FINAL_F).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
+
+reset-reach-final-f: $(FINAL_F).odb
+	PLACED_DEF=$(FINAL_F).def $(RESET_REACH)
 
 floorplan-final-f: $(FINAL_F).odb
 	awk '/^Patch gates/ {table = 1; next} table && NF == 0 {table = 0} table && $$3 ~ /^spare_/ {print $$3}' \
@@ -786,7 +828,7 @@ floorplan-f-case: floorplan-final-f
 # takes derivative E's targets with the places of the SRAM port gates, and
 # holds the outline, macros, pins and spare grid to derivative E's final
 # layout, for which it must drop in.
-.PHONY: pnr-g-check scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g \
+.PHONY: pnr-g-check scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g reset-reach-final-g \
         floorplan-final-g floorplan-g-case
 G_CHECK_ENV = FLOW_SETTINGS=$(G_SETTINGS) FLOORPLAN_TARGETS=scripts/floorplan_targets_g.tcl \
               LIMITS_FILE=signoff/rrp_g.limits.toml RESULTS_DIR=$(G_DIR) DROPIN_DEF=$(FINAL_E).def
@@ -805,6 +847,9 @@ reset-sim-g-case: $(FINAL_G).odb
 
 sram-inputs-final-g: $(FINAL_G).odb
 	PLACED_DEF=$(FINAL_G).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
+
+reset-reach-final-g: $(FINAL_G).odb
+	PLACED_DEF=$(FINAL_G).def $(RESET_REACH)
 
 floorplan-final-g: $(FINAL_G).odb $(FINAL_E).odb
 	$(G_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_G).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
