@@ -67,36 +67,42 @@ module rrp #(
 
     wire core_reset_n;
     wire core_clocked_reset_n;
+    wire core_pin_reset_n;
     wire axi_reset_n;
     wire axi_clocked_reset_n;
+    wire axi_pin_reset_n;
     wire bx_reset_n;
     wire bx_clocked_reset_n;
+    wire bx_pin_reset_n;
     wire phase_reset_n;
     wire clk_axi;
     wire bx_clk_muxed;
     reg  axi_phase;
 
+    // Every register of a domain takes the clocked reset, asserted and
+    // released on an edge of its clock. The output asserted at once only
+    // clears outputs and the accept queue's reset synchronizers.
     rrp_reset_sync u_core_reset_sync (
         .clk             (clk),
         .reset_n         (rst_n),
         .scan_mode       (scan_mode),
-        .sync_reset_n    (core_reset_n),
+        .sync_reset_n    (core_pin_reset_n),
         .clocked_reset_n (core_clocked_reset_n)
     );
+
+    assign core_reset_n = core_clocked_reset_n;
 
     // The divider is held only while both the core and the register
     // interface are in reset, so a core reset alone never cuts a clk_axi
     // pulse. It is held open, so clk_axi then runs with clk and every
     // register of the interface takes its synchronous reset before the core
     // can read it.
-    rrp_reset_sync #(
-        .CLOCKED_OUTPUT (0)
-    ) u_phase_reset_sync (
+    rrp_reset_sync u_phase_reset_sync (
         .clk             (clk),
         .reset_n         (rst_n | s_axi_aresetn),
         .scan_mode       (scan_mode),
-        .sync_reset_n    (phase_reset_n),
-        .clocked_reset_n ()
+        .sync_reset_n    (),
+        .clocked_reset_n (phase_reset_n)
     );
 
     always @(posedge clk or negedge phase_reset_n) begin
@@ -119,9 +125,11 @@ module rrp #(
         .clk             (clk_axi),
         .reset_n         (s_axi_aresetn),
         .scan_mode       (scan_mode),
-        .sync_reset_n    (axi_reset_n),
+        .sync_reset_n    (axi_pin_reset_n),
         .clocked_reset_n (axi_clocked_reset_n)
     );
+
+    assign axi_reset_n = axi_clocked_reset_n;
 
     rrp_clock_mux u_bx_clock_mux (
         .clk0    (bx_clk),
@@ -134,9 +142,11 @@ module rrp #(
         .clk             (bx_clk_muxed),
         .reset_n         (bx_rst_n),
         .scan_mode       (scan_mode),
-        .sync_reset_n    (bx_reset_n),
+        .sync_reset_n    (bx_pin_reset_n),
         .clocked_reset_n (bx_clocked_reset_n)
     );
+
+    assign bx_reset_n = bx_clocked_reset_n;
 
     // scan chains are stitched after placement
     assign scan_out = 8'b0;
@@ -229,6 +239,7 @@ module rrp #(
         .bx_clk             (bx_clk_muxed),
         .bx_reset_n         (bx_reset_n),
         .bx_clocked_reset_n (bx_clocked_reset_n),
+        .bx_pin_reset_n     (bx_pin_reset_n),
         .bx_accept          (bx_accept),
         .bx_number          (bx_number),
         .clk                (clk),
@@ -406,6 +417,9 @@ module rrp #(
     wire        result_valid;
     wire [7:0]  result_address;
     wire [63:0] result_data;
+    wire        aligner_req_valid;
+    wire        aligner_req_first;
+    wire        aligner_req_last;
 
     rrp_narrow #(
         .NUM_BINS (NUM_BINS)
@@ -438,11 +452,16 @@ module rrp #(
         .result_data     (result_data),
         .release_start   (pair_start),
         .release_slot    (pair_slot),
-        .req_valid       (req_valid),
-        .req_first       (req_first),
-        .req_last        (req_last),
+        .req_valid       (aligner_req_valid),
+        .req_first       (aligner_req_first),
+        .req_last        (aligner_req_last),
         .req_data        (req_data)
     );
+
+    // request flags fall as soon as rst_n does
+    assign req_valid = aligner_req_valid & core_pin_reset_n;
+    assign req_first = aligner_req_first & core_pin_reset_n;
+    assign req_last = aligner_req_last & core_pin_reset_n;
 
     // -------------------------------------------------------------------------
     // Register interface
@@ -455,6 +474,7 @@ module rrp #(
         .clk_axi              (clk_axi),
         .axi_reset_n          (axi_reset_n),
         .axi_clocked_reset_n  (axi_clocked_reset_n),
+        .axi_pin_reset_n      (axi_pin_reset_n),
         .s_axi_awaddr         (s_axi_awaddr),
         .s_axi_awvalid        (s_axi_awvalid),
         .s_axi_awready        (s_axi_awready),

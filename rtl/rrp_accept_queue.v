@@ -6,6 +6,7 @@ module rrp_accept_queue (
     input  wire        bx_clk,
     input  wire        bx_reset_n,
     input  wire        bx_clocked_reset_n,
+    input  wire        bx_pin_reset_n,
     input  wire        bx_accept,
     input  wire [11:0] bx_number,
 
@@ -23,9 +24,13 @@ module rrp_accept_queue (
     // Reset crossings
     // -------------------------------------------------------------------------
 
-    // Each synchronizer is asserted at once by the other side's reset and
-    // released on its own clock. A reset of one clock period is still seen.
+    // Each side's reset clears a synchronizer on the other side at once, and
+    // is released on that side's clock. Its output changes between two edges,
+    // so it is used only through a second synchronizer, whose output changes
+    // on an edge. A reset of one clock period is still seen.
+    wire core_running_caught;
     wire core_running_bx;
+    wire bx_running_caught;
     wire bx_running;
     wire core_running_echo;
 
@@ -33,18 +38,35 @@ module rrp_accept_queue (
         .clk      (bx_clk),
         .reset_n  (reset_n),
         .data_in  (1'b1),
+        .data_out (core_running_caught)
+    );
+
+    rrp_sync u_core_running_sync (
+        .clk      (bx_clk),
+        .reset_n  (bx_reset_n),
+        .data_in  (core_running_caught),
         .data_out (core_running_bx)
     );
 
+    // The core sees the bx reset from the pin, so that it drops first words
+    // before the bx side clears the queue.
     rrp_sync u_bx_reset_sync (
         .clk      (clk),
-        .reset_n  (bx_reset_n),
+        .reset_n  (bx_pin_reset_n),
         .data_in  (1'b1),
+        .data_out (bx_running_caught)
+    );
+
+    rrp_sync u_bx_running_sync (
+        .clk      (clk),
+        .reset_n  (reset_n),
+        .data_in  (bx_running_caught),
         .data_out (bx_running)
     );
 
-    // The read side waits until the bx side has seen a core reset and
-    // cleared its pointer, because that clear can change several Gray bits.
+    // The read side waits until the bx side runs again after either reset,
+    // which it does only once it has cleared its pointer, because that clear
+    // can change several Gray bits.
     rrp_sync u_core_echo_sync (
         .clk      (clk),
         .reset_n  (reset_n),

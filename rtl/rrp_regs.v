@@ -9,6 +9,7 @@ module rrp_regs (
     input  wire        clk_axi,
     input  wire        axi_reset_n,
     input  wire        axi_clocked_reset_n,
+    input  wire        axi_pin_reset_n,
 
     input  wire [11:0] s_axi_awaddr,
     input  wire        s_axi_awvalid,
@@ -17,15 +18,15 @@ module rrp_regs (
     input  wire [3:0]  s_axi_wstrb,
     input  wire        s_axi_wvalid,
     output wire        s_axi_wready,
-    output reg  [1:0]  s_axi_bresp,
-    output reg         s_axi_bvalid,
+    output wire [1:0]  s_axi_bresp,
+    output wire        s_axi_bvalid,
     input  wire        s_axi_bready,
     input  wire [11:0] s_axi_araddr,
     input  wire        s_axi_arvalid,
-    output reg         s_axi_arready,
+    output wire        s_axi_arready,
     output reg  [31:0] s_axi_rdata,
-    output reg  [1:0]  s_axi_rresp,
-    output reg         s_axi_rvalid,
+    output wire [1:0]  s_axi_rresp,
+    output wire        s_axi_rvalid,
     input  wire        s_axi_rready,
 
     output reg         cfg_enable,
@@ -182,32 +183,43 @@ module rrp_regs (
     // A table access granted before a reset of this interface still runs
     // to its end on clk. The next transfer waits for table_idle.
     reg         write_ready;
+    reg         read_ready;
+    reg         write_response_valid;
+    reg  [1:0]  write_response;
+    reg         read_response_valid;
+    reg  [1:0]  read_response;
     wire        slave_idle;
     wire        write_handshake;
     wire        read_handshake;
     wire        table_start;
     wire        table_complete;
 
-    // The slave waits for the clocked reset, which follows axi_reset_n by two
-    // edges, so that no transfer meets a register still held in reset.
-    assign slave_idle = axi_clocked_reset_n & ~write_ready & ~s_axi_arready & ~s_axi_bvalid & ~s_axi_rvalid & ~table_pending & table_idle;
+    // no transfer before the interface leaves reset
+    assign slave_idle = axi_clocked_reset_n & ~write_ready & ~read_ready & ~write_response_valid & ~read_response_valid & ~table_pending & table_idle;
     assign write_handshake = write_ready & s_axi_awvalid & s_axi_wvalid;
-    assign read_handshake = s_axi_arready & s_axi_arvalid;
+    assign read_handshake = read_ready & s_axi_arvalid;
     assign table_start = table_permit & ((write_handshake & write_table) | (read_handshake & read_table));
     assign table_complete = table_pending & table_finished;
 
     always @(posedge clk_axi or negedge axi_reset_n) begin
         if (!axi_reset_n) begin
             write_ready <= 1'b0;
-            s_axi_arready <= 1'b0;
+            read_ready <= 1'b0;
         end else begin
             write_ready <= slave_idle & s_axi_awvalid & s_axi_wvalid;
-            s_axi_arready <= slave_idle & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+            read_ready <= slave_idle & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
         end
     end
 
-    assign s_axi_awready = write_ready;
-    assign s_axi_wready = write_ready;
+    // The ports are cleared as soon as s_axi_aresetn falls, while the
+    // registers behind them take the reset on a clk_axi edge.
+    assign s_axi_awready = write_ready & axi_pin_reset_n;
+    assign s_axi_wready = write_ready & axi_pin_reset_n;
+    assign s_axi_arready = read_ready & axi_pin_reset_n;
+    assign s_axi_bvalid = write_response_valid & axi_pin_reset_n;
+    assign s_axi_bresp = write_response & {2{axi_pin_reset_n}};
+    assign s_axi_rvalid = read_response_valid & axi_pin_reset_n;
+    assign s_axi_rresp = read_response & {2{axi_pin_reset_n}};
 
     // -------------------------------------------------------------------------
     // Responses
@@ -215,31 +227,31 @@ module rrp_regs (
 
     always @(posedge clk_axi or negedge axi_reset_n) begin
         if (!axi_reset_n) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_bresp <= OKAY;
+            write_response_valid <= 1'b0;
+            write_response <= OKAY;
         end else if (write_handshake & ~table_start) begin
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= write_register ? OKAY : SLVERR;
+            write_response_valid <= 1'b1;
+            write_response <= write_register ? OKAY : SLVERR;
         end else if (table_complete & table_write) begin
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= OKAY;
+            write_response_valid <= 1'b1;
+            write_response <= OKAY;
         end else if (s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
+            write_response_valid <= 1'b0;
         end
     end
 
     always @(posedge clk_axi or negedge axi_reset_n) begin
         if (!axi_reset_n) begin
-            s_axi_rvalid <= 1'b0;
-            s_axi_rresp <= OKAY;
+            read_response_valid <= 1'b0;
+            read_response <= OKAY;
         end else if (read_handshake & ~table_start) begin
-            s_axi_rvalid <= 1'b1;
-            s_axi_rresp <= read_register ? OKAY : SLVERR;
+            read_response_valid <= 1'b1;
+            read_response <= read_register ? OKAY : SLVERR;
         end else if (table_complete & ~table_write) begin
-            s_axi_rvalid <= 1'b1;
-            s_axi_rresp <= OKAY;
+            read_response_valid <= 1'b1;
+            read_response <= OKAY;
         end else if (s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
+            read_response_valid <= 1'b0;
         end
     end
 

@@ -2,9 +2,7 @@
 // rrp_reset_sync.v : reset synchronizer with scan bypass
 // =============================================================================
 
-module rrp_reset_sync #(
-    parameter CLOCKED_OUTPUT = 1
-) (
+module rrp_reset_sync (
     input  wire clk,
     input  wire reset_n,
     input  wire scan_mode,
@@ -26,31 +24,21 @@ module rrp_reset_sync #(
         end
     end
 
-    // Asserted and released on a clock edge, for registers that are reset
-    // synchronously. The asynchronous reset must not reach their data
-    // inputs, or its assertion could be caught between two edges, so it is
-    // taken from stage2 through two more stages and follows it by two edges.
-    wire clocked_reset;
+    // The registers of the domain take the reset from two more stages, so
+    // that it is asserted and released on a clock edge. Asserted at once, it
+    // could change the data input of a register that keeps running between
+    // two edges. stage2 still catches a pulse with no edge inside it.
+    reg clocked_stage1;
+    reg clocked_stage2;
 
-    generate
-        if (CLOCKED_OUTPUT) begin : g_clocked
-            reg clocked_stage1;
-            reg clocked_stage2;
-
-            always @(posedge clk) begin
-                clocked_stage1 <= stage2;
-                clocked_stage2 <= clocked_stage1;
-            end
-
-            assign clocked_reset = clocked_stage2;
-        end else begin : g_unclocked
-            assign clocked_reset = 1'b1;
-        end
-    endgenerate
+    always @(posedge clk) begin
+        clocked_stage1 <= stage2;
+        clocked_stage2 <= clocked_stage1;
+    end
 
     // In scan mode the pin drives the reset directly, so shifting through
     // the synchronizer stages never clears the design.
     assign sync_reset_n = scan_mode ? reset_n : stage2;
-    assign clocked_reset_n = scan_mode ? reset_n : clocked_reset;
+    assign clocked_reset_n = scan_mode ? reset_n : clocked_stage2;
 
 endmodule

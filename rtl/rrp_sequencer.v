@@ -70,13 +70,16 @@ module rrp_sequencer (
     reg         frame_open;
     reg  [11:0] crossing_number;
 
-    wire first_taken   = pin_cand_first & status_ready;
+    // The bx reset empties the queue and clears readiness at the same edge,
+    // so a first word then meets rule 1 and not an empty queue.
+    wire ready_now     = status_ready & ~queue_bx_reset;
+    wire first_taken   = pin_cand_first & ready_now;
     wire accept_popped = first_taken & ~queue_empty;
     wire too_close     = crossing_cycle < SPACING;
     wire take_crossing = accept_popped & ~too_close & cfg_enable;
 
     // until the pairing is in step every accept that arrives is thrown away
-    wire discard       = ~status_ready & ~queue_empty;
+    wire discard       = ~ready_now & ~queue_empty;
 
     assign queue_pop     = accept_popped | discard;
     assign take_word     = take_crossing | (frame_open & ~pin_cand_first);

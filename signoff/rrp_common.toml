@@ -20,15 +20,18 @@ lef  = "build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Port resets. Each is asserted at once and released through a two-stage
-# synchronizer of its own domain (rrp_reset_sync). rst_n and s_axi_aresetn
-# also meet in an OR ahead of u_phase_reset_sync, which only holds the clk_axi
-# divider while both are asserted.
+# Port resets. Each is taken at once by a two-stage synchronizer of its own
+# domain (rrp_reset_sync), whose output clears only two more stages, the
+# accept queue's copy of the bx reset and the port outputs that must fall at
+# once. The registers of the domain take the reset from those two stages, on
+# a clock edge. rst_n and s_axi_aresetn also meet in an OR ahead of
+# u_phase_reset_sync, which only holds the clk_axi divider while both are
+# asserted.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "bx_rst_n", "s_axi_aresetn"]
 modes  = ["func"]
-reason = "asynchronous port resets, released through the reset synchronizer of each domain"
+reason = "asynchronous port resets, each taken by the reset synchronizer of its domain"
 
 # In scan mode the synchronizer wrapper passes each reset pin straight to its
 # domain, so that shifting through the synchronizer flops clears nothing.
@@ -38,11 +41,13 @@ from   = ["rst_n", "bx_rst_n", "s_axi_aresetn"]
 modes  = ["shift"]
 reason = "scan bypass of the reset synchronizers; the tester holds the resets while shifting"
 
-# Each side's synchronized reset clears the other side's reset synchronizer
-# in the accept queue at once, and is released on that side's clock.
+# The core's clocked reset clears a synchronizer on bx_clk in the accept
+# queue, and the bx domain's first synchronizer output clears one on clk.
+# Each is released on its own clock and read only through a second
+# synchronizer.
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset_sync.stage2", "u_bx_reset_sync.stage2"]
+from   = ["u_core_reset_sync.clocked_stage2", "u_bx_reset_sync.stage2"]
 modes  = ["func"]
 reason = "core and bunch-crossing resets carried into the other domain of the accept queue"
 
@@ -53,11 +58,11 @@ from   = ["u_accept_queue.write_gray", "u_accept_queue.read_gray"]
 reason = "Gray-coded accept queue pointers, two-stage rrp_sync on each bit"
 
 # Overflow: a toggle per lost accept, seen as a level change on clk. The
-# bx side's view of the core reset comes back to clk the same way.
+# bx side's running state comes back to clk the same way.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_accept_queue.overflow_toggle", "u_accept_queue.u_core_reset_sync.stage2"]
-reason = "overflow toggle and the echo of the core reset, each through a two-stage rrp_sync"
+from   = ["u_accept_queue.overflow_toggle", "u_accept_queue.u_core_running_sync.stage2"]
+reason = "overflow toggle and the bx side's running state, each through a two-stage rrp_sync"
 
 # Queue words are written on bx_clk and read on clk through read_pointer,
 # only once the synchronized write pointer shows them written.
