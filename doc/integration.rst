@@ -86,9 +86,11 @@ after a reset.
 3 Port timing
 =============
 
-Each port goes straight to or from a register beside its pin. The chip may
-use the share of the period given below, counted from the mean clock
-arrival at the block's registers.
+Each port goes straight to or from a register beside its pin. The request
+flags and the ``s_axi`` ready, valid and response outputs also pass an AND
+gate, which clears them as soon as their reset pin falls. The chip may use
+the share of the period given below, counted from the mean clock arrival at
+the block's registers.
 
 =================  ==================
 Interface          Outside budget
@@ -248,7 +250,8 @@ register.
 --------------
 
 The reset pins ``rst_n``, ``bx_rst_n`` and ``s_axi_aresetn`` are asserted
-at any time and released through a synchronizer of each domain. The block
+at any time, taken at once by a synchronizer of each domain and passed to
+the domain's registers on its clock edges. The block
 bounds the wire from each of them to one core period with
 ``set_max_delay -ignore_clock_latency`` and gives it no hold check. As
 written, the view turned each reset pin's recovery checks into a setup arc

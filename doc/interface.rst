@@ -162,8 +162,10 @@ A first word is handled at edge 0 by the first rule that applies:
    ``ERR_NO_ACCEPT``.
 3. One accept is popped. If fewer than 96 edges have passed since the first
    word of the last processed crossing, the crossing is dropped and counted
-   in ``ERR_SPACING``. The earlier crossing completes unchanged.
-4. If ``CTRL.ENABLE`` is 0, the crossing is dropped without a count.
+   in ``ERR_SPACING``. It closes the earlier crossing's word frame, and the
+   earlier crossing completes with the words that it took.
+4. If ``CTRL.ENABLE`` is 0 between edges 0 and 1, the crossing is dropped
+   without a count.
 5. Otherwise the crossing is processed and counted in ``CROSSINGS``. It
    takes the popped crossing number and a copy of ``THRESHOLD`` and
    ``ETA_CUT`` as they stand between edges 0 and 1.
@@ -267,11 +269,14 @@ crossings never overlap.
 -------------------------
 
 The n-th accept that the core takes pairs with the n-th first word handled
-under rules 2 to 5 of section 4.1. An accept must precede its first word by
+under rules 3 to 5 of section 4.1. An accept must precede its first word by
 8 to 180 edges of ``clk``, counted from the ``bx_clk`` edge that samples it.
 The accept queue holds 8 numbers. An accept that
 finds it full is lost and counted in ``ERR_OVERFLOW``, and ``STATUS.OVERFLOW``
-stays 1 until the next core reset.
+stays 1 until the next core reset. A first word pops its accept at its
+edge 1. An accept sampled at the third ``bx_clk`` edge after a pop, or later,
+finds the popped entry free, and one sampled earlier may find the queue still
+full.
 
 The core is ready (``STATUS.READY`` at 1) when its lane SRAMs are clear and
 the pairing is in step. After a reset of the core or of the bunch-crossing
@@ -279,10 +284,14 @@ domain, the core discards every accept that reaches it and drops every
 first word (rule 1) until 192 consecutive edges have passed with neither.
 Only then does it take accepts and first words again. After a reset of the
 bunch-crossing domain, the 192 edges count from the release as seen through
-the core's synchronizer. The first crossing after a reset therefore needs
-an accept that reaches the core after ``STATUS.READY`` is 1. A reset in mid-traffic
-therefore loses the crossings up to the next gap of 192 edges in the
-traffic, and never shifts the numbers of later crossings.
+the core's synchronizer. A first word sampled before ``bx_rst_n`` falls, or at
+the first ``clk`` edge after the fall, is handled by the rules of section 4.1,
+and one sampled at the third ``clk`` edge after the fall or later is dropped
+by rule 1. A read whose handshake is at the fifth ``clk`` edge after the fall
+or later returns ``STATUS.READY`` at 0. The first crossing after a reset
+therefore needs an accept that reaches the core after ``STATUS.READY`` is 1.
+A reset in mid-traffic therefore loses the crossings up to the next gap of
+192 edges in the traffic, and never shifts the numbers of later crossings.
 
 5 Registers
 ===========
@@ -347,8 +356,12 @@ the bytes written. A first word while ``CTRL.ENABLE`` is 0 is dropped by rule
 6 Resets
 ========
 
-Each reset is asserted asynchronously and released through a synchronizer
-of its own domain. A reset of one domain alone has the following effect.
+Each reset pin is taken at once by a synchronizer of its own domain, so a
+pulse of any width is seen. The registers of the domain take the reset at
+the second or third edge of the domain's clock after the pin falls, and
+leave it on an edge as well. ``req_valid``, ``req_first``, ``req_last`` and
+every ``s_axi`` ready and valid output fall as soon as their reset pin does.
+A reset of one domain alone has the following effect.
 
 ===============  ===========================================================================
 Reset            Effect
@@ -367,7 +380,7 @@ bx_rst_n         Clears the accept capture and the queue. The core sees the rese
 --------------
 
 Let edge r be the first edge at which ``rst_n`` is sampled at 1. The core
-leaves reset at edge r + 1 and then writes zero to the 256 words of every
+leaves reset at edge r + 3 and then writes zero to the 256 words of every
 lane SRAM. ``STATUS.CLEARED`` and, without traffic, ``STATUS.READY`` are set at
 edge r + 260. A first word at edge r + 260 or later is handled by the rules
 of section 4.1, and a read or table access whose handshake is at edge r + 261
@@ -377,9 +390,10 @@ accesses answer ``SLVERR`` and ``req_valid`` stays 0.
 6.2 Register interface reset
 ----------------------------
 
-While ``rst_n`` and ``s_axi_aresetn`` are both 0, ``clk_axi`` runs at the
-rate of ``clk`` and ``s_axi_phase`` is 1, so that every register of the
-interface takes its synchronous reset. Two or three ``clk`` edges after the
+From the second or third ``clk`` edge after ``rst_n`` and ``s_axi_aresetn``
+are both 0, and while they stay so, ``clk_axi`` runs at the rate of ``clk``
+and ``s_axi_phase`` is 1, so that every register of the interface takes its
+synchronous reset. Four or five ``clk`` edges after the
 first of the two resets is released, ``s_axi_phase`` falls and then
 alternates, and ``clk_axi`` rises on every second edge of ``clk``. The first
 transfer may be presented at the first ``clk_axi`` edge after
@@ -443,7 +457,9 @@ s_axi_*                 ``clk_axi`` rises on every rising edge of ``clk``, so th
                         the register interface on every edge. ``s_axi_phase`` still alternates
                         and does not mark the ``clk_axi`` edges.
 resets                  Each reset acts from its pin on every register of its domain, with no
-                        synchronizer. The release edges of section 6 do not apply.
+                        synchronizer. The release edges of section 6 do not apply. A reset
+                        must be held low across a rising edge of ``clk``, at which the
+                        synchronously reset registers take it.
 ======================  ======================================================================
 
 ``bx_accept`` and ``bx_number`` need to be stable only from 40 % of the

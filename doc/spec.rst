@@ -73,15 +73,29 @@ of one ``clk`` period in the constraints.
 ----------
 
 Each domain has a reset synchronizer (``rrp_reset_sync``) with two outputs.
-The first is asserted at once and released two edges after the pin. It
-resets the registers of the domain asynchronously. The second follows the
-first by two more edges and is asserted and released on a clock edge. It is
-used by every register that is reset synchronously: the registers that
-another domain reads (configuration, status, counters, queue pointers) and
-the registers that drive SRAM inputs. An asynchronous reset therefore never
-reaches the data input of a register that keeps running. The lane clear and
-the register interface wait for the second output, so the release edges of
-the interface document hold.
+The first comes from two stages that the pin clears at once and that are
+released two edges after it, so a pulse of any width is seen. The second is
+taken from the first through two more stages, so it is asserted and released
+on a clock edge two edges later. Every register of the domain takes the
+second output, through its asynchronous reset pin or as a synchronous
+reset, so no reset changes the data or enable input of a register that keeps
+running between two edges of its clock. The reset reach check
+(``scripts/check_reset_reach.tcl``) traces this on every layout. The first
+output only clears the port outputs that must fall at once (the request
+flags and the ``s_axi`` ready and valid outputs) and the accept queue's
+synchronizer of the bx reset on ``clk``.
+
+The accept queue carries each side's reset into the other side through a
+synchronizer that the reset clears at once, followed by a second
+synchronizer, so that the logic sees the reset only on its own clock edge.
+The core reads the bx reset from the pin's first stage, so it stops reading
+the queue and drops first words (rule 1 of the interface) two clk edges
+later, before the bx side clears the queue on its clocked reset. The read
+side runs again only once the bx side runs again, which the bx side's
+running state, synchronized back to ``clk``, shows after either reset.
+An overflow toggle or pointer clear from a reset therefore never reaches a
+running read side. This order holds while a ``clk`` period is shorter than
+the ``bx_clk`` period.
 
 2.3 Modes
 ---------
