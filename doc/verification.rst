@@ -109,8 +109,15 @@ popped entry freed at the ``bx_clk`` side  2            8
 overflow seen in ``STATUS`` and counter    3            10
 event seen in a counter                    2            4
 reset seen in registers of another domain  1            4
+``bx_rst_n`` fall seen by first words      0            2
+``STATUS.READY`` at 0 after ``bx_rst_n``   1            4
 ``bx_rst_n`` release seen by the core      2            6
 =========================================  ===========  ===========
+
+A first word at the edge before ``bx_rst_n`` falls is handled at both
+corners, and one two or more edges after the port edge of the fall is
+dropped at both. A read from four edges after that port edge sees
+``STATUS.READY`` at 0 at both corners.
 
 ``STATUS.BUSY`` is seen at edges 2 to 152 of a processed crossing. The
 corners move that rule two edges either way, so that every case keeps a
@@ -219,80 +226,97 @@ caught by at least one run.
 4 Runs
 ======
 
-The twelve runs are listed below. Together they take about 1 s in Verilator
+The fifteen runs are listed below. Together they take about 1 s in Verilator
 after a build of about 12 s. Every run starts with all three resets low for
 four edges and ends with reads of ``STATUS``, every counter and the
 configuration.
 
-============  =====  =================================================================  =========
-Run           Edges  Checks                                                             Review
-============  =====  =================================================================  =========
-normal        3851   twenty crossings of random candidates and objects against a
-                     loaded table with random offsets, random accept leads from 14 to
-                     170 edges, a threshold change between crossings, ``STATUS`` in
-                     flight
-workload      2778   sixteen crossings every 96 edges with 192 candidates and eight
-                     objects each, the two figures, the activity for power
-regs          3242   every register at reset, every byte strobe on the configuration
-                     registers, reserved bits, ``THRESHOLD`` 0, unmapped and read-only
-                     addresses, address bits 1 and 0, table words with strobes, a
-                     write and a read together, a late ``wvalid`` and late response
-                     readies, the table refused while enabled, while a crossing is in
-                     flight and while the lane SRAMs clear, configuration kept through
-                     a core reset
-errors        4720   each error once and in runs with the counters read back: no        R3, R5,
-                     accept, spacing, words after ``cand_last``, after edge 47,         R6
-                     between crossings and of a dropped or disabled crossing, objects
-                     before and after the frame, a ninth object, eight objects at
-                     edges 48 to 55 and one at 56, a spacing error inside a word
-                     frame, overflows of one and of three accepts with the numbers
-                     that follow
-hazards       8257   an empty crossing at the least threshold, a crossing cut by eta,   R1, R2,
-                     one cluster, a threshold met and missed by one, ties between       R13,
-                     clusters and windows, masks of four and five bins, the ends of     R17
-                     the z range, every candidate in one bin at weight 127 (threshold
-                     1020 and 1021), five full bins (5100 and 5101), ``THRESHOLD`` and
-                     ``ETA_CUT`` written in the middle of a crossing, counts read back
-                     from the SRAM with every count bit set in every lane and byte,
-                     and eighteen fill patterns (hits of one lane on one SRAM word 1
-                     to 4 edges apart, on one byte and on neighbouring bytes, early
-                     and late in the frame), each with every lane as a pattern lane
-                     against a reference lane
-sums          8702   64 crossings of four single-bin clusters summing to a base and up  R1, R13
-                     to eight more, with the threshold at the base, every bin a
-                     cluster twice with complementary bit patterns, steps of single
-                     bits between clusters and near ties inside a group of eight
-                     windows, so that a change of one bit in a bin or window sum moves
-                     or removes a vertex
-objects       3332   frame flags without ``obj_valid``, a second ``obj_first`` in a
-                     frame, narrowing against windows at both ends of the z range,
-                     single-point and reversed object ranges, rows clamped at 0 and
-                     31, unequal offsets, rows exactly at a multiple of 64 and one
-                     below on every layer with odd and even ends, missing objects and
-                     vertices
-reset_core    4694   ``rst_n`` in mid-traffic with AXI transfers across it, accepts     R5, R8,
-                     and first words through the clear, the numbers after the quiet     R14,
-                     stretch, a spacing error and an overflow with the numbers that     R15
-                     follow, then ``rst_n`` again with accepts leading by 150 edges
-reset_edges   4011   four core resets with reads of ``STATUS`` and the table
-                     handshaken at ``r + 259`` and ``r + 261``, first words at
-                     ``r + 259`` and ``r + 260``, first words after 191 and 192 quiet
-                     edges, accepts sampled while ``rst_n`` is low, each reset
-                     followed by a crossing whose number is checked
-reset_axi     1788   ``s_axi_aresetn`` in mid-traffic, reads in the first cycle after   R8
-                     it, a crossing in flight with its copied configuration, a
-                     disabled crossing that pops its accept, a write in the first
-                     cycle after a second reset
-reset_bx      3398   ``bx_rst_n`` with an accept queued, an accept in the first         R8, R14
-                     ``bx_clk`` cycle after the release, crossings in flight, the
-                     numbers after the quiet stretch, then ``bx_rst_n`` again with
-                     accepts leading by 150 edges
-capture       1710   ``scan_mode`` at 1 and ``scan_en`` at 0 throughout: the table,
-                     the configuration and reads over AXI4-Lite on every edge, four
-                     crossings with accept leads of 14 to 100 edges and the accepts
-                     sampled on ``clk``, a first word with no accept, then a crossing
-                     that takes the next accept, ``STATUS`` in flight
-============  =====  =================================================================  =========
+==============  =====  =================================================================  =========
+Run             Edges  Checks                                                             Review
+==============  =====  =================================================================  =========
+normal          3851   twenty crossings of random candidates and objects against a
+                       loaded table with random offsets, random accept leads from 14 to
+                       170 edges, a threshold change between crossings, ``STATUS`` in
+                       flight
+workload        2778   sixteen crossings every 96 edges with 192 candidates and eight
+                       objects each, the two figures, the activity for power
+regs            3242   every register at reset, every byte strobe on the configuration
+                       registers, reserved bits, ``THRESHOLD`` 0, unmapped and read-only
+                       addresses, address bits 1 and 0, table words with strobes, a
+                       write and a read together, a late ``wvalid`` and late response
+                       readies, the table refused while enabled, while a crossing is in
+                       flight and while the lane SRAMs clear, configuration kept through
+                       a core reset
+errors          4720   each error once and in runs with the counters read back: no        R3, R5,
+                       accept, spacing, words after ``cand_last``, after edge 47,         R6
+                       between crossings and of a dropped or disabled crossing, objects
+                       before and after the frame, a ninth object, eight objects at
+                       edges 48 to 55 and one at 56, a spacing error inside a word
+                       frame, overflows of one and of three accepts with the numbers
+                       that follow
+hazards         8257   an empty crossing at the least threshold, a crossing cut by eta,   R1, R2,
+                       one cluster, a threshold met and missed by one, ties between       R13,
+                       clusters and windows, masks of four and five bins, the ends of     R17
+                       the z range, every candidate in one bin at weight 127 (threshold
+                       1020 and 1021), five full bins (5100 and 5101), ``THRESHOLD`` and
+                       ``ETA_CUT`` written in the middle of a crossing, counts read back
+                       from the SRAM with every count bit set in every lane and byte,
+                       and eighteen fill patterns (hits of one lane on one SRAM word 1
+                       to 4 edges apart, on one byte and on neighbouring bytes, early
+                       and late in the frame), each with every lane as a pattern lane
+                       against a reference lane
+sums            8702   64 crossings of four single-bin clusters summing to a base and up  R1, R13
+                       to eight more, with the threshold at the base, every bin a
+                       cluster twice with complementary bit patterns, steps of single
+                       bits between clusters and near ties inside a group of eight
+                       windows, so that a change of one bit in a bin or window sum moves
+                       or removes a vertex
+objects         3332   frame flags without ``obj_valid``, a second ``obj_first`` in a
+                       frame, narrowing against windows at both ends of the z range,
+                       single-point and reversed object ranges, rows clamped at 0 and
+                       31, unequal offsets, rows exactly at a multiple of 64 and one
+                       below on every layer with odd and even ends, missing objects and
+                       vertices
+reset_core      4694   ``rst_n`` in mid-traffic with AXI transfers across it, accepts     R5, R8,
+                       and first words through the clear, the numbers after the quiet     R14,
+                       stretch, a spacing error and an overflow with the numbers that     R15
+                       follow, then ``rst_n`` again with accepts leading by 150 edges
+reset_edges     4011   four core resets with reads of ``STATUS`` and the table
+                       handshaken at ``r + 259`` and ``r + 261``, first words at
+                       ``r + 259`` and ``r + 260``, first words after 191 and 192 quiet
+                       edges, accepts sampled while ``rst_n`` is low, each reset
+                       followed by a crossing whose number is checked
+reset_axi       1788   ``s_axi_aresetn`` in mid-traffic, reads in the first cycle after   R8
+                       it, a crossing in flight with its copied configuration, a
+                       disabled crossing that pops its accept, a write in the first
+                       cycle after a second reset
+reset_bx        3398   ``bx_rst_n`` with an accept queued, an accept in the first         R8, R14
+                       ``bx_clk`` cycle after the release, crossings in flight, the
+                       numbers after the quiet stretch, then ``bx_rst_n`` again with
+                       accepts leading by 150 edges
+reset_bx_first  1491   ``bx_rst_n`` falling between edges 0 and 1 of a crossing whose
+                       accept was sampled 60 edges before, the crossing processed with
+                       its number and counted in ``CROSSINGS``, not in
+                       ``ERR_NO_ACCEPT``, the numbers after the quiet stretch
+reset_bx_lost   1548   nine accepts in consecutive ``bx_clk`` cycles, the ninth lost to
+                       the full queue, nine first words two edges apart, then a
+                       ``bx_rst_n`` pulse of one ``clk`` period, after which
+                       ``ERR_OVERFLOW`` and ``STATUS.OVERFLOW`` still read 1
+reset_bx_short  1751   three crossings, a ``bx_rst_n`` pulse of one ``clk`` period with
+                       no ``bx_clk`` edge inside it at 13.2, 12.7 or 12.0 ns, an accept
+                       sampled about 180 ns after it and a first word that the core
+                       drops before it is ready, with ``ERR_OVERFLOW`` and
+                       ``STATUS.OVERFLOW`` at 0
+capture         1710   ``scan_mode`` at 1 and ``scan_en`` at 0 throughout: the table,
+                       the configuration and reads over AXI4-Lite on every edge, four
+                       crossings with accept leads of 14 to 100 edges and the accepts
+                       sampled on ``clk``, a first word with no accept, then a crossing
+                       that takes the next accept, ``STATUS`` in flight
+==============  =====  =================================================================  =========
+
+``design.json`` lists the twelve runs that the sign-off bench takes, which is
+its limit, so ``reset_bx_first``, ``reset_bx_lost`` and ``reset_bx_short``
+are run only by ``tb/run_verilator.sh`` (``make bench``).
 
 The reads of ``reset_edges`` fall on ``r + 259`` and ``r + 261`` only when the
 slave handshakes a read four edges after it is scheduled and ``clk_axi``

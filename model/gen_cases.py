@@ -1230,6 +1230,136 @@ def reset_bx():
     return run
 
 
+# bench clock timing
+BENCH_PERIODS_NS = (13.2, 12.7, 12.0)
+BX_PERIOD_NS = 24.95
+BX_PHASE_NS = 2.017
+BX_DRIVE_NS = 6.0
+
+
+def bx_drive_edges(edge, count, period_ns=BENCH_PERIODS_NS[0]):
+    """Listed edges of accepts that the bench drives in consecutive bx cycles.
+
+    Accept k is listed at the last clk edge before the k-th bx_clk drive
+    point after edge, so at period_ns each one is sampled at the bx_clk edge
+    after the one that sampled the accept before it. At a shorter period
+    the listed edges come faster than bx_clk and the accepts still follow
+    one another.
+    """
+    drive = BX_PHASE_NS + BX_DRIVE_NS
+    cycle = int(((edge + 1) * period_ns - drive) // BX_PERIOD_NS) + 1
+    edges = []
+    for k in range(count):
+        drive_ns = drive + (cycle + k) * BX_PERIOD_NS
+        listed = int(drive_ns // period_ns) - 1
+        if (listed + 1) * period_ns >= drive_ns:
+            listed -= 1
+        edges.append(listed)
+    return edges
+
+
+def bx_rising_between(start_ns, end_ns):
+    first = -(-(start_ns - BX_PHASE_NS) // BX_PERIOD_NS)
+    return BX_PHASE_NS + first * BX_PERIOD_NS <= end_ns
+
+
+def quiet_pulse_edge(edge, margin_ns=1.0):
+    """First edge from edge on for a one-edge bx_rst_n pulse without bx_clk.
+
+    The bench changes a reset at 30 % of the cycle before its edge, so a
+    pulse from low to low + 1 lasts one clk period. The edge returned keeps
+    every rising edge of bx_clk at least margin_ns outside the pulse at
+    each bench period.
+    """
+    while any(bx_rising_between((edge + 0.3) * period - margin_ns,
+                                (edge + 1.3) * period + margin_ns)
+              for period in BENCH_PERIODS_NS):
+        edge += 1
+    return edge
+
+
+@case
+def reset_bx_first():
+    run = Run("reset_bx_first", 23)
+    t = reset_preamble(run, codes=(0, 1, 2))
+    edge = t + 100
+    body = frame(10, [(k, k % 4, bin_z(58 + k % 3), 70, 30)
+                      for k in range(10)])
+
+    # bx_rst_n falls between edges 0 and 1 of a crossing whose accept was
+    # sampled about 60 edges before, and stays low for about four bx_clk cycles
+    run.read_all(edge - 40, (STATUS, CROSSINGS, ERR_NO_ACCEPT))
+    run.crossing(edge, body, probe_objects(3), lead=62)
+    run.reset(BX_RST_N, edge + 1, edge + 9)
+    run.read_all(edge + 12, (STATUS, CROSSINGS, ERR_NO_ACCEPT, ERR_WORD))
+
+    # numbers in step after the quiet stretch
+    edge = quiet_after(edge + 9) + 60
+    run.crossing(edge, body, probe_objects(3), lead=40)
+    finish(run, edge + LATENCY + PAIRS)
+    return run
+
+
+@case
+def reset_bx_lost():
+    run = Run("reset_bx_lost", 24)
+    t = reset_preamble(run)
+    edge = t + 60
+
+    # nine accepts in consecutive bx_clk cycles, the ninth lost to the full
+    # queue, then nine first words two edges apart
+    for listed in bx_drive_edges(edge, 9):
+        run.accept(listed)
+    first = listed + 14
+    for k in range(9):
+        run.word(first + 2 * k, first=1, last=1)
+    run.read_all(first + 40, (STATUS, ERR_OVERFLOW, ERR_SPACING,
+                              ERR_NO_ACCEPT, CROSSINGS))
+
+    # a one-edge bx_rst_n pulse after the traffic leaves the count at 1
+    low = first + LATENCY + PAIRS + 20
+    run.reset(BX_RST_N, low, low + 1)
+    run.read_all(low + 60, (STATUS, ERR_OVERFLOW))
+
+    # numbers in step after the quiet stretch
+    edge = quiet_after(low + 1) + 60
+    run.crossing(edge, [(0, 0)], probe_objects(2), lead=40)
+    finish(run, edge + LATENCY + PAIRS)
+    return run
+
+
+@case
+def reset_bx_short():
+    run = Run("reset_bx_short", 25)
+    t = reset_preamble(run)
+    edge = t + 30
+    body = frame(12, [(k, k % 4, bin_z(90 + k % 2), 80, 30)
+                      for k in range(12)])
+
+    # three crossings move the queue pointers off 0
+    for _ in range(3):
+        run.crossing(edge, body, probe_objects(2), lead=40)
+        last = edge
+        edge += 100
+
+    # a bx_rst_n pulse of one clk period with no bx_clk edge inside, then
+    # an accept about 180 ns after it and a first word that the core drops
+    low = quiet_pulse_edge(last + LATENCY + PAIRS + 20)
+    high = low + 1
+    run.reset(BX_RST_N, low, high)
+    run.accept(high + 11)
+    dropped = high + 11 + 40
+    run.word(dropped, first=1, last=1)
+    run.read_all(dropped + 20, (STATUS, ERR_OVERFLOW, ERR_NO_ACCEPT,
+                                CROSSINGS))
+
+    # numbers in step after the quiet stretch
+    edge = quiet_after(dropped) + 60
+    run.crossing(edge, body, probe_objects(2), lead=40)
+    finish(run, edge + LATENCY + PAIRS)
+    return run
+
+
 @case
 def capture():
     run = Run("capture", 22)

@@ -95,6 +95,10 @@ class Corner:
     BUSY is seen at edges 2 to 152 of a crossing. The two corners put those
     edges two edges early and late, so that no case rests on them exactly.
     A first word is handled 193 edges after the last discarded event at both.
+    A first word at the first or second edge after bx_rst_n falls may be
+    handled or dropped, and from the third edge on it is dropped at both.
+    READY reads 0 from the fifth edge after the fall at the slow corner,
+    after the first words are dropped.
     """
     name: str
     accept_sample: int
@@ -104,6 +108,7 @@ class Corner:
     counter_seen: int
     reset_seen: int
     bx_reset_seen: int
+    bx_ready_seen: int
     bx_release_seen: int
     capture_release: int
     quiet_edges: int
@@ -113,12 +118,12 @@ class Corner:
 
 FAST = Corner("fast", accept_sample=2, accept_arrive=1, pop_seen=2,
               overflow_seen=3, counter_seen=2, reset_seen=1, bx_reset_seen=1,
-              bx_release_seen=2, capture_release=2,
+              bx_ready_seen=1, bx_release_seen=2, capture_release=2,
               quiet_edges=QUIET_EDGES + 1, busy_first=0,
               busy_last=BUSY_LAST + 3)
 SLOW = Corner("slow", accept_sample=4, accept_arrive=5, pop_seen=8,
-              overflow_seen=10, counter_seen=4, reset_seen=4, bx_reset_seen=4,
-              bx_release_seen=6, capture_release=8,
+              overflow_seen=10, counter_seen=4, reset_seen=4, bx_reset_seen=3,
+              bx_ready_seen=4, bx_release_seen=6, capture_release=8,
               quiet_edges=QUIET_EDGES + 1, busy_first=4,
               busy_last=BUSY_LAST - 1)
 CORNERS = (FAST, SLOW)
@@ -359,6 +364,7 @@ class Model:
         self.cleared = False
         self.previous_ready = 0
         self.previous_cleared = 0
+        self.ready_held_until = None
         self.cleared_from = None
         self.last_event = None
         self.bx_hold = False
@@ -378,7 +384,7 @@ class Model:
         bx_assert = {}
         bx_release = {}
         for low, high in self.bx_resets:
-            bx_assert.setdefault(low + corner.bx_reset_seen - 1, True)
+            bx_assert.setdefault(low + corner.bx_reset_seen - 1, low)
             bx_release[high + corner.bx_release_seen] = True
         core_assert = {low: high for low, high in self.core_resets}
         axi_assert = {low: high for low, high in self.axi_resets}
@@ -397,7 +403,7 @@ class Model:
             if t in core_assert:
                 self._core_reset_assert(t, core_assert[t])
             if t in bx_assert:
-                self._bx_reset_assert(t)
+                self._bx_reset_assert(t, bx_assert[t])
             if t in bx_release:
                 self._bx_reset_release(t)
             if t in axi_assert:
@@ -454,9 +460,10 @@ class Model:
             self.counter_events[address].append((t + corner.reset_seen, None))
         self.log.append((t, "core reset, released at", high))
 
-    def _bx_reset_assert(self, t):
+    def _bx_reset_assert(self, t, low):
         self._flush_queue(t)
         self.ready = False
+        self.ready_held_until = low + self.corner.bx_ready_seen - 1
         self.bx_hold = True
         self.log.append((t, "bx reset seen by the core", None))
 
@@ -499,11 +506,13 @@ class Model:
 
         READY and CLEARED are registers set at the edge at which the core
         becomes ready or cleared, so a read sees them one edge later than
-        the first-word rules do.
+        the first-word rules do. After bx_rst_n falls, READY may keep its
+        value until ready_held_until.
         """
         previous_ready = self.previous_ready
         previous_cleared = self.previous_cleared
-        self.previous_ready = int(self.ready)
+        if self.ready_held_until is None or t >= self.ready_held_until:
+            self.previous_ready = int(self.ready)
         self.previous_cleared = int(self.cleared)
         self.status[t] = self._status_value(t, previous_ready,
                                             previous_cleared)

@@ -6,9 +6,10 @@
 import unittest
 
 from rrp_model import (
-    CROSSINGS, CTRL, ERR_WORD, FAST, NUM_BINS, THRESHOLD, Model, Stimulus,
-    Transfer, candidate, candidate_fields, find_vertices, object_fields,
-    object_word, request_word, table_word, vertex_range, window_sums,
+    BX_RST_N, CORNERS, CROSSINGS, CTRL, ERR_NO_ACCEPT, ERR_WORD, FAST,
+    NUM_BINS, THRESHOLD, Model, Stimulus, Transfer, candidate,
+    candidate_fields, find_vertices, object_fields, object_word,
+    request_word, table_word, vertex_range, window_sums,
 )
 
 
@@ -142,6 +143,42 @@ class Crossing(unittest.TestCase):
         self.assertEqual(model.requests, {})
         self.assertEqual(model.counter(ERR_WORD, 479), 48)
         self.assertEqual(model.counter(CROSSINGS, 479), 0)
+
+
+class BunchCrossingReset(unittest.TestCase):
+
+    @staticmethod
+    def run_first_word(offset):
+        """bx_rst_n falls after edge 599, a first word at edge 600 + offset."""
+        stim = Stimulus("bx reset", 800)
+        stim.resets = [(kind, 0, 4) for kind in range(3)]
+        stim.resets.append((BX_RST_N, 600, 606))
+        stim.transfers = [Transfer(20, 60, True, CTRL, 1)]
+        stim.accepts = [(540, 0x2B7)]
+        stim.words[600 + offset] = (0, 1, 1, 0)
+        return [Model(stim, corner).run() for corner in CORNERS]
+
+    def test_first_word_before_the_fall(self):
+        for model in self.run_first_word(-1):
+            self.assertEqual([crossing.number for crossing in model.crossings],
+                             [0x2B7])
+            self.assertEqual(len(model.requests), 32)
+            self.assertEqual(model.counter(CROSSINGS, 799), 1)
+            self.assertEqual(model.counter(ERR_NO_ACCEPT, 799), 0)
+
+    def test_first_word_at_third_edge_after_the_fall(self):
+        for model in self.run_first_word(2):
+            self.assertEqual(model.crossings, [])
+            self.assertEqual(model.requests, {})
+            self.assertEqual(model.counter(CROSSINGS, 799), 0)
+            self.assertEqual(model.counter(ERR_NO_ACCEPT, 799), 0)
+
+    def test_ready_reads_0_from_fifth_edge_after_the_fall(self):
+        fast, slow = self.run_first_word(-1)
+        self.assertEqual(fast.status[600] & 1, 1)
+        self.assertEqual(fast.status[601] & 1, 0)
+        self.assertEqual(slow.status[603] & 1, 1)
+        self.assertEqual(slow.status[604] & 1, 0)
 
 
 if __name__ == "__main__":
