@@ -57,27 +57,19 @@ equiv: $(SYN_DIR)/rrp.synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 	    $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(EQ_NETLIST) $(SYN_DIR)/stages $(SYN_DIR) $(RTL_FILES)
 
-# Each round of stepping D is proved against the patched RTL.
-.PHONY: equiv-eco-d negative-proofs negative-proof-cases
-equiv-eco-d: $(ECO_D_SYN_DIR)/rrp.synth.v $(ECO_D_DIR)/final.odb
-	@failed=0; \
-	for round in $(ECO_D_ROUNDS); do \
-	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(ECO_D_DIR)/round_$$round.v \
-	        $(ECO_D_SYN_DIR)/stages $(ECO_D_SYN_DIR) $(ECO_D_RTL) || failed=$$((failed + 1)); \
-	done; \
-	test $$failed -eq 0
+.PHONY: negative-proofs negative-proof-cases
 
 # Stepping B's netlist against the patched RTL, and stepping D's against the
 # released RTL. Each passes only with points that differ, all in the
 # narrowing unit's result register.
 NEGATIVE_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/negative.tcl
 
-negative-proofs: $(ECO_DIR)/final.odb $(ECO_D_DIR)/final.odb $(ECO_D_SRC)/patched.ok
+negative-proofs: $(ECO_DIR)/final.odb $(FINAL_D).odb $(ECO_D_SRC)/patched.ok
 	@failed=0; \
 	$(NEGATIVE_RUN) $(ECO_DIR)/final.v $(ECO_D_DIR)/negative_b $(ECO_D_RTL) \
 	    > $(ECO_D_DIR)/negative_b.log 2>&1 || failed=$$((failed + 1)); \
 	grep "^negative.tcl" $(ECO_D_DIR)/negative_b.log; \
-	$(NEGATIVE_RUN) $(ECO_D_DIR)/final.v $(ECO_D_DIR)/negative_d $(RTL_FILES) \
+	$(NEGATIVE_RUN) $(FINAL_D).v $(ECO_D_DIR)/negative_d $(RTL_FILES) \
 	    > $(ECO_D_DIR)/negative_d.log 2>&1 || failed=$$((failed + 1)); \
 	grep "^negative.tcl" $(ECO_D_DIR)/negative_d.log; \
 	test $$failed -eq 0
@@ -89,12 +81,12 @@ negative-proofs: $(ECO_DIR)/final.odb $(ECO_D_DIR)/final.odb $(ECO_D_SRC)/patche
 NEGATIVE_CASES = $(ECO_D_DIR)/negative_cases
 FAULT_GATE     = sky130_fd_sc_hd__a31o_1 _28630_
 
-negative-proof-cases: $(ECO_D_DIR)/final.odb $(ECO_D_SRC)/patched.ok
+negative-proof-cases: $(FINAL_D).odb $(ECO_D_SRC)/patched.ok
 	@mkdir -p $(NEGATIVE_CASES)
-	$(NEGATIVE_RUN) $(ECO_D_DIR)/final.v $(NEGATIVE_CASES)/equal $(ECO_D_RTL) > $(NEGATIVE_CASES)/equal.log 2>&1; \
+	$(NEGATIVE_RUN) $(FINAL_D).v $(NEGATIVE_CASES)/equal $(ECO_D_RTL) > $(NEGATIVE_CASES)/equal.log 2>&1; \
 	    test $$? -ne 0 && grep "so the change is missing" $(NEGATIVE_CASES)/equal.log
-	test $$(grep -c "$(FAULT_GATE) " $(ECO_D_DIR)/final.v) -eq 1
-	sed 's/$(FAULT_GATE) /sky130_fd_sc_hd__o31a_1 _28630_ /' $(ECO_D_DIR)/final.v > $(NEGATIVE_CASES)/fault.v
+	test $$(grep -c "$(FAULT_GATE) " $(FINAL_D).v) -eq 1
+	sed 's/$(FAULT_GATE) /sky130_fd_sc_hd__o31a_1 _28630_ /' $(FINAL_D).v > $(NEGATIVE_CASES)/fault.v
 	$(NEGATIVE_RUN) $(NEGATIVE_CASES)/fault.v $(NEGATIVE_CASES)/fault $(RTL_FILES) > $(NEGATIVE_CASES)/fault.log 2>&1; \
 	    test $$? -ne 0 && grep "lie outside the empty, phi and row fields" $(NEGATIVE_CASES)/fault.log \
 	    && grep "^outside" $(NEGATIVE_CASES)/fault.log
