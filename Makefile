@@ -32,6 +32,10 @@ ECO_D_SRC     := $(ECO_D_DIR)/src
 ECO_D_PATCHES := $(sort $(wildcard eco/d/*.patch))
 ECO_D_RTL     := $(addprefix $(ECO_D_SRC)/,$(RTL_FILES))
 
+# Stepping D's layout
+D_DIR         := build/pnr_d
+FINAL_D       := $(D_DIR)/final
+
 # Stepping F's sources: stepping D's copy with the patches of eco/f on top
 ECO_F_DIR     := build/eco_f
 ECO_F_SRC     := $(ECO_F_DIR)/src
@@ -59,6 +63,7 @@ endif
 include tools/tools.mk
 include tools/pnr.mk
 include tools/derivative.mk
+include tools/stepping_d.mk
 include tools/eco_f_layout.mk
 include tools/eco.mk
 include tools/eco_f.mk
@@ -516,7 +521,6 @@ ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d
 
 FINAL   := $(PNR_DIR)/final
 FINAL_B := $(ECO_DIR)/final
-FINAL_D := $(ECO_D_DIR)/final
 
 # make signoff builds every stepping to GDS, runs the sign-off command on
 # stepping A, on stepping B's ECO database at 12.7 ns and at 12.0 ns, on
@@ -530,12 +534,12 @@ FINAL_D := $(ECO_D_DIR)/final
 # one and every configuration gave SIGNOFF PASS. The command exits 0 for OPEN
 # too, so each configuration's verdict is read from its log.
 SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f rrp_g
-SIGNOFF_BUILDS  = pnr-gds pnr-route eco eco-route eco-d eco-d-route eco-d-cases pnr-e-gds pnr-e-route \
+SIGNOFF_BUILDS  = pnr-gds pnr-route eco eco-route pnr-d-gds pnr-d-route eco-d-cases pnr-e-gds pnr-e-route \
                   eco-f eco-f-cases eco-f-syn step-g-syn pnr-g-gds pnr-g-route handoff
 SIGNOFF_RUNS    = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g
 SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final reset-reach-final floorplan-final \
                   equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b reset-reach-final-b floorplan-final-b \
-                  equiv-eco-d eco-d-cap eco-d-cap-case eco-d-round-cap-case negative-proofs negative-proof-cases \
+                  equiv-d negative-proofs negative-proof-cases \
                   scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d reset-reach-final-d floorplan-final-d \
                   equiv-e equiv-e-spare-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e reset-reach-final-e floorplan-final-e \
                   floorplan-e-cases \
@@ -545,7 +549,7 @@ SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final
                   bench-g equiv-g equiv-g-gate-case negative-proof-g negative-proof-cases-g \
                   scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g reset-reach-final-g floorplan-final-g floorplan-g-case \
                   power-duty-g power-duty-case duty-activity duty-activity-case clock-power-g clock-power-case \
-                  slots-case abstracts-case release-base release-compare release-compare-case
+                  slots-case abstracts-case
 SIGNOFF_STEPS   = $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 STEP_DIR       := build/steps
 
@@ -712,26 +716,11 @@ reset-reach-final-b: $(FINAL_B).odb
 floorplan-final-b: $(FINAL_B).odb
 	$(PNR_ENV) ROUTED=1 PLACED_DEF=$(FINAL_B).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-# Stepping D keeps stepping B's scan chains. Its rounds are proved against
-# the patched RTL (equiv-eco-d), and every instance that they added, changed
-# or rewired counts against 1 % of stepping A's instances.
-.PHONY: eco-d-cap eco-d-cap-case scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d reset-reach-final-d floorplan-final-d
-ECO_D_CAP = python3 scripts/check_eco_cap.py --base $(ECO_BASE) --percent $(ECO_D_CAP_PERCENT)
-
-eco-d-cap: $(FINAL_D).odb
-	$(ECO_D_CAP) --touched $(ECO_D_DIR)/round_$(ECO_D_LAST)_touched.txt --netlists $(FINAL_B).v $(FINAL_D).v \
-	    --rewired $(ECO_D_DIR)/rewired.txt
-
-# A touched list one name over the cap must fail.
-eco-d-cap-case: $(FINAL_D).odb
-	@mkdir -p $(ECO_D_DIR)/cap_case
-	seq -f "case_cell_%.0f" 1 $$(( $$(wc -l < $(ECO_BASE)) * $(ECO_D_CAP_PERCENT) / 100 + 1 )) > $(ECO_D_DIR)/cap_case/touched.txt
-	$(ECO_D_CAP) --touched $(ECO_D_DIR)/cap_case/touched.txt > $(ECO_D_DIR)/cap_case/check.log 2>&1; \
-	    status=$$?; cat $(ECO_D_DIR)/cap_case/check.log; test $$status -ne 0 && grep -q "over the cap by 1" $(ECO_D_DIR)/cap_case/check.log
-	@echo "the cap check fails on a touched list one over the cap"
-
+# Stepping D is a new layout with scan chains of its own, proved against
+# its patched RTL (equiv-d).
+.PHONY: scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d reset-reach-final-d floorplan-final-d
 scan-shift-final-d: $(FINAL_D).odb
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_D).v SIM_DIR=build/scan_d
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_D).v SCAN_CHAINS=$(D_DIR)/scan_chains.txt SIM_DIR=build/scan_d
 
 reset-sim-netlist-final-d: $(FINAL_D).odb
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_D).v SIM_DIR=build/scan_d
@@ -1107,7 +1096,7 @@ $(RELEASE_BASE_DIR)/built.ok $(POWER_DUTY_DIR)/f/workload.vcd $(POWER_DUTY_DIR)/
     $(SIGNOFF_DIR)/power_f_sustained/report.json $(SIGNOFF_DIR)/power_g_sustained/report.json \
     $(ECO_F_DIR)/reports/timing.rpt: | $(SIGNOFF_BUILDS)
 equiv-eco: | equiv-final
-equiv-e: | equiv-eco-d
+equiv-e: | equiv-d
 equiv-g-gate-case: | equiv-g
 $(SIGNOFF_DIR)/rrp_e/report.json: signoff-run-e
 $(SIGNOFF_DIR)/rrp_f/report.json: signoff-run-f

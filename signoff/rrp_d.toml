@@ -5,11 +5,11 @@
 include = ["signoff/rrp_d.limits.toml", "signoff/rrp_common.toml"]
 design  = "designs/rrp_d.json"
 
-# Stepping D is a functional ECO on stepping B's routed database. Its RTL,
-# model, testbench and cases are the patched copies that make writes under
-# build/eco_d, and its reference netlist is the synthesis of that RTL.
+# Stepping D is a new layout of its patched RTL in stepping A's floorplan.
+# Its RTL, model, testbench and cases are the patched copies that make writes
+# under build/eco_d, and its reference netlist is the synthesis of that RTL.
 [vars]
-layout = "build/eco_d/final"
+layout = "build/pnr_d/final"
 
 [files]
 synth = "build/eco_d/syn/rrp.synth.v"
@@ -20,14 +20,13 @@ gds   = "$layout.gds"
 # Frozen design
 # ------------------------------------------------------------------------------
 
-# The change only adds cells beside the narrowing unit, so every stepping B
-# cell keeps its place, and the pins, clock tree and outline stay. Logic is
-# not held, because the function changes. Macro places, the power grid,
-# keep-outs and rows are held by the project's floorplan check.
+# The floorplan scripts are stepping B's, so the ports, pins and outline stay.
+# Cells, clock tree and logic are new. Macro places, the power grid, keep-outs
+# and rows are held by the project's floorplan check.
 [frozen]
 start  = "build/eco/final.def"
-keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-reason = "stepping D is a functional ECO on the routed stepping B database; logic changes by design"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "stepping D is a new layout of the patched RTL in stepping B's floorplan; the abstract stays"
 
 # ------------------------------------------------------------------------------
 # Modes
