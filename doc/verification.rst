@@ -61,10 +61,12 @@ response rules                         no ``bvalid`` or ``rvalid`` without a tra
 order                                  a read presented with a write is handshaken after it
 register reset                         every ``s_axi`` ready and valid output is 0 from the
                                        fourth edge of a register reset to its end
-``clk_axi`` phase                      ``s_axi_phase`` is 1 while ``rst_n`` and
-                                       ``s_axi_aresetn`` are both low, and alternates on
-                                       every edge from the first edge after the power-on
-                                       resets that sees it at 0
+``clk_axi`` phase                      ``s_axi_phase`` is 1 from the third edge after
+                                       ``rst_n`` and ``s_axi_aresetn`` are both low until
+                                       they are released, holds 1 for three edges after
+                                       the first release, falls at the fourth or fifth and
+                                       then alternates on every edge (in capture mode it
+                                       alternates from the first edge that sees it at 0)
 time-outs                              a transfer answers within 100 edges of its deadline,
                                        and a watchdog ends a run 400 edges after its length
 =====================================  ===================================================
@@ -109,14 +111,14 @@ popped entry freed at the ``bx_clk`` side  2            8
 overflow seen in ``STATUS`` and counter    3            10
 event seen in a counter                    2            4
 reset seen in registers of another domain  1            4
-``bx_rst_n`` fall seen by first words      0            2
-``STATUS.READY`` at 0 after ``bx_rst_n``   1            4
+``bx_rst_n`` fall seen by first words      1            2
+``STATUS.READY`` at 0 after ``bx_rst_n``   2            4
 ``bx_rst_n`` release seen by the core      2            6
 =========================================  ===========  ===========
 
-A first word at the edge before ``bx_rst_n`` falls is handled at both
-corners, and one two or more edges after the port edge of the fall is
-dropped at both. A read from four edges after that port edge sees
+A first word at the port edge of the ``bx_rst_n`` fall or earlier is
+handled at both corners, one at the next edge is dropped at the fast corner
+only, and one two or more edges after the port edge is dropped at both. A read from four edges after that port edge sees
 ``STATUS.READY`` at 0 at both corners.
 
 ``STATUS.BUSY`` is seen at edges 2 to 152 of a processed crossing. The
@@ -226,7 +228,7 @@ caught by at least one run.
 4 Runs
 ======
 
-The fifteen runs are listed below. Together they take about 1 s in Verilator
+The twelve runs are listed below. Together they take about 1 s in Verilator
 after a build of about 12 s. Every run starts with all three resets low for
 four edges and ends with reads of ``STATUS``, every counter and the
 configuration.
@@ -254,7 +256,7 @@ errors          4720   each error once and in runs with the counters read back: 
                        edges 48 to 55 and one at 56, a spacing error inside a word
                        frame, overflows of one and of three accepts with the numbers
                        that follow
-hazards         8257   an empty crossing at the least threshold, a crossing cut by eta,   R1, R2,
+hazards         8917   an empty crossing at the least threshold, a crossing cut by eta,   R1, R2,
                        one cluster, a threshold met and missed by one, ties between       R13,
                        clusters and windows, masks of four and five bins, the ends of     R17
                        the z range, every candidate in one bin at weight 127 (threshold
@@ -290,23 +292,21 @@ reset_axi       1788   ``s_axi_aresetn`` in mid-traffic, reads in the first cycl
                        it, a crossing in flight with its copied configuration, a
                        disabled crossing that pops its accept, a write in the first
                        cycle after a second reset
-reset_bx        3398   ``bx_rst_n`` with an accept queued, an accept in the first         R8, R14
+reset_bx        5786   ``bx_rst_n`` with an accept queued, an accept in the first         R8, R14
                        ``bx_clk`` cycle after the release, crossings in flight, the
                        numbers after the quiet stretch, then ``bx_rst_n`` again with
-                       accepts leading by 150 edges
-reset_bx_first  1491   ``bx_rst_n`` falling between edges 0 and 1 of a crossing whose
-                       accept was sampled 60 edges before, the crossing processed with
-                       its number and counted in ``CROSSINGS``, not in
-                       ``ERR_NO_ACCEPT``, the numbers after the quiet stretch
-reset_bx_lost   1548   nine accepts in consecutive ``bx_clk`` cycles, the ninth lost to
-                       the full queue, nine first words two edges apart, then a
-                       ``bx_rst_n`` pulse of one ``clk`` period, after which
+                       accepts leading by 150 edges. Three scenarios follow, each after
+                       a quiet stretch. A ``bx_rst_n`` pulse of one ``clk`` period with
+                       no ``bx_clk`` edge inside it at 13.2, 12.7 or 12.0 ns, after three
+                       crossings, leaves ``ERR_OVERFLOW`` and ``STATUS.OVERFLOW`` at 0,
+                       and a first word after it is dropped before the core is ready.
+                       ``bx_rst_n`` falls between edges 0 and 1 of a crossing whose
+                       accept was sampled 60 edges before, and the crossing is processed
+                       with its number and counted in ``CROSSINGS``, not in
+                       ``ERR_NO_ACCEPT``. Nine accepts in consecutive ``bx_clk`` cycles,
+                       the ninth lost to the full queue, and nine first words two edges
+                       apart are followed by a pulse of one ``clk`` period, after which
                        ``ERR_OVERFLOW`` and ``STATUS.OVERFLOW`` still read 1
-reset_bx_short  1751   three crossings, a ``bx_rst_n`` pulse of one ``clk`` period with
-                       no ``bx_clk`` edge inside it at 13.2, 12.7 or 12.0 ns, an accept
-                       sampled about 180 ns after it and a first word that the core
-                       drops before it is ready, with ``ERR_OVERFLOW`` and
-                       ``STATUS.OVERFLOW`` at 0
 capture         1710   ``scan_mode`` at 1 and ``scan_en`` at 0 throughout: the table,
                        the configuration and reads over AXI4-Lite on every edge, four
                        crossings with accept leads of 14 to 100 edges and the accepts
@@ -314,9 +314,10 @@ capture         1710   ``scan_mode`` at 1 and ``scan_en`` at 0 throughout: the t
                        that takes the next accept, ``STATUS`` in flight
 ==============  =====  =================================================================  =========
 
-``design.json`` lists the twelve runs that the sign-off bench takes, which is
-its limit, so ``reset_bx_first``, ``reset_bx_lost`` and ``reset_bx_short``
-are run only by ``tb/run_verilator.sh`` (``make bench``).
+``design.json`` lists all twelve runs, which is the limit of the sign-off
+bench, so the sign-off bench and ``tb/run_verilator.sh`` (``make bench``) run
+the same cases. A new scenario therefore joins an existing run after its last
+crossing.
 
 The reads of ``reset_edges`` fall on ``r + 259`` and ``r + 261`` only when the
 slave handshakes a read four edges after it is scheduled and ``clk_axi``

@@ -1179,57 +1179,6 @@ def reset_axi():
     return run
 
 
-@case
-def reset_bx():
-    run = Run("reset_bx", 21)
-    t = reset_preamble(run)
-    edge = t + 30
-    body = frame(16, [(k, k % 4, bin_z(70 + k % 2), 75, 30)
-                      for k in range(16)])
-
-    # an accept queued when bx_rst_n falls, and one in the first bx cycle
-    # after it rises
-    for _ in range(3):
-        run.crossing(edge, body, probe_objects(2), lead=40)
-        edge += 100
-    low = edge - 20
-    high = low + 6
-    run.reset(BX_RST_N, low, high)
-    run.words(edge, body)
-    run.accept(high)
-    edge += 100
-    for _ in range(2):
-        run.crossing(edge, body, probe_objects(2), lead=40)
-        last = edge
-        edge += 100
-    run.read_all(last + 20, (STATUS, ERR_NO_ACCEPT, CROSSINGS, ERR_OBJECT))
-
-    # numbers in step after the quiet stretch
-    edge = quiet_after(last) + 60
-    for _ in range(3):
-        run.crossing(edge, body, probe_objects(2), lead=40)
-        edge += 100
-
-    # accepts lead by 150 edges when bx_rst_n falls again
-    edge += 100
-    for _ in range(3):
-        run.crossing(edge, body, probe_objects(2), lead=150)
-        edge += 100
-    low = edge - 100 + 70
-    high = low + 6
-    run.reset(BX_RST_N, low, high)
-    for _ in range(3):
-        run.crossing(edge, body, probe_objects(2), lead=150)
-        last = edge
-        edge += 100
-    edge = last + 192 + 40 + 150
-    for _ in range(3):
-        run.crossing(edge, body, probe_objects(2), lead=150)
-        edge += 100
-    finish(run, edge + LATENCY + PAIRS)
-    return run
-
-
 # bench clock timing
 BENCH_PERIODS_NS = (13.2, 12.7, 12.0)
 BX_PERIOD_NS = 24.95
@@ -1278,16 +1227,13 @@ def quiet_pulse_edge(edge, margin_ns=1.0):
     return edge
 
 
-@case
-def reset_bx_first():
-    run = Run("reset_bx_first", 23)
-    t = reset_preamble(run, codes=(0, 1, 2))
-    edge = t + 100
+def bx_fall_after_first_word(run, edge):
+    """bx_rst_n falls between edges 0 and 1 of a crossing."""
     body = frame(10, [(k, k % 4, bin_z(58 + k % 3), 70, 30)
                       for k in range(10)])
 
-    # bx_rst_n falls between edges 0 and 1 of a crossing whose accept was
-    # sampled about 60 edges before, and stays low for about four bx_clk cycles
+    # the accept was sampled about 60 edges before, and bx_rst_n stays low
+    # for about four bx_clk cycles
     run.read_all(edge - 40, (STATUS, CROSSINGS, ERR_NO_ACCEPT))
     run.crossing(edge, body, probe_objects(3), lead=62)
     run.reset(BX_RST_N, edge + 1, edge + 9)
@@ -1297,53 +1243,22 @@ def reset_bx_first():
     edge = quiet_after(edge + 9) + 60
     run.crossing(edge, body, probe_objects(3), lead=40)
     finish(run, edge + LATENCY + PAIRS)
-    return run
+    return edge
 
 
-@case
-def reset_bx_lost():
-    run = Run("reset_bx_lost", 24)
-    t = reset_preamble(run)
-    edge = t + 60
-
-    # nine accepts in consecutive bx_clk cycles, the ninth lost to the full
-    # queue, then nine first words two edges apart
-    for listed in bx_drive_edges(edge, 9):
-        run.accept(listed)
-    first = listed + 14
-    for k in range(9):
-        run.word(first + 2 * k, first=1, last=1)
-    run.read_all(first + 40, (STATUS, ERR_OVERFLOW, ERR_SPACING,
-                              ERR_NO_ACCEPT, CROSSINGS))
-
-    # a one-edge bx_rst_n pulse after the traffic leaves the count at 1
-    low = first + LATENCY + PAIRS + 20
-    run.reset(BX_RST_N, low, low + 1)
-    run.read_all(low + 60, (STATUS, ERR_OVERFLOW))
-
-    # numbers in step after the quiet stretch
-    edge = quiet_after(low + 1) + 60
-    run.crossing(edge, [(0, 0)], probe_objects(2), lead=40)
-    finish(run, edge + LATENCY + PAIRS)
-    return run
-
-
-@case
-def reset_bx_short():
-    run = Run("reset_bx_short", 25)
-    t = reset_preamble(run)
-    edge = t + 30
+def bx_pulse_without_clock(run, edge):
+    """A one-period bx_rst_n pulse with the queue pointers away from 0."""
     body = frame(12, [(k, k % 4, bin_z(90 + k % 2), 80, 30)
                       for k in range(12)])
 
-    # three crossings move the queue pointers off 0
+    # three crossings move the queue pointers
     for _ in range(3):
         run.crossing(edge, body, probe_objects(2), lead=40)
         last = edge
         edge += 100
 
-    # a bx_rst_n pulse of one clk period with no bx_clk edge inside, then
-    # an accept about 180 ns after it and a first word that the core drops
+    # no bx_clk edge inside the pulse, then an accept about 180 ns after it
+    # and a first word that the core drops
     low = quiet_pulse_edge(last + LATENCY + PAIRS + 20)
     high = low + 1
     run.reset(BX_RST_N, low, high)
@@ -1356,6 +1271,88 @@ def reset_bx_short():
     # numbers in step after the quiet stretch
     edge = quiet_after(dropped) + 60
     run.crossing(edge, body, probe_objects(2), lead=40)
+    finish(run, edge + LATENCY + PAIRS)
+    return edge
+
+
+def bx_pulse_after_loss(run, edge):
+    """A one-edge bx_rst_n pulse after an accept lost to the full queue."""
+
+    # nine accepts in consecutive bx_clk cycles, the ninth lost, then nine
+    # first words two edges apart
+    for listed in bx_drive_edges(edge, 9):
+        run.accept(listed)
+    first = listed + 14
+    for k in range(9):
+        run.word(first + 2 * k, first=1, last=1)
+    run.read_all(first + 40, (STATUS, ERR_OVERFLOW, ERR_SPACING,
+                              ERR_NO_ACCEPT, CROSSINGS))
+
+    # the pulse leaves the count as it was
+    low = first + LATENCY + PAIRS + 20
+    run.reset(BX_RST_N, low, low + 1)
+    run.read_all(low + 60, (STATUS, ERR_OVERFLOW))
+
+    # numbers in step after the quiet stretch
+    edge = quiet_after(low + 1) + 60
+    run.crossing(edge, [(0, 0)], probe_objects(2), lead=40)
+    return edge
+
+
+@case
+def reset_bx():
+    run = Run("reset_bx", 21)
+    t = reset_preamble(run, codes=(0, 1, 2))
+    edge = t + 30
+    body = frame(16, [(k, k % 4, bin_z(70 + k % 2), 75, 30)
+                      for k in range(16)])
+
+    # an accept queued when bx_rst_n falls, and one in the first bx cycle
+    # after it rises
+    for _ in range(3):
+        run.crossing(edge, body, probe_objects(2), lead=40)
+        edge += 100
+    low = edge - 20
+    high = low + 6
+    run.reset(BX_RST_N, low, high)
+    run.words(edge, body)
+    run.accept(high)
+    edge += 100
+    for _ in range(2):
+        run.crossing(edge, body, probe_objects(2), lead=40)
+        last = edge
+        edge += 100
+    run.read_all(last + 20, (STATUS, ERR_NO_ACCEPT, CROSSINGS, ERR_OBJECT))
+
+    # numbers in step after the quiet stretch
+    edge = quiet_after(last) + 60
+    for _ in range(3):
+        run.crossing(edge, body, probe_objects(2), lead=40)
+        edge += 100
+
+    # accepts lead by 150 edges when bx_rst_n falls again
+    edge += 100
+    for _ in range(3):
+        run.crossing(edge, body, probe_objects(2), lead=150)
+        edge += 100
+    low = edge - 100 + 70
+    high = low + 6
+    run.reset(BX_RST_N, low, high)
+    for _ in range(3):
+        run.crossing(edge, body, probe_objects(2), lead=150)
+        last = edge
+        edge += 100
+    edge = last + 192 + 40 + 150
+    for _ in range(3):
+        run.crossing(edge, body, probe_objects(2), lead=150)
+        last = edge
+        edge += 100
+    finish(run, edge + LATENCY + PAIRS)
+
+    # short pulses and a fall just after a first word
+    edge = bx_pulse_without_clock(run, quiet_after(last) + 100)
+    edge = bx_fall_after_first_word(run, quiet_after(edge) + 100)
+    edge = bx_pulse_after_loss(run, quiet_after(edge) + 60)
     finish(run, edge + LATENCY + PAIRS)
     return run
 

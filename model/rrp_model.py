@@ -95,8 +95,9 @@ class Corner:
     BUSY is seen at edges 2 to 152 of a crossing. The two corners put those
     edges two edges early and late, so that no case rests on them exactly.
     A first word is handled 193 edges after the last discarded event at both.
-    A first word at the first or second edge after bx_rst_n falls may be
-    handled or dropped, and from the third edge on it is dropped at both.
+    A first word at the first edge after bx_rst_n falls is handled at both,
+    one at the second edge is dropped at the fast corner only, and from the
+    third edge on it is dropped at both.
     READY reads 0 from the fifth edge after the fall at the slow corner,
     after the first words are dropped.
     """
@@ -117,7 +118,7 @@ class Corner:
 
 
 FAST = Corner("fast", accept_sample=2, accept_arrive=1, pop_seen=2,
-              overflow_seen=3, counter_seen=2, reset_seen=1, bx_reset_seen=1,
+              overflow_seen=3, counter_seen=2, reset_seen=1, bx_reset_seen=2,
               bx_ready_seen=1, bx_release_seen=2, capture_release=2,
               quiet_edges=QUIET_EDGES + 1, busy_first=0,
               busy_last=BUSY_LAST + 3)

@@ -166,6 +166,22 @@ class BunchCrossingReset(unittest.TestCase):
             self.assertEqual(model.counter(CROSSINGS, 799), 1)
             self.assertEqual(model.counter(ERR_NO_ACCEPT, 799), 0)
 
+    def test_first_word_at_first_edge_after_the_fall(self):
+        for model in self.run_first_word(0):
+            self.assertEqual([crossing.number for crossing in model.crossings],
+                             [0x2B7])
+            self.assertEqual(len(model.requests), 32)
+            self.assertEqual(model.counter(CROSSINGS, 799), 1)
+            self.assertEqual(model.counter(ERR_NO_ACCEPT, 799), 0)
+
+    def test_first_word_at_second_edge_after_the_fall(self):
+        fast, slow = self.run_first_word(1)
+        self.assertEqual(fast.crossings, [])
+        self.assertEqual(fast.counter(CROSSINGS, 799), 0)
+        self.assertEqual([crossing.number for crossing in slow.crossings],
+                         [0x2B7])
+        self.assertEqual(slow.counter(CROSSINGS, 799), 1)
+
     def test_first_word_at_third_edge_after_the_fall(self):
         for model in self.run_first_word(2):
             self.assertEqual(model.crossings, [])
@@ -175,8 +191,8 @@ class BunchCrossingReset(unittest.TestCase):
 
     def test_ready_reads_0_from_fifth_edge_after_the_fall(self):
         fast, slow = self.run_first_word(-1)
-        self.assertEqual(fast.status[600] & 1, 1)
-        self.assertEqual(fast.status[601] & 1, 0)
+        self.assertEqual(fast.status[601] & 1, 1)
+        self.assertEqual(fast.status[602] & 1, 0)
         self.assertEqual(slow.status[603] & 1, 1)
         self.assertEqual(slow.status[604] & 1, 0)
 
