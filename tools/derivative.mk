@@ -65,19 +65,3 @@ $(E_DIR)/rrp_congestion.png: $(E_DIR)/8_clock_tree.odb $(call stamp,flow/congest
 
 .PHONY: pnr-e-congestion
 pnr-e-congestion: $(E_DIR)/rrp_congestion.png
-
-# ------------------------------------------------------------------------------
-# Stepping F's clock reports and hand-off
-# ------------------------------------------------------------------------------
-
-# Stepping F's ECO session writes its netlist and DEF beside the database.
-# Its clock reports and views take derivative E's settings, so the reset
-# arcs are timed on both edges as for E.
-$(ECO_F_DIR)/final.v $(ECO_F_DIR)/final.def: $(ECO_F_DIR)/final.odb
-
-$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \
-    $(eval $(call clock_report,$(ECO_F_DIR),final,$(corner),$(mode),$(E_ENV)))))
-$(eval $(call handoff_rule,f,$(ECO_F_DIR),$(E_PERIOD),$(E_ENV),$(E_SETTINGS)))
-
-.PHONY: eco-f-clocks
-eco-f-clocks: $(call CLOCK_REPORTS,final,$(ECO_F_DIR))

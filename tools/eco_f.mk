@@ -25,9 +25,9 @@ eco-f-syn: $(ECO_F_SYN_DIR)/rrp.synth.v
 # Proofs
 # ------------------------------------------------------------------------------
 
-# A stepping F netlist against the patched RTL: the ECO database's netlist
+# A stepping F netlist against the patched RTL: the routed netlist
 # by default, or another one given as ECO_F_NETLIST.
-ECO_F_NETLIST ?= $(ECO_F_DIR)/final.v
+ECO_F_NETLIST ?= $(FINAL_F).v
 
 .PHONY: equiv-f
 equiv-f: $(ECO_F_SYN_DIR)/rrp.synth.v $(ECO_F_NETLIST)

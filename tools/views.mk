@@ -34,7 +34,7 @@ endef
 # Check, stepping, layout folder and period. Stepping B's views are checked
 # at both of its clocks.
 VIEW_CHECKS = a:a:$(PNR_DIR):13.2 b:b:$(ECO_DIR):12.7 b_12p0:b:$(ECO_DIR):12.0 d:d:$(D_DIR):12.7 \
-              e:e:$(E_DIR):$(E_PERIOD) f:f:$(ECO_F_DIR):$(E_PERIOD) g:g:$(G_DIR):$(E_PERIOD)
+              e:e:$(E_DIR):$(E_PERIOD) f:f:$(F_DIR):$(E_PERIOD) g:g:$(G_DIR):$(E_PERIOD)
 view_field  = $(word $(1),$(subst :, ,$(2)))
 $(foreach check,$(VIEW_CHECKS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check_rule,$(call \
     view_field,1,$(check)),$(call view_field,2,$(check)),$(call view_field,3,$(check)),$(call \
