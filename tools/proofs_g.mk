@@ -26,7 +26,7 @@ negative-proof-g: $(NEGATIVE_G_NETLIST) $(ECO_F_SRC)/patched.ok
 # buffer (a point outside the clock pins), and on the netlist of the proof
 # above with one clock pin taken out of the allowed set.
 NEGATIVE_G_CASES = $(STEP_G_DIR)/negative_cases
-CSB_FAULT        = sky130_fd_sc_hd__inv_1 _21729_ (
+CSB_FAULT        = sky130_fd_sc_hd__inv_1 _21837_ (
 NARROW_PIN       = g_lane[3].u_fill.u_sram.u_macro.clk1
 
 negative-proof-cases-g: $(G_NETLIST) $(NEGATIVE_G_NETLIST) $(ECO_F_SRC)/patched.ok $(STEP_G_SRC)/patched.ok
