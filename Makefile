@@ -32,9 +32,11 @@ ECO_D_SRC     := $(ECO_D_DIR)/src
 ECO_D_PATCHES := $(sort $(wildcard eco/d/*.patch))
 ECO_D_RTL     := $(addprefix $(ECO_D_SRC)/,$(RTL_FILES))
 
-# Stepping D's layout
+# The layouts of steppings D and F
 D_DIR         := build/pnr_d
 FINAL_D       := $(D_DIR)/final
+F_DIR         := build/pnr_f
+FINAL_F       := $(F_DIR)/final
 
 # Stepping F's sources: stepping D's copy with the patches of eco/f on top
 ECO_F_DIR     := build/eco_f
@@ -64,7 +66,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/derivative.mk
 include tools/stepping_d.mk
-include tools/eco_f_layout.mk
+include tools/stepping_f.mk
 include tools/eco.mk
 include tools/eco_f.mk
 include tools/stepping_g.mk
@@ -353,7 +355,7 @@ endef
 POWER_F_INCLUDES := signoff/rrp_f.limits.toml signoff/rrp_common.toml designs/rrp_f.json
 POWER_G_INCLUDES := signoff/rrp_g.limits.toml signoff/rrp_common.toml designs/rrp_g.json
 
-$(eval $(call power_run,power_f_sustained,signoff/rrp_f_sustained.toml,$(ECO_F_DIR)/final.gds,signoff/rrp_f.toml $(POWER_F_INCLUDES)))
+$(eval $(call power_run,power_f_sustained,signoff/rrp_f_sustained.toml,$(FINAL_F).gds,signoff/rrp_f.toml $(POWER_F_INCLUDES)))
 $(eval $(call power_run,power_g_sustained,signoff/rrp_g_sustained.toml,$(FINAL_G).gds,signoff/rrp_g.toml $(POWER_G_INCLUDES)))
 
 POWER_F_RUNS = --run "F whole" $(SIGNOFF_DIR)/rrp_f signoff/rrp_f.toml \
@@ -475,7 +477,7 @@ duty-activity-case: power-duty-g
 # size), and G's table with its clock group figure raised by 0.01 mW.
 CLOCK_POWER_DIR   = $(POWER_DUTY_DIR)/clock
 CLOCK_POWER_CASES = $(CLOCK_POWER_DIR)/cases
-CLOCK_POWER_F     = --design F $(ECO_F_DIR)/final.v $(SIGNOFF_DIR)/rrp_f
+CLOCK_POWER_F     = --design F $(FINAL_F).v $(SIGNOFF_DIR)/rrp_f
 CLOCK_POWER_G     = --design G $(FINAL_G).v $(SIGNOFF_DIR)/rrp_g
 
 .PHONY: clock-power-g clock-power-case
@@ -535,7 +537,7 @@ FINAL_B := $(ECO_DIR)/final
 # too, so each configuration's verdict is read from its log.
 SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f rrp_g
 SIGNOFF_BUILDS  = pnr-gds pnr-route eco eco-route pnr-d-gds pnr-d-route eco-d-cases pnr-e-gds pnr-e-route \
-                  eco-f eco-f-cases eco-f-syn step-g-syn pnr-g-gds pnr-g-route handoff
+                  pnr-f-gds pnr-f-route eco-f-cases eco-f-syn step-g-syn pnr-g-gds pnr-g-route handoff
 SIGNOFF_RUNS    = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g
 SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final reset-reach-final floorplan-final \
                   equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b reset-reach-final-b floorplan-final-b \
@@ -543,9 +545,8 @@ SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final
                   scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d reset-reach-final-d floorplan-final-d \
                   equiv-e equiv-e-spare-cases scan-shift-final-e reset-sim-netlist-final-e sram-inputs-final-e reset-reach-final-e floorplan-final-e \
                   floorplan-e-cases \
-                  equiv-f negative-proofs-f negative-proof-cases-f bench-f-case eco-f-timing masks-f masks-case \
-                  scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f reset-reach-final-f floorplan-final-f floorplan-f-case \
-                  skew-trace-f skew-trace-f-case \
+                  equiv-f negative-proofs-f negative-proof-cases-f bench-f-case \
+                  scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f reset-reach-final-f floorplan-final-f \
                   bench-g equiv-g equiv-g-gate-case negative-proof-g negative-proof-cases-g \
                   scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g reset-reach-final-g floorplan-final-g floorplan-g-case \
                   power-duty-g power-duty-case duty-activity duty-activity-case clock-power-g clock-power-case \
@@ -588,10 +589,12 @@ SIGNOFF_RUN      = $(SLOTS) --one-of build/slots/signoff $(SIGNOFF_AT_ONCE) $(SI
 
 # Checks that run the simulator or the proofs through a make of their own
 # need every input made first, so that two such makes never make one file.
-negative-proofs-f: $(FINAL_E).odb $(ECO_F_DIR)/final.odb $(ECO_F_SRC)/patched.ok $(ECO_D_SRC)/patched.ok
+negative-proofs-f: $(FINAL_E).odb $(FINAL_F).odb $(ECO_F_SRC)/patched.ok $(ECO_D_SRC)/patched.ok
 
 # The netlists that the layout stages write beside their databases
+$(FINAL_D).v: $(FINAL_D).odb
 $(FINAL_E).v: $(FINAL_E).odb
+$(FINAL_F).v: $(FINAL_F).odb
 $(FINAL_G).v: $(FINAL_G).odb
 equiv-final equiv-eco: $(SYN_DIR)/rrp.synth.v
 
@@ -636,7 +639,7 @@ signoff-run-e: $(FINAL_E).gds $(ECO_D_DIR)/cases/objects.txt $(ECO_D_SYN_DIR)/rr
 	@mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_e.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_e 2>&1 | tee $(SIGNOFF_DIR)/rrp_e.log
 
-signoff-run-f: $(ECO_F_DIR)/final.gds $(ECO_F_DIR)/cases/objects.txt $(ECO_F_SYN_DIR)/rrp.synth.v
+signoff-run-f: $(FINAL_F).gds $(ECO_F_DIR)/cases/objects.txt $(ECO_F_SYN_DIR)/rrp.synth.v
 	@mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; $(SIGNOFF_RUN) signoff/rrp_f.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rrp_f 2>&1 | tee $(SIGNOFF_DIR)/rrp_f.log
 
@@ -777,13 +780,12 @@ ir-worst-nodes:
 	python3 scripts/ir_worst_nodes.py --ir-dir $(SIGNOFF_DIR)/rrp_b/ir --die-width 2610.50
 	python3 scripts/ir_worst_nodes.py --ir-dir $(SIGNOFF_DIR)/rrp_e/ir --die-width 2291.72
 
-# Stepping F keeps derivative E's cells and chains, so its checks read E's
-# chain order and targets. The spares that the ECO used may take new nets.
+# Stepping F is a new layout with derivative E's settings, so its checks read
+# E's targets, with chains of its own and no spare in use.
 .PHONY: scan-shift-final-f reset-sim-netlist-final-f sram-inputs-final-f reset-reach-final-f floorplan-final-f
-FINAL_F := $(ECO_F_DIR)/final
 
 scan-shift-final-f: $(FINAL_F).odb
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_F).v SCAN_CHAINS=$(E_DIR)/scan_chains.txt SIM_DIR=build/scan_f
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_F).v SCAN_CHAINS=$(F_DIR)/scan_chains.txt SIM_DIR=build/scan_f
 
 reset-sim-netlist-final-f: $(FINAL_F).odb
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_F).v SIM_DIR=build/scan_f
@@ -795,93 +797,9 @@ reset-reach-final-f: $(FINAL_F).odb
 	PLACED_DEF=$(FINAL_F).def $(RESET_REACH)
 
 floorplan-final-f: $(FINAL_F).odb
-	awk '/^Patch gates/ {table = 1; next} table && NF == 0 {table = 0} table && $$3 ~ /^spare_/ {print $$3}' \
-	    $(ECO_F_DIR)/reports/plan.rpt > $(ECO_F_DIR)/spares_used.txt
-	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(ECO_F_DIR)/spares_used.txt \
+	: > $(F_DIR)/spares_used.txt
+	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(F_DIR)/spares_used.txt \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
-
-# With the first used spare left out of the ECO's list, the check must fail
-# at spare_kept on that spare's new nets.
-.PHONY: floorplan-f-case
-floorplan-f-case: floorplan-final-f
-	@mkdir -p $(ECO_F_DIR)/floorplan_case
-	sed 1d $(ECO_F_DIR)/spares_used.txt > $(ECO_F_DIR)/floorplan_case/spares_used.txt
-	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(ECO_F_DIR)/floorplan_case/spares_used.txt \
-	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(ECO_F_DIR)/floorplan_case/check.log 2>&1; \
-	    status=$$?; grep -E "^FAIL|floorplan check:" $(ECO_F_DIR)/floorplan_case/check.log; \
-	    test $$status -ne 0 && grep -q "^FAIL spare_kept .*$$(head -1 $(ECO_F_DIR)/spares_used.txt)/" $(ECO_F_DIR)/floorplan_case/check.log \
-	    && test $$(grep -c "^FAIL" $(ECO_F_DIR)/floorplan_case/check.log) -eq 1
-	@echo "the floorplan check fails on a used spare that the ECO's list leaves out"
-
-# Stepping G is a new layout with chains of its own. Its floorplan check
-# takes derivative E's targets with the places of the SRAM port gates, and
-# holds the outline, macros, pins and spare grid to derivative E's final
-# layout, for which it must drop in.
-.PHONY: pnr-g-check scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g reset-reach-final-g \
-        floorplan-final-g floorplan-g-case
-G_CHECK_ENV = FLOW_SETTINGS=$(G_SETTINGS) FLOORPLAN_TARGETS=scripts/floorplan_targets_g.tcl \
-              LIMITS_FILE=signoff/rrp_g.limits.toml RESULTS_DIR=$(G_DIR) DROPIN_DEF=$(FINAL_E).def
-
-pnr-g-check: $(PLACED_G).odb $(FINAL_E).odb
-	$(G_CHECK_ENV) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
-
-scan-shift-final-g: $(FINAL_G).odb
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_G).v SCAN_CHAINS=$(G_DIR)/scan_chains.txt SIM_DIR=build/scan_g
-
-reset-sim-netlist-final-g: $(FINAL_G).odb
-	$(MAKE) reset-sim-netlist RESET_NETLIST=$(FINAL_G).v SIM_DIR=build/scan_g
-
-reset-sim-g-case: $(FINAL_G).odb
-	$(MAKE) reset-clock-case RESET_NETLIST=$(FINAL_G).v SIM_DIR=build/scan_g
-
-sram-inputs-final-g: $(FINAL_G).odb
-	PLACED_DEF=$(FINAL_G).def $(OPENROAD) -exit -no_splash scripts/check_sram_inputs.tcl
-
-reset-reach-final-g: $(FINAL_G).odb
-	PLACED_DEF=$(FINAL_G).def $(RESET_REACH)
-
-floorplan-final-g: $(FINAL_G).odb $(FINAL_E).odb
-	$(G_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_G).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
-
-# Copies of the routed layout must fail at the item that each breaks: one
-# SRAM port gate moved by 100 um or no longer fixed, a spare cluster moved,
-# and a pin moved along its edge.
-floorplan-g-case: $(FINAL_G).odb $(FINAL_E).odb
-	$(G_CHECK_ENV) OPENROAD="$(OPENROAD)" LAYOUT_DEF=$(FINAL_G).def CASES_DIR=$(G_DIR)/floorplan_cases \
-	    bash tests/run_floorplan_cases_g.sh
-
-# ------------------------------------------------------------------------------
-# Masks of stepping F
-# ------------------------------------------------------------------------------
-
-# Stepping F may redraw derivative E's masks from mcon to via3 and no other.
-# The comparison runs KLayout's XOR on every layer and datatype.
-MASK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-MASK_COMPARE  = $(SLOTS) $(PNR_THREADS) $(MASK_PYTHON) scripts/compare_masks.py --threads $(PNR_THREADS)
-MASK_CASES   := build/masks_case
-
-.PHONY: masks-f masks-case
-masks-f: $(FINAL_E).gds $(ECO_F_DIR)/final.gds
-	@mkdir -p $(ECO_F_DIR)/reports
-	set -o pipefail; $(MASK_COMPARE) $(FINAL_E).gds $(ECO_F_DIR)/final.gds | tee $(ECO_F_DIR)/reports/masks.rpt
-
-# On windows of derivative E's GDS, the comparison must pass on two equal
-# copies and on new mcon and met2 shapes, and fail on new poly, li1 and met4
-# shapes, naming those three layers.
-masks-case: $(FINAL_E).gds
-	$(MASK_PYTHON) tests/make_mask_cases.py $(FINAL_E).gds $(MASK_CASES)
-	$(MASK_COMPARE) $(MASK_CASES)/before.gds $(MASK_CASES)/equal.gds > $(MASK_CASES)/equal.log 2>&1; \
-	    status=$$?; cat $(MASK_CASES)/equal.log; test $$status -eq 0 && grep -q " 0 differ (none)" $(MASK_CASES)/equal.log
-	$(MASK_COMPARE) $(MASK_CASES)/before.gds $(MASK_CASES)/metal.gds > $(MASK_CASES)/metal.log 2>&1; \
-	    status=$$?; cat $(MASK_CASES)/metal.log; test $$status -eq 0 && grep -q " 2 differ (mcon.drawing, met2.drawing)" $(MASK_CASES)/metal.log
-	$(MASK_COMPARE) $(MASK_CASES)/before.gds $(MASK_CASES)/base.gds > $(MASK_CASES)/base.log 2>&1; \
-	    status=$$?; cat $(MASK_CASES)/base.log; test $$status -ne 0 \
-	    && grep -q "FAIL, 3 layers outside the metal masks differ: poly.drawing, li1.drawing, met4.drawing" $(MASK_CASES)/base.log
-	@echo "the mask comparison passes on equal layouts and on metal changes, and fails on base and held layers"
-
-# ------------------------------------------------------------------------------
-# Clock skew of stepping F against derivative E
-# ------------------------------------------------------------------------------
 
 # Each layout's slow-corner SPEF and skew come from the clocks check of its
 # sign-off run.
@@ -1027,10 +945,10 @@ HANDOFF_CORNERS := slow fast typical
 handoff_views = $(HANDOFF_DIR)/$(1)/rrp.lef $(HANDOFF_DIR)/$(1)/rrp_func.sdc $(HANDOFF_DIR)/$(1)/rrp_shift.sdc \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/rrp_$(corner).lib)
 
-handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(ECO_F_DIR)/final.gds $(FINAL_G).gds \
+handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(FINAL_F).gds $(FINAL_G).gds \
          $(foreach stepping,a b d e f g,$(call handoff_views,$(stepping))) \
          $(HANDOFF_DIR)/b/12p0/rrp_func.sdc $(HANDOFF_DIR)/b/12p0/rrp_shift.sdc
-	@for pair in a:$(FINAL) b:$(FINAL_B) d:$(FINAL_D) e:$(FINAL_E) f:$(ECO_F_DIR)/final g:$(FINAL_G); do \
+	@for pair in a:$(FINAL) b:$(FINAL_B) d:$(FINAL_D) e:$(FINAL_E) f:$(FINAL_F) g:$(FINAL_G); do \
 	    folder=$(HANDOFF_DIR)/$${pair%%:*}; layout=$${pair#*:}; \
 	    cp $$layout.odb $$folder/rrp.odb; \
 	    cp $$layout.gds $$folder/rrp.gds; \
@@ -1094,7 +1012,7 @@ ifneq ($(filter signoff-steps,$(MAKECMDGOALS)),)
 $(filter-out signoff-run,$(SIGNOFF_RUNS)) $(SIGNOFF_CHECKS): | $(SIGNOFF_BUILDS)
 $(RELEASE_BASE_DIR)/built.ok $(POWER_DUTY_DIR)/f/workload.vcd $(POWER_DUTY_DIR)/g/workload.vcd \
     $(SIGNOFF_DIR)/power_f_sustained/report.json $(SIGNOFF_DIR)/power_g_sustained/report.json \
-    $(ECO_F_DIR)/reports/timing.rpt: | $(SIGNOFF_BUILDS)
+    : | $(SIGNOFF_BUILDS)
 equiv-eco: | equiv-final
 equiv-e: | equiv-d
 equiv-g-gate-case: | equiv-g

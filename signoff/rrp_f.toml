@@ -5,11 +5,11 @@
 include = ["signoff/rrp_f.limits.toml", "signoff/rrp_common.toml"]
 design  = "designs/rrp_f.json"
 
-# Stepping F is a metal-only ECO on derivative E's routed database. Its RTL,
-# model, testbench and cases are the patched copies that make writes under
-# build/eco_f, and its reference netlist is the synthesis of that RTL.
+# Stepping F is a new layout of its patched RTL with derivative E's settings.
+# Its RTL, model, testbench and cases are the patched copies that make writes
+# under build/eco_f, and its reference netlist is the synthesis of that RTL.
 [vars]
-layout = "build/eco_f/final"
+layout = "build/pnr_f/final"
 
 [files]
 synth = "build/eco_f/syn/rrp.synth.v"
@@ -20,15 +20,12 @@ gds   = "$layout.gds"
 # Frozen design
 # ------------------------------------------------------------------------------
 
-# The patch is made of spare cells that derivative E already holds, so every
-# cell keeps its master and place, and only met1 to met3 and their vias may
-# change. Met4, via4 and met5 carry the power grid and are held. Logic is not
-# held, because the function changes.
+# The floorplan scripts and settings are derivative E's, so the ports, pins
+# and outline stay. Cells, clock tree and logic are new.
 [frozen]
 start  = "build/pnr_e/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["met4", "via4", "met5"]
-reason = "stepping F is a metal-only ECO on derivative E's routed database; logic changes by design"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "stepping F is a new layout of the patched RTL in derivative E's floorplan; the abstract stays"
 
 # ------------------------------------------------------------------------------
 # Modes
