@@ -104,12 +104,14 @@ set crowded [crowded_gcells $REPORTS_DIR/9_congestion_repair.rpt]
 # Repair buffers can take the last track of a gcell edge beside a macro. A
 # few edges one track over go to the detailed router, which must end without
 # a violation. Keep-outs at this point only moved the overflow elsewhere.
-set report_file [open $REPORTS_DIR/9_congestion_repair.rpt]
-set report_text [read $report_file]
-close $report_file
 set excess 0
-foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $report_text] {
-    set excess [expr {max($excess, $usage - $capacity)}]
+if {[llength $crowded] > 0} {
+    set report_file [open $REPORTS_DIR/9_congestion_repair.rpt]
+    set report_text [read $report_file]
+    close $report_file
+    foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $report_text] {
+        set excess [expr {max($excess, $usage - $capacity)}]
+    }
 }
 if {[llength $crowded] > $GRT_REPAIR_OVERFLOW_EDGES || $excess > 1} {
     error "global routing overflows on [llength $crowded] gcell edges, up to $excess tracks, after timing repair"
