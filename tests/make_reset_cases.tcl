@@ -53,6 +53,6 @@ proc write_case {name file old new expect} {
 # bvalid: the write response valid keeps no reset value, so it stays unknown
 # until the first write response
 write_case bvalid rtl/rrp_regs.v \
-    "        if (!axi_reset_n) begin\n            s_axi_bvalid <= 1'b0;\n" \
+    "        if (!axi_reset_n) begin\n            write_response_valid <= 1'b0;\n" \
     "        if (!axi_reset_n) begin\n" \
     {unknown s_axi_bvalid}

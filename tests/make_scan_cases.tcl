@@ -55,6 +55,10 @@ proc scd_net {text name} {
 proc reconnect {text pairs} {
     set edits {}
     foreach {name net} $pairs {
+        # an escaped name ends at a space
+        if {[string index $net 0] eq "\\"} {
+            append net " "
+        }
         lappend edits [list {*}[scd_range $text $name] $net]
     }
     foreach edit [lsort -integer -decreasing -index 0 $edits] {
@@ -142,9 +146,9 @@ write_case clock_mux [tie_pin $netlist $clock_mux S 1'b0] $flops_fail_any
 
 # reset_bypass: the register interface reset comes from its synchronizer in
 # scan mode, which shifting through the synchronizer flops asserts. The mux
-# select is tied to whichever value picks stage2.
-set bypass_a0 {sky130_fd_sc_hd__mux2_[0-9]+ \S+ +\(\.A0\(\\u_axi_reset_sync\.stage2 \)}
-set bypass_a1 {sky130_fd_sc_hd__mux2_[0-9]+ \S+ +\(\.A0\([^)]*\),\s*\.A1\(\\u_axi_reset_sync\.stage2 \)}
+# select is tied to whichever value picks the clocked stage.
+set bypass_a0 {sky130_fd_sc_hd__mux2_[0-9]+ \S+ +\(\.A0\(\\u_axi_reset_sync\.clocked_stage2 \)}
+set bypass_a1 {sky130_fd_sc_hd__mux2_[0-9]+ \S+ +\(\.A0\([^)]*\),\s*\.A1\(\\u_axi_reset_sync\.clocked_stage2 \)}
 if {[regexp $bypass_a0 $netlist]} {
     write_case reset_bypass [tie_pin $netlist $bypass_a0 S 1'b0] $flops_fail_any
 } else {
