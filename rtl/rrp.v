@@ -80,13 +80,14 @@ module rrp #(
     reg  axi_phase;
 
     // Every register of a domain takes the clocked reset, asserted and
-    // released on an edge of its clock. The output asserted at once only
-    // clears outputs and the accept queue's reset synchronizers.
+    // released on an edge of its clock. The outputs asserted at once only
+    // clear port outputs and the accept queue's reset synchronizer.
     rrp_reset_sync u_core_reset_sync (
         .clk             (clk),
         .reset_n         (rst_n),
         .scan_mode       (scan_mode),
-        .sync_reset_n    (core_pin_reset_n),
+        .port_reset_n    (core_pin_reset_n),
+        .sync_reset_n    (),
         .clocked_reset_n (core_clocked_reset_n)
     );
 
@@ -101,6 +102,7 @@ module rrp #(
         .clk             (clk),
         .reset_n         (rst_n | s_axi_aresetn),
         .scan_mode       (scan_mode),
+        .port_reset_n    (),
         .sync_reset_n    (),
         .clocked_reset_n (phase_reset_n)
     );
@@ -125,7 +127,8 @@ module rrp #(
         .clk             (clk_axi),
         .reset_n         (s_axi_aresetn),
         .scan_mode       (scan_mode),
-        .sync_reset_n    (axi_pin_reset_n),
+        .port_reset_n    (axi_pin_reset_n),
+        .sync_reset_n    (),
         .clocked_reset_n (axi_clocked_reset_n)
     );
 
@@ -142,6 +145,7 @@ module rrp #(
         .clk             (bx_clk_muxed),
         .reset_n         (bx_rst_n),
         .scan_mode       (scan_mode),
+        .port_reset_n    (),
         .sync_reset_n    (bx_pin_reset_n),
         .clocked_reset_n (bx_clocked_reset_n)
     );

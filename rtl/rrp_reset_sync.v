@@ -6,6 +6,7 @@ module rrp_reset_sync (
     input  wire clk,
     input  wire reset_n,
     input  wire scan_mode,
+    output wire port_reset_n,
     output wire sync_reset_n,
     output wire clocked_reset_n
 );
@@ -35,6 +36,10 @@ module rrp_reset_sync (
         clocked_stage1 <= stage2;
         clocked_stage2 <= clocked_stage1;
     end
+
+    // Port outputs are cleared from stage2 in every mode. Through the scan
+    // bypass the pin would reach them with no register between.
+    assign port_reset_n = stage2;
 
     // In scan mode the pin drives the reset directly, so shifting through
     // the synchronizer stages never clears the design.

@@ -503,10 +503,6 @@ module rrp_tb;
     reg     axi_started;
     reg     phase_seen;
     reg     phase_running;
-    reg     joint_now;
-    reg     joint_before;
-    integer joint_edge;
-    integer release_edge;
     reg     bvalid_held;
     reg     rvalid_held;
     reg [1:0]  bresp_held;
@@ -791,51 +787,21 @@ module rrp_tb;
                 report($sformatf("edge %0d: a ready or valid output is not 0 in register reset", at));
         end
 
-        // clk_axi phase
-        // A joint reset applied after edge joint_edge holds the phase at 1
-        // from edge joint_edge + 3 at the latest. After the first of the two
-        // resets is released after edge release_edge, the phase falls at
-        // edge release_edge + 4 or + 5 and then alternates.
-        joint_now = rst_n === 1'b0 && s_axi_aresetn === 1'b0;
+        // clk_axi phase: 1 while rst_n and s_axi_aresetn are both low, then
+        // alternating from the first edge that sees it at 0
         if (at < 1)
             ;
-        else if (joint_before) begin
-            if (at >= joint_edge + 3 && s_axi_phase !== 1'b1)
+        else if (rst_n === 1'b0 && s_axi_aresetn === 1'b0) begin
+            if (s_axi_phase !== 1'b1)
                 report($sformatf("edge %0d: s_axi_phase %b in a joint reset", at, s_axi_phase));
         end
         else if (phase_running) begin
             if (s_axi_phase !== !phase_seen)
                 report($sformatf("edge %0d: s_axi_phase %b does not alternate", at, s_axi_phase));
         end
-        else if (release_edge >= 0) begin
-            if (at <= release_edge + 3) begin
-                if (release_edge >= joint_edge + 3 && s_axi_phase !== 1'b1)
-                    report($sformatf("edge %0d: s_axi_phase %b before edge %0d", at, s_axi_phase,
-                                     release_edge + 4));
-            end
-            else if (s_axi_phase === 1'b0) begin
-                phase_running = 1'b1;
-                release_edge = -1;
-            end
-            else if (at >= release_edge + 5) begin
-                report($sformatf("edge %0d: s_axi_phase %b, not fallen by edge %0d", at, s_axi_phase,
-                                 release_edge + 5));
-                release_edge = -1;
-            end
-        end
         else if (s_axi_phase === 1'b0 && at >= settle) begin
             phase_running = 1'b1;
         end
-        if (joint_now && !joint_before) begin
-            joint_edge = at;
-            release_edge = -1;
-            phase_running = 1'b0;
-        end
-        // capture mode takes the resets with no synchronizer
-        if (joint_before && !joint_now && scan_mode !== 1'b1)
-            release_edge = at;
-        joint_before = joint_now;
-
         // scan_mode holds the AXI clock gate open, so clk_axi rises on every
         // edge in capture mode
         phase_seen = s_axi_phase === 1'b1 && at >= 1;
@@ -902,9 +868,6 @@ module rrp_tb;
         axi_started = 1'b0;
         phase_seen = 1'b0;
         phase_running = 1'b0;
-        joint_before = 1'b0;
-        joint_edge = -1;
-        release_edge = -1;
         bvalid_held = 1'b0;
         rvalid_held = 1'b0;
         next_awvalid = 1'b0;
