@@ -81,9 +81,11 @@ second output, through its asynchronous reset pin or as a synchronous
 reset, so no reset changes the data or enable input of a register that keeps
 running between two edges of its clock. The reset reach check
 (``scripts/check_reset_reach.tcl``) traces this on every layout. The first
-output only clears the port outputs that must fall at once (the request
-flags and the ``s_axi`` ready and valid outputs) and the accept queue's
-synchronizer of the bx reset on ``clk``.
+output only clears the accept queue's synchronizer of the bx reset on
+``clk``. The port outputs that must fall at once (the request flags and the
+``s_axi`` ready, valid and response outputs) take the same stage without the
+scan bypass, so that no path runs from a reset pin to an output without a
+register in shift mode.
 
 The accept queue carries each side's reset into the other side through a
 synchronizer that the reset clears at once, followed by a second
@@ -1654,21 +1656,28 @@ figures.
   22).
 - Derivative E and stepping D are not signed off at 12.0 ns (section 10.6,
   runs 16 and 14).
-- Stepping F's spare mapping judges its nets by estimated loads, and its
-  worst routed patch net, 0.391 ns against 0.5 ns, came out of several
-  mappings tried on the final layout (section 11.2, run 21). The hand-off
-  view check covers the slow and fast corners in functional mode only
-  (integration notes, section 7).
+- Stepping D is a new layout and not a functional ECO on stepping B, and
+  stepping F is a new layout and not a metal-only ECO on derivative E, so
+  neither meets its change bound (385 instances against stepping B for D,
+  no cell added, moved or resized and only mcon to met3 redrawn for F). The
+  ECO scripts name cells and nets of release 1.7's netlists and stay in
+  ``eco/d`` and ``eco/f``. They run at commit 3a0744c (sections 9.2 and
+  11.2, run 36).
+- Stepping G's global route leaves two gcell edges one track over after
+  timing repair, which the detailed router resolves (section 12.4, run 36).
+- No release has been made since release 1.7, and make signoff does not
+  compare the layouts with a release, since every layout changed with the
+  reset mend (section 13.2).
+- The hand-off view check covers the slow and fast corners in functional
+  mode only (integration notes, section 7).
 - The SRAMs have typical-only timing views, so every figure through them is
   an estimate (section 4). The sign-off run did not check DRC inside the
   SRAMs or of density, and its LVS check takes the SRAMs as black boxes.
 - Four drawn mutants survive, listed with their reasons in section 7 of the
   verification plan. The block is flat, so flat timing across a hierarchy
   does not apply to it.
-- The pins of stepping D's patch were found by random simulation, and their
-  completeness rests on the round's equivalence proof. Its two negative
-  proofs end undecided and are judged on their 46 differing points (section
-  9.4).
+- Stepping D's two negative proofs end undecided and are judged on their
+  differing points (section 9.3).
 
 13.4 Make targets
 -----------------
@@ -1691,12 +1700,11 @@ Target                      Result
 ==========================  ===================================================================
 ``make pnr-gds``            stepping A's clock tree, routing and ``build/pnr/final.gds``
 ``make eco``                stepping B's ECO rounds, ``build/eco/final.gds`` and its pictures
-``make eco-d``              stepping D's ECO round, ``build/eco_d/final.gds`` and its pictures
+``make pnr-d-gds``          stepping D from its synthesized copy to ``build/pnr_d/final.gds``
 ``make pnr-e-gds``          derivative E from stepping D's netlist to ``build/pnr_e/final.gds``
-``make eco-f-trial``        stepping F's patch mapped onto the spares of derivative E's
-                            placed database, with its slew and slack
-``make eco-f``              stepping F's metal-only ECO on derivative E's routed database
-``make masks-f``            the GDS layers that differ between derivative E and stepping F
+``make pnr-f-gds``          stepping F from its synthesized copy to ``build/pnr_f/final.gds``
+``make reset-reach-final``  the reset reach check on stepping A's layout (``-b``, ``-d``,
+                            ``-e``, ``-f`` and ``-g`` for the others)
 ``make equiv-f``            stepping F's routed netlist against its patched RTL
 ``make negative-proofs-f``  derivative E's netlist against stepping F's RTL, and stepping
                             F's against stepping D's
@@ -1705,7 +1713,6 @@ Target                      Result
                             at the 14 SRAM clock pins alone
 ``make power-duty-g``       SRAM port duty and power by group of steppings F and G, over the
                             whole workload run and the sustained crossings
-``make skew-trace-f``       clock arrivals of stepping F against derivative E's
 ``make clock-power-g``      clock power of steppings F and G by cell class and tree level
 ``make duty-activity``      the SRAM port duties of the RTL run against the routed netlists'
                             activity
@@ -1713,10 +1720,10 @@ Target                      Result
                             on the wrong enable, each of which must fail
 ``make -j15 signoff``       every stepping to GDS, the sign-off of ``rrp``, ``rrp_b``,
                             ``rrp_c``, ``rrp_d``, ``rrp_e``, ``rrp_f`` and ``rrp_g``, the
-                            negative proofs, the own checks, the analyses and the comparison
-                            with release 1.6, side by side (not in CI)
-``make release-compare``    the released steppings' layouts and views against release 1.6,
-                            built from its own commit
+                            negative proofs, the own checks and the analyses, side by side
+                            (not in CI)
+``make release-compare``    the steppings' layouts and views against release 1.6, built from
+                            its own commit, for a release that repeats it
 ``make handoff``            database, GDS, LEF, Liberty, netlist, SPEF and SDC of each
                             stepping in ``build/handoff/a``, ``b``, ``d``, ``e``, ``f`` and ``g``
 ``make views-check``        each stepping's timing views against flat block timing
@@ -1738,8 +1745,9 @@ Folder                Contents
 ``constraints/``      SDC by mode
 ``flow/``             floorplan, grid, scan, placement, routing and hand-off scripts,
                       settings of stepping A, derivative E and stepping G
-``eco/``              ECO stage, stepping B's edit scripts in ``eco/b``, and the edit
-                      scripts and source patches of steppings D and F in ``eco/d``, ``eco/f``
+``eco/``              ECO stage, stepping B's edit scripts in ``eco/b``, and the source
+                      patches of steppings D and F in ``eco/d``, ``eco/f`` beside their
+                      former ECO scripts, which run at commit 3a0744c
 ``patches/g/``        stepping G's RTL patches, applied after those of steppings D and F
 ``scripts/``          floorplan, scan, SRAM input, ECO round, view, duty, skew and job slot
                       scripts
