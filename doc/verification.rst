@@ -61,12 +61,10 @@ response rules                         no ``bvalid`` or ``rvalid`` without a tra
 order                                  a read presented with a write is handshaken after it
 register reset                         every ``s_axi`` ready and valid output is 0 from the
                                        fourth edge of a register reset to its end
-``clk_axi`` phase                      ``s_axi_phase`` is 1 from the third edge after
-                                       ``rst_n`` and ``s_axi_aresetn`` are both low until
-                                       they are released, holds 1 for three edges after
-                                       the first release, falls at the fourth or fifth and
-                                       then alternates on every edge (in capture mode it
-                                       alternates from the first edge that sees it at 0)
+``clk_axi`` phase                      ``s_axi_phase`` is 1 while ``rst_n`` and
+                                       ``s_axi_aresetn`` are both low, and alternates on
+                                       every edge from the first edge after the power-on
+                                       resets that sees it at 0
 time-outs                              a transfer answers within 100 edges of its deadline,
                                        and a watchdog ends a run 400 edges after its length
 =====================================  ===================================================
@@ -661,6 +659,13 @@ The following are not checked by these runs.
   whole window of the interface. The window opens 40 % of the period before
   the sampling edge, while the shift constraints time these inputs from
   50 % before it, so the last 10 % of the period (4 ns) is not timed.
+* The edges of ``s_axi_phase`` in a joint reset after power-on. The phase
+  check expects 1 while both resets are low, where the interface (section
+  6.2) gives 1 from the second or third edge. No case holds a joint reset
+  after power-on, and the testbench is locked by the sign-off command.
+* A reset that reaches a register's data or enable input between two edges,
+  which zero-delay simulation cannot show. The reset reach check
+  (``scripts/check_reset_reach.tcl``) covers it on every layout.
 * Independence of the capture run from the RTL. Section 8 of the interface,
   from which the run was written, was written after the RTL and from it.
 
