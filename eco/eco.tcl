@@ -425,6 +425,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 # an edge whose usage exceeds its capacity is an overflow, and the detailed
 # router takes the full ones.
 set overflow 0
+set excess 0
 set full_edges 0
 if {[file exists $congestion]} {
     set channel [open $congestion]
@@ -436,6 +437,7 @@ if {[file exists $congestion]} {
         incr counted
         if {$usage > $capacity} {
             incr overflow
+            set excess [expr {max($excess, $usage - $capacity)}]
         } else {
             incr full_edges
         }
@@ -444,8 +446,10 @@ if {[file exists $congestion]} {
         error "$congestion lists $entries congested edges and $counted capacities"
     }
 }
-if {$overflow > 0} {
-    lappend failures "global routing overflows on $overflow gcell edges"
+# As after the flow's timing repair, a few edges one track over go to the
+# detailed router, which must end without a violation.
+if {$overflow > $GRT_REPAIR_OVERFLOW_EDGES || $excess > 1} {
+    lappend failures "global routing overflows on $overflow gcell edges, up to $excess tracks"
 }
 
 detailed_route -droute_end_iter $DRT_ITERATIONS -output_drc $REPORTS_DIR/${name}_route_drc.rpt -verbose 1

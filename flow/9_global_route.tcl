@@ -17,9 +17,11 @@ foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
 }
 set_placement_padding -masters $SPACED_MASTERS -left 1 -right 1
 
-# Crowded gcells of a congestion report as boxes in database units. The
-# router writes the report only where routing overflows, so a missing report
-# means none.
+# Overflowing gcell edges of a congestion report as boxes in database units.
+# The report lists every edge at or over its adjusted capacity, and only one
+# whose usage exceeds its capacity overflows; the detailed router takes the
+# full ones, as in the ECO stage. The router writes no report where no edge
+# is full.
 proc crowded_gcells {report} {
     if {![file exists $report]} {
         return {}
@@ -28,14 +30,19 @@ proc crowded_gcells {report} {
     set text [read $channel]
     close $channel
     set boxes {}
-    foreach line [split $text \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    set entries 0
+    foreach block [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        incr entries
+        if {![regexp {capacity:(\d+) usage:(\d+)} $block -> capacity usage]
+            || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $block -> x0 y0 x1 y1]} {
+            error "$report has an entry without capacity, usage or box"
+        }
+        if {$usage > $capacity} {
+            lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] [expr {$usage - $capacity}]]
         }
     }
-    set entries [regexp -all {violation type:} $text]
-    if {$entries != [llength $boxes] || $entries == 0} {
-        error "$report lists $entries congested places and [llength $boxes] boxes"
+    if {$entries == 0} {
+        error "$report lists no congested place"
     }
     return $boxes
 }
@@ -105,13 +112,8 @@ set crowded [crowded_gcells $REPORTS_DIR/9_congestion_repair.rpt]
 # few edges one track over go to the detailed router, which must end without
 # a violation. Keep-outs at this point only moved the overflow elsewhere.
 set excess 0
-if {[llength $crowded] > 0} {
-    set report_file [open $REPORTS_DIR/9_congestion_repair.rpt]
-    set report_text [read $report_file]
-    close $report_file
-    foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $report_text] {
-        set excess [expr {max($excess, $usage - $capacity)}]
-    }
+foreach box $crowded {
+    set excess [expr {max($excess, [lindex $box 4])}]
 }
 if {[llength $crowded] > $GRT_REPAIR_OVERFLOW_EDGES || $excess > 1} {
     error "global routing overflows on [llength $crowded] gcell edges, up to $excess tracks, after timing repair"

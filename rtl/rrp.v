@@ -75,6 +75,7 @@ module rrp #(
     wire bx_clocked_reset_n;
     wire bx_pin_reset_n;
     wire phase_reset_n;
+    wire phase_pin_reset_n;
     wire clk_axi;
     wire bx_clk_muxed;
     reg  axi_phase;
@@ -102,7 +103,7 @@ module rrp #(
         .clk             (clk),
         .reset_n         (rst_n | s_axi_aresetn),
         .scan_mode       (scan_mode),
-        .port_reset_n    (),
+        .port_reset_n    (phase_pin_reset_n),
         .sync_reset_n    (),
         .clocked_reset_n (phase_reset_n)
     );
@@ -114,7 +115,10 @@ module rrp #(
             axi_phase <= ~axi_phase;
     end
 
-    assign s_axi_phase = axi_phase;
+    // The port shows the joint reset at once. The divider follows it on the
+    // clocked reset, two or three edges later, while the interface is still
+    // in reset.
+    assign s_axi_phase = axi_phase | ~phase_pin_reset_n;
 
     rrp_clock_gate u_axi_clock_gate (
         .clk       (clk),
