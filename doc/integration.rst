@@ -179,19 +179,19 @@ rrp.v                        routed netlist, without fill
 rrp_func.sdc, rrp_shift.sdc  constraints of the two modes at the stepping's period, as read by the timer
 12p0/                        stepping B: the constraints of the two modes at 12.0 ns
 eco/                         stepping B: the ECO stage and the edit scripts of its rounds; stepping D: the
-                             ECO stage, the edit script of its round and the patches of its sources
+                             patches of its sources
 ===========================  ===================================================================================
 
 Stepping A's views come from the layout that ``make`` builds from the
 committed files. Stepping B's come from the ECO stage (``eco/eco.tcl``,
 ``tools/eco.mk``), which starts from that layout and runs the edit scripts
 in ``eco/b``. A timing view does not depend on the period, so stepping B has
-one set for both clocks. Stepping D's come from its functional ECO on
-stepping B's database (``eco/d``), and its LEF and SDC equal stepping B's.
-Derivative E's come from its own layout (section 9), built by the same
-stages with its own settings, so its folder holds no ``eco/`` and its LEF
-has a new outline and new pin places. Stepping F's come from its
-metal-only ECO on derivative E's database (section 10).
+one set for both clocks. Stepping D's come from its own layout, built by
+stepping A's stages and floorplan from its patched sources, so its LEF and
+SDC equal stepping B's. Derivative E's come from its own layout (section
+9), built by the same stages with its own settings, so its folder holds no
+``eco/`` and its LEF has a new outline and new pin places. Stepping F's come
+from its own layout with derivative E's settings (section 10).
 Every timing figure through the SRAMs, in the views as in this document,
 rests on their typical-only views and is an estimate.
 
@@ -476,11 +476,12 @@ mode were not checked.
 8 Stepping D
 ============
 
-Stepping D is stepping B with one change of function, made by functional
-ECO on stepping B's routed database and signed off at 12.7 ns. Its pins,
-LEF abstract, constraints, port budgets, clocks, resets, scan chains and
-power grid equal stepping B's, so a chip built for stepping B takes
-stepping D in the same place. Its views are in ``build/handoff/d``.
+Stepping D is stepping B with one change of function, laid out anew in
+stepping B's floorplan and signed off at 12.7 ns. Its pins, LEF abstract,
+constraints, port budgets, clocks, resets and power grid equal stepping
+B's, so a chip built for stepping B takes stepping D in the same place. Its
+clock tree and its eight scan chains are its own. Its views are in
+``build/handoff/d``.
 
 The change is in the request words. An object that the trigger-object link
 marks as having no z measurement (``z_lo`` above ``z_hi``, a calorimeter
@@ -491,9 +492,7 @@ still gives 32 words at a latency of 120 cycles, but more of them carry rows
 when such objects are present, so the readout behind the block receives
 more requests per crossing.
 
-Stepping D is a 12.7 ns part only. Its round timing at 12.0 ns, with the ECO
-stage's own extraction, misses by 0.320 ns in the narrowing unit, and it has
-no 12.0 ns sign-off.
+Stepping D is a 12.7 ns part only and has no 12.0 ns sign-off.
 
 9 Derivative E
 ==============
