@@ -390,9 +390,9 @@ accesses answer ``SLVERR`` and ``req_valid`` stays 0.
 6.2 Register interface reset
 ----------------------------
 
-From the second or third ``clk`` edge after ``rst_n`` and ``s_axi_aresetn``
-are both 0, and while they stay so, ``clk_axi`` runs at the rate of ``clk``
-and ``s_axi_phase`` is 1, so that every register of the interface takes its
+While ``rst_n`` and ``s_axi_aresetn`` are both 0, ``s_axi_phase`` is 1, and
+from the second or third ``clk`` edge of that time ``clk_axi`` runs at the
+rate of ``clk``, so that every register of the interface takes its
 synchronous reset. Four or five ``clk`` edges after the
 first of the two resets is released, ``s_axi_phase`` falls and then
 alternates, and ``clk_axi`` rises on every second edge of ``clk``. The first

@@ -659,10 +659,9 @@ The following are not checked by these runs.
   whole window of the interface. The window opens 40 % of the period before
   the sampling edge, while the shift constraints time these inputs from
   50 % before it, so the last 10 % of the period (4 ns) is not timed.
-* The edges of ``s_axi_phase`` in a joint reset after power-on. The phase
-  check expects 1 while both resets are low, where the interface (section
-  6.2) gives 1 from the second or third edge. No case holds a joint reset
-  after power-on, and the testbench is locked by the sign-off command.
+* The edges of ``clk_axi`` in a joint reset, which the phase check does not
+  see, and the fall of ``s_axi_phase`` four or five edges after the first
+  release of a joint reset after power-on, which no case holds.
 * A reset that reaches a register's data or enable input between two edges,
   which zero-delay simulation cannot show. The reset reach check
   (``scripts/check_reset_reach.tcl``) covers it on every layout.
