@@ -462,6 +462,7 @@ set antennas [check_antennas -report_file $REPORTS_DIR/${name}_antennas.rpt]
 while {$antennas > 0 && $antenna_rounds < $ANTENNA_ROUNDS} {
     incr antenna_rounds
     repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+    set_placement_padding -masters $SPACED_MASTERS -left 1 -right 1
     detailed_placement
     detailed_route -droute_end_iter $DRT_ITERATIONS -output_drc $REPORTS_DIR/${name}_route_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
