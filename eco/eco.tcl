@@ -479,6 +479,10 @@ if {$antennas > 0} {
 # Fill and record
 # ------------------------------------------------------------------------------
 
+# The padding rules the round's own legalization only. Antenna load buffers
+# that the router added to stepping A's layout stand inside it, and the
+# flow's last placement check does not hold it either.
+set_placement_padding -masters $SPACED_MASTERS -left 0 -right 0
 filler_placement $FILL_CELLS
 connect_supplies
 check_placement -verbose
