@@ -959,7 +959,7 @@ handoff: $(FINAL).gds $(FINAL_B).gds $(FINAL_D).gds $(FINAL_E).gds $(FINAL_F).gd
 	mkdir -p $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d/eco
 	cp eco/eco.tcl eco/b/*.tcl $(HANDOFF_DIR)/b/eco/
 	cp eco/d/*.patch $(HANDOFF_DIR)/d/eco/
-	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
+	python3 scripts/compare_abstracts.py --drop-in $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/f/rrp.lef
 	python3 scripts/compare_abstracts.py --drop-in $(HANDOFF_DIR)/e/rrp.lef $(HANDOFF_DIR)/g/rrp.lef
 	ls -l $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b $(HANDOFF_DIR)/b/12p0 $(HANDOFF_DIR)/b/eco $(HANDOFF_DIR)/d $(HANDOFF_DIR)/d/eco \
 	    $(HANDOFF_DIR)/e $(HANDOFF_DIR)/f $(HANDOFF_DIR)/g
