@@ -75,19 +75,19 @@ negative-proofs: $(ECO_DIR)/final.odb $(FINAL_D).odb $(ECO_D_SRC)/patched.ok
 	test $$failed -eq 0
 
 # The negative proof must fail on stepping D's netlist against its own RTL
-# (a proof), on that netlist with one gate in front of the peak finder's mask
-# register swapped (a point outside the result register), and on a netlist
-# that is not there.
+# (a proof), on that netlist with one bit of the peak finder's mask register
+# made to hold its value (a point outside the result register), and on a
+# netlist that is not there.
 NEGATIVE_CASES = $(ECO_D_DIR)/negative_cases
-FAULT_NAME     = _34502_
-FAULT_GATE     = sky130_fd_sc_hd__a31o_1 $(FAULT_NAME)
+FAULT_FLOP     = \u_peak.mask[61]$$_DFF_P_
 
 negative-proof-cases: $(FINAL_D).odb $(ECO_D_SRC)/patched.ok
 	@mkdir -p $(NEGATIVE_CASES)
 	$(NEGATIVE_RUN) $(FINAL_D).v $(NEGATIVE_CASES)/equal $(ECO_D_RTL) > $(NEGATIVE_CASES)/equal.log 2>&1; \
 	    test $$? -ne 0 && grep "so the change is missing" $(NEGATIVE_CASES)/equal.log
-	test $$(grep -c "$(FAULT_GATE) " $(FINAL_D).v) -eq 1
-	sed 's/$(FAULT_GATE) /sky130_fd_sc_hd__o31a_1 $(FAULT_NAME) /' $(FINAL_D).v > $(NEGATIVE_CASES)/fault.v
+	test $$(grep -cF '$(FAULT_FLOP) ' $(FINAL_D).v) -eq 1
+	perl -0pe 's/(\\u_peak\.mask\[61\]\$$_DFF_P_\s+\(\.D\()[^)]*\)/$$1\\u_peak.mask[61] )/' $(FINAL_D).v > $(NEGATIVE_CASES)/fault.v
+	! cmp -s $(FINAL_D).v $(NEGATIVE_CASES)/fault.v
 	$(NEGATIVE_RUN) $(NEGATIVE_CASES)/fault.v $(NEGATIVE_CASES)/fault $(RTL_FILES) > $(NEGATIVE_CASES)/fault.log 2>&1; \
 	    test $$? -ne 0 && grep "lie outside the empty, phi and row fields" $(NEGATIVE_CASES)/fault.log \
 	    && grep "^outside" $(NEGATIVE_CASES)/fault.log
