@@ -797,9 +797,7 @@ reset-reach-final-f: $(FINAL_F).odb
 	PLACED_DEF=$(FINAL_F).def $(RESET_REACH)
 
 floorplan-final-f: $(FINAL_F).odb
-	: > $(F_DIR)/spares_used.txt
-	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def SPARES_USED=$(F_DIR)/spares_used.txt \
-	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	$(E_CHECK_ENV) ROUTED=1 PLACED_DEF=$(FINAL_F).def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # Each layout's slow-corner SPEF and skew come from the clocks check of its
 # sign-off run.

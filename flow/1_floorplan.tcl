@@ -51,9 +51,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_target [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
-set core_height [expr {round(sqrt($core_target / $CORE_WIDTH_RATIO) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $CORE_WIDTH_RATIO / $site_width) * $site_width}]
+if {[info exists CORE_OUTLINE]} {
+    lassign $CORE_OUTLINE core_width core_height
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
+    set core_height [expr {round(sqrt($core_target / $CORE_WIDTH_RATIO) / $row_height) * $row_height}]
+    set core_width  [expr {round($core_height * $CORE_WIDTH_RATIO / $site_width) * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $CORE_MARGIN_X}]
 set die_height  [expr {$core_height + 2 * $CORE_MARGIN_Y}]
 

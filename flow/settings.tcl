@@ -54,6 +54,10 @@ set DONT_USE_CELLS {
 set CORE_UTILIZATION     0.46
 # Core width (west to east) over core height.
 set CORE_WIDTH_RATIO     1.7
+# The outline frozen at RTL freeze (558 rows, 4,047,319 um2 of die), which
+# 0.46 gave then. A later netlist keeps it, so that the abstract does not
+# move, as long as its utilization stays within the floorplan check's band.
+set CORE_OUTLINE         {2580.14 1517.76}
 set PLACE_SITE           unithd
 # The die leaves 33 sites beside the core and 6 rows above and below it.
 set CORE_MARGIN_X        15.18

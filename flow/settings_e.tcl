@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # table alone in the north row beside two lanes, and both aligner SRAMs at
 # the east end of the south row.
 set CORE_UTILIZATION      0.60
+unset CORE_OUTLINE
 set FLOORPLAN_ARRANGEMENT compact
 
 # Lane 1 to table, edge to edge. With 60 um the met4 pair lined up on the
