@@ -448,7 +448,7 @@ if {[file exists $congestion]} {
 }
 # As after the flow's timing repair, a few edges one track over go to the
 # detailed router, which must end without a violation.
-if {$overflow > $GRT_REPAIR_OVERFLOW_EDGES || $excess > 1} {
+if {$overflow > $GRT_ROUTER_OVERFLOW_EDGES || $excess > 1} {
     lappend failures "global routing overflows on $overflow gcell edges, up to $excess tracks"
 }
 

@@ -69,8 +69,20 @@ proc route_globally {report args} {
 
 set keepout_rounds 0
 set keepout_blockages 0
+# A few edges one track over go to the detailed router as they are. Keep-outs
+# round them moved the overflow to more edges (stepping A: 1, then 6, 9 and
+# 10 edges).
+proc small_overflow {crowded} {
+    set excess 0
+    foreach box $crowded {
+        set excess [expr {max($excess, [lindex $box 4])}]
+    }
+    return [expr {[llength $crowded] <= $::GRT_ROUTER_OVERFLOW_EDGES && $excess <= 1}]
+}
+
 set crowded [route_globally $REPORTS_DIR/9_congestion.rpt -verbose]
-while {[llength $crowded] > 0} {
+set first_overflow [llength $crowded]
+while {[llength $crowded] > 0 && ![small_overflow $crowded]} {
     if {[incr keepout_rounds] > $GRT_KEEPOUT_ROUNDS} {
         error "global routing still overflows on [llength $crowded] gcell edges"
     }
@@ -108,15 +120,10 @@ forget_congestion $REPORTS_DIR/9_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $REPORTS_DIR/9_congestion_repair.rpt
 set crowded [crowded_gcells $REPORTS_DIR/9_congestion_repair.rpt]
 
-# Repair buffers can take the last track of a gcell edge beside a macro. A
-# few edges one track over go to the detailed router, which must end without
-# a violation. Keep-outs at this point only moved the overflow elsewhere.
-set excess 0
-foreach box $crowded {
-    set excess [expr {max($excess, [lindex $box 4])}]
-}
-if {[llength $crowded] > $GRT_REPAIR_OVERFLOW_EDGES || $excess > 1} {
-    error "global routing overflows on [llength $crowded] gcell edges, up to $excess tracks, after timing repair"
+# Repair buffers can take the last track of a gcell edge beside a macro, and
+# the same few edges may go to the detailed router.
+if {![small_overflow $crowded]} {
+    error "global routing overflows on [llength $crowded] gcell edges after timing repair"
 }
 estimate_parasitics -global_routing
 
@@ -138,6 +145,7 @@ set figures [design_figures]
 set record [open $REPORTS_DIR/9_global_route.rpt w]
 record_figures $record $figures
 report_line $record [format "%-24s%d" repair_cells [expr {[dict get $figures cells] - $cells_before}]]
+report_line $record [format "%-24s%d" first_overflow $first_overflow]
 report_line $record [format "%-24s%d" keepout_rounds $keepout_rounds]
 report_line $record [format "%-24s%d" keepout_blockages $keepout_blockages]
 report_line $record [format "%-24s%d" overflow [llength $crowded]]

@@ -247,8 +247,9 @@ set GRT_ITERATIONS       50
 # GRT_KEEPOUT_ROUNDS times. The margin grows by GRT_KEEPOUT_MARGIN a round.
 set GRT_KEEPOUT_MARGIN   14.0
 set GRT_KEEPOUT_ROUNDS   3
-# Gcell edges that may stay one track over after timing repair
-set GRT_REPAIR_OVERFLOW_EDGES 4
+# Gcell edges that may stay one track over after a global route and go to
+# the detailed router, which must end without a violation
+set GRT_ROUTER_OVERFLOW_EDGES 4
 
 set ANTENNA_DIODE        sky130_fd_sc_hd__diode_2
 set ANTENNA_MARGIN       30
