@@ -147,10 +147,27 @@ write_case clock_mux [tie_pin $netlist $clock_mux S 1'b0] $flops_fail_any
 # reset_bypass: the register interface reset comes from its synchronizer in
 # scan mode, which shifting through the synchronizer flops asserts. The mux
 # select is tied to whichever value picks the clocked stage.
-set bypass_a0 {sky130_fd_sc_hd__mux2_[0-9]+ \S+ +\(\.A0\(\\u_axi_reset_sync\.clocked_stage2 \)}
-set bypass_a1 {sky130_fd_sc_hd__mux2_[0-9]+ \S+ +\(\.A0\([^)]*\),\s*\.A1\(\\u_axi_reset_sync\.clocked_stage2 \)}
-if {[regexp $bypass_a0 $netlist]} {
-    write_case reset_bypass [tie_pin $netlist $bypass_a0 S 1'b0] $flops_fail_any
-} else {
-    write_case reset_bypass [tie_pin $netlist $bypass_a1 S 1'b1] $flops_fail_any
+# The repair may put buffers between the clocked stage and the mux.
+set reset_nets [list {\u_axi_reset_sync.clocked_stage2 }]
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+    set net [string map {\\ \\\\ . \\. [ \\[ ] \\]} [lindex $reset_nets $index]]
+    foreach {all out} [regexp -all -inline "sky130_fd_sc_hd__(?:clk)?buf_\[0-9\]+ \\S+ +\\(\\.A\\($net\\),\\s*\\.X\\((\[^)\]+)\\)" $netlist] {
+        lappend reset_nets $out
+    }
 }
+set bypass {}
+foreach net $reset_nets {
+    set quoted [string map {\\ \\\\ . \\. [ \\[ ] \\]} $net]
+    foreach {pin select} {A0 1'b0 A1 1'b1} {
+        set pattern [expr {$pin eq "A0"
+            ? "sky130_fd_sc_hd__mux2_\[0-9\]+ \\S+ +\\(\\.A0\\($quoted\\)"
+            : "sky130_fd_sc_hd__mux2_\[0-9\]+ \\S+ +\\(\\.A0\\(\[^)\]*\\),\\s*\\.A1\\($quoted\\)"}]
+        if {$bypass eq "" && [regexp $pattern $netlist]} {
+            set bypass [list $pattern $select]
+        }
+    }
+}
+if {$bypass eq ""} {
+    error "no scan bypass mux of the register interface reset found"
+}
+write_case reset_bypass [tie_pin $netlist {*}[lrange $bypass 0 0] S [lindex $bypass 1]] $flops_fail_any
