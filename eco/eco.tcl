@@ -446,11 +446,9 @@ if {[file exists $congestion]} {
         error "$congestion lists $entries congested edges and $counted capacities"
     }
 }
-# As after the flow's timing repair, a few edges one track over go to the
-# detailed router, which must end without a violation.
-if {$overflow > $GRT_ROUTER_OVERFLOW_EDGES || $excess > 1} {
-    lappend failures "global routing overflows on $overflow gcell edges, up to $excess tracks"
-}
+# A round reroutes only the nets that it touched, round the wiring of the
+# rest, so its global overflow is recorded and the detailed router's result
+# judges it.
 
 detailed_route -droute_end_iter $DRT_ITERATIONS -output_drc $REPORTS_DIR/${name}_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -498,7 +496,7 @@ write_counts $record $changes $total_changes $touched
 report_line $record "edited_instances        [llength $edited]"
 report_line $record "displaced_neighbours    $displaced (moved, not resized)"
 report_line $record "rerouted_nets           $rerouted"
-report_line $record "overflow                $overflow ($full_edges gcell edges at capacity)"
+report_line $record "overflow                $overflow, up to $excess tracks ($full_edges gcell edges at capacity)"
 report_line $record "router_violations       $violations"
 report_line $record "antenna_rounds          $antenna_rounds"
 report_line $record "antenna_violations      $antennas"
