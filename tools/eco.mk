@@ -101,7 +101,7 @@ eco-route: $(ECO_DIR)/final.odb $(call CLOCK_REPORTS,final,$(ECO_DIR))
 # Failing case
 # ------------------------------------------------------------------------------
 
-# $(call eco_cap_case,TARGET,FOLDER,START,BASE,BASE_NAME,PERCENT,PERIOD,CAP)
+# $(call eco_cap_case,TARGET,FOLDER,START,BASE,BASE_NAME,PERCENT,PERIOD)
 # A round without edits on START, whose list of touched instances holds one
 # name more than the cap of PERCENT of BASE. The case passes only if the
 # round stops on that cap.
@@ -115,11 +115,12 @@ $(1): $(3).odb $(dir $(3))reports/clocks_$(notdir $(3))_slow_func.ok \
 	    ECO_TOUCHED=$(2)/touched.txt ECO_BASE=$(4) $(call eco_bound,$(5),$(6)) \
 	    $(PNR_ENV) SDC_FILE=constraints/rrp_func.sdc RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports \
 	    $(SLOTS) $(PNR_THREADS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/logs/round_9.log eco/eco.tcl; \
-	    status=$$$$?; test $$$$status -ne 0 && grep -q "over the cap of $(8)" $(2)/logs/round_9.log
+	    status=$$$$?; test $$$$status -ne 0 \
+	    && grep -q "over the cap of $$$$(( $$$$(wc -l < $(4)) * $(6) / 100 ))" $(2)/logs/round_9.log
 	@echo "the round stops on a touched list over the cap"
 endef
 
 ECO_CASE_DIR = build/eco_case
 
 $(eval $(call eco_cap_case,eco-cap-case,$(ECO_CASE_DIR),$(ECO_DIR)/round_0,$(ECO_BASE), \
-    $(ECO_BASE_NAME),$(ECO_CAP_PERCENT),$(ECO_PERIOD),1542))
+    $(ECO_BASE_NAME),$(ECO_CAP_PERCENT),$(ECO_PERIOD)))
