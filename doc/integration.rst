@@ -17,8 +17,8 @@ the south edge. Routing inside the block uses met1 to met5, and the chip
 grid joins the block's met5 straps at their ends on the west and east edges.
 Derivative E is the same block in a smaller outline, with the same edges
 and new pin places (section 9). Stepping F is derivative E with a strict
-vertex threshold, made in the metal masks, and takes derivative E's place
-(section 10).
+vertex threshold, laid out anew in derivative E's floorplan, and takes
+derivative E's place (section 10).
 
 2 Clocks and resets
 ===================
@@ -612,50 +612,34 @@ the eight chains like every other flop, so every chain of the derivative is
 functional mode a spare flop holds 0 and drives only the scan input of the
 next flop in its chain.
 
-Stepping F, the first such change, is described in section 10. Stepping G,
-a new layout that takes stepping F's place, is described in section 11.
+Stepping F, a change of function laid out anew in derivative E's
+floorplan with the same spare grid, is described in section 10. Stepping
+G, a new layout that takes stepping F's place, is described in section 11.
 
 10 Stepping F
 =============
 
-Stepping F is derivative E with one change of function, made by
-metal-only ECO on derivative E's routed database and signed off at 12.7 ns
-(run 21). A turn's winner is a vertex only when its window sum is greater
-than the crossing's threshold, so ``THRESHOLD`` now gives the greatest
-window sum that does not make a vertex (interface, section 4.3). Ports,
-registers, latency, throughput, resets and port budgets are derivative
-E's.
+Stepping F is derivative E with one change of function, laid out anew with
+derivative E's settings and signed off at 12.7 ns (run 36). A turn's
+winner is a vertex only when its window sum is greater than the crossing's
+threshold, so ``THRESHOLD`` now gives the greatest window sum that does not
+make a vertex (interface, section 4.3). Ports, registers, latency,
+throughput, resets and port budgets are derivative E's.
 
-The ECO changes only the mcon, met1, via, met2, via2 and met3 masks, on 94
-nets, and adds, removes, resizes or moves no cell. Stepping F's outline,
-pins, pin order, power grid and clock tree are therefore derivative E's
-(section 9), and a chip built for derivative E takes stepping F in the same
-place. Its scan chains are derivative E's, with the same 1,056 flops each in
-the same order. The mean clock arrival of its sign-off lies within 0.005 ns
-of derivative E's at every corner, as given below in ns.
-
-===========  ======  =======  ======
-Clock        Slow    Typical  Fast
-===========  ======  =======  ======
-clk          3.608   2.003    1.337
-bx_clk       1.304   0.728    0.491
-clk_axi      3.622   1.994    1.331
-===========  ======  =======  ======
-
-Its skew over all registers is 0.329 ns and its port skew 0.170 ns, against
-0.318 ns and 0.163 ns for derivative E, with the same tree.
+Stepping F's outline, pins, pin order and power grid are derivative E's
+(section 9), so a chip built for derivative E takes stepping F in the same
+place. Its clock tree and its eight scan chains are its own, so the chip
+balances its clock to stepping F's insertion delay, given with its skew in
+its sign-off report.
 
 The views are in ``build/handoff/f``, in the form of section 6 and without
-``eco/``. They are written from the ECO database with derivative E's
-settings, so the reset arcs carry both edges as for derivative E. The ECO
-database lists the pins in another order, so its LEF is not byte-equal to
-derivative E's. ``make handoff`` compares the two abstracts with
-``scripts/compare_abstracts.py`` and stops unless they hold the same
-header, the same 356 pins and the same obstruction in any order, so a top
-can keep derivative E's LEF. The timing views pass the hand-off view check
-(``make views-check-f``) at 12.7 ns, with 665 port figures at each of the
-slow and fast corners and no failure. Every figure lies within 7.4 ps of
-the flat block at the slow corner and 2.1 ps at the fast one.
+``eco/``. They are written with derivative E's settings, so the reset arcs
+carry both edges as for derivative E. ``make handoff`` compares the two
+abstracts with ``scripts/compare_abstracts.py --drop-in`` and stops unless
+they hold the same header, the same 356 pins in the same order and the
+same obstruction, so a top can keep derivative E's LEF; the pins' antenna
+figures are stepping F's own. The hand-off view check was not run on these
+views in run 36.
 
 11 Stepping G
 =============

@@ -88,9 +88,11 @@ equiv-g-gate-case: $(STEP_G_SYN_DIR)/rrp.synth.v $(FINAL_G).odb
 	    test $$? -ne 0 && grep "prove.tcl: no proof for" $(GATE_CASE_DIR)/and.log \
 	    && grep -o "registers without partner (clock gates): golden u_aligner.u_sram_high.u_port0_gate.u_cell$$" \
 	        $(GATE_CASE_DIR)/and.log
-	test $$(grep -cF '$(GATE_CASE_CELL).GATE(net1358),' $(FINAL_G).v) -eq 1
-	sed '/$(subst \,\\,$(GATE_CASE_CELL))/s/\.GATE(net1358)/.GATE(net1275)/' $(FINAL_G).v > $(GATE_CASE_DIR)/enable.v
-	test $$(grep -cF '$(GATE_CASE_CELL).GATE(net1275),' $(GATE_CASE_DIR)/enable.v) -eq 1
+	other=$$(perl -ne 'print $$1 if /sdlclkp_4 \\u_aligner\.u_sram_high\.u_port1_gate\.u_cell\s+\(\.GATE\((.*?)\),/' $(FINAL_G).v); \
+	    test -n "$$other" && echo "port 0 gate of the high aligner SRAM moved onto port 1's enable $$other" \
+	    && OTHER="$$other" perl -pe 's/(\\u_aligner\.u_sram_high\.u_port0_gate\.u_cell\s+\(\.GATE\().*?\),/$$1$$ENV{OTHER}),/' \
+	        $(FINAL_G).v > $(GATE_CASE_DIR)/enable.v \
+	    && test $$(grep -cF "$(GATE_CASE_CELL).GATE($$other)," $(GATE_CASE_DIR)/enable.v) -eq 1
 	SPARE_PREFIX=spare_ GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(SLOTS) $(EQ_THREADS) $(TCLSH) tools/eqcheck/prove.tcl $(GATE_CASE_DIR)/enable.v \
 	    $(STEP_G_SYN_DIR)/stages $(STEP_G_SYN_DIR) $(STEP_G_RTL) > $(GATE_CASE_DIR)/enable.log 2>&1; \
 	    test $$? -ne 0 && grep "prove.tcl: no proof for" $(GATE_CASE_DIR)/enable.log \
