@@ -657,13 +657,13 @@ same place. Its scan chains hold 1,056 flops each, in an order of their own.
 The clock tree is new. The mean clock arrivals of its sign-off are given
 below in ns, beside stepping F's.
 
-===========  =============  =============  =============
-Clock        Slow, F / G    Typical, F / G Fast, F / G
-===========  =============  =============  =============
-clk          3.608 / 3.598  2.003 / 1.998  1.337 / 1.331
-bx_clk       1.304 / 1.421  0.728 / 0.795  0.491 / 0.535
-clk_axi      3.622 / 3.612  1.994 / 2.002  1.331 / 1.336
-===========  =============  =============  =============
+===========  =============  ==============  =============
+Clock        Slow, F / G    Typical, F / G  Fast, F / G
+===========  =============  ==============  =============
+clk          3.608 / 3.598  2.003 / 1.998   1.337 / 1.331
+bx_clk       1.304 / 1.421  0.728 / 0.795   0.491 / 0.535
+clk_axi      3.622 / 3.612  1.994 / 2.002   1.331 / 1.336
+===========  =============  ==============  =============
 
 ``bx_clk`` reaches its registers 0.117 ns later at the slow corner than in
 stepping F, and a top that balances its own ``bx_clk`` tree against the

@@ -510,7 +510,19 @@ negative-proof-cases`` shows the check failing on a proof that passes
 ``u_peak.mask[61]`` made to hold its value, which gives points outside the
 result register, and on a netlist that is missing.
 
-D_RESULTS
+Each of the two proofs ends with 46 points that differ and none undecided,
+which are bits 0 to 39 (rows), 41 to 45 (phi) and 46 (empty) of
+``u_narrow.result_data``. Bit 40 (narrowed) does not differ, because it is 0
+for an object without z in both steppings.
+
+In run 36 the sign-off command passed stepping D (SIGNOFF PASS of
+``rrp_d`` with ``--record``), with a setup slack of +0.725 ns and a hold
+slack of +0.077 ns at 12.7 ns, 42,066 placed cells and a power of
+104.6 mW. Its starting utilization is 46.0 %. The project's own checks
+passed on stepping D's layout: the scan shift simulation through its eight
+chains of 1,043 and 1,044 flops, the four-state reset simulation of the
+netlist, the SRAM input check, the reset reach check and the floorplan
+check.
 
 10 Derivative E
 ===============
@@ -1080,7 +1092,14 @@ F's layout with derivative E's targets: the scan shift simulation through
 its eight chains, the four-state reset simulation of the routed netlist,
 the SRAM input check, the reset reach check and the floorplan check.
 
-F_RESULTS
+In run 36 the sign-off command gave SIGNOFF FAIL for stepping F on one
+antenna rule, with every other check passing: net4223, on met4 at lane 3's
+``addr1[4]``, has a ratio of 905 against 400, which the flow's own antenna
+check does not report. The setup slack is +0.779 ns and the hold slack
++0.100 ns at 12.7 ns, with 41,838 placed cells and 105.2 mW over the
+workload run (107.8 mW over the sustained crossings). The project's own
+checks passed on its layout, and both negative proofs end with the 13 bits
+of ``u_peak.search_threshold`` as the points that differ.
 
 12 Stepping G
 =============
@@ -1436,11 +1455,11 @@ figures.
   and on a gate on the wrong enable, as one differing point, with a verdict
   that varied between runs (run 32). Neither proof checks glitches on the
   gated clocks.
-- Derivative E's clock skew, 0.318 ns, stays above stepping B's, because
-  its ``clk`` pin stands in the north-east corner. No tree setting cut it
-  without a loss of setup, hold or port skew, and a real cut needs a pin
-  move, which the derivative's fixed pins do not allow (section 10.10, run
-  22).
+- Stepping F fails the sign-off's antenna check on one net (section 11.3,
+  run 36).
+- The clock skew of steppings A, B, D and G rose to 0.38 to 0.39 ns and
+  their port skew to 0.24 to 0.29 ns in run 36, within the specification's
+  limits, while derivative E's fell to 0.201 ns. The cause was not traced.
 - Derivative E and stepping D are not signed off at 12.0 ns (section 10.6,
   runs 16 and 14).
 - Stepping D is a new layout and not a functional ECO on stepping B, and

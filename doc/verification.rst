@@ -295,12 +295,12 @@ reset_bx        5786   ``bx_rst_n`` with an accept queued, an accept in the firs
                        numbers after the quiet stretch, then ``bx_rst_n`` again with
                        accepts leading by 150 edges. Three scenarios follow, each after
                        a quiet stretch. A ``bx_rst_n`` pulse of one ``clk`` period with
-                       no ``bx_clk`` edge inside it at 13.2, 12.7 or 12.0 ns, after three
-                       crossings, leaves ``ERR_OVERFLOW`` and ``STATUS.OVERFLOW`` at 0,
-                       and a first word after it is dropped before the core is ready.
-                       ``bx_rst_n`` falls between edges 0 and 1 of a crossing whose
-                       accept was sampled 60 edges before, and the crossing is processed
-                       with its number and counted in ``CROSSINGS``, not in
+                       no ``bx_clk`` edge inside it at 13.2, 12.7 or 12.0 ns, after
+                       three crossings, leaves ``ERR_OVERFLOW`` and ``STATUS.OVERFLOW``
+                       at 0, and a first word after it is dropped before the core is
+                       ready. ``bx_rst_n`` falls between edges 0 and 1 of a crossing
+                       whose accept was sampled 60 edges before, and the crossing is
+                       processed with its number and counted in ``CROSSINGS``, not in
                        ``ERR_NO_ACCEPT``. Nine accepts in consecutive ``bx_clk`` cycles,
                        the ninth lost to the full queue, and nine first words two edges
                        apart are followed by a pulse of one ``clk`` period, after which

@@ -2,9 +2,9 @@
 .. 36_reset_crossings.rst : resets taken on clock edges, every stepping again
 .. =============================================================================
 
-=====================================================
+=========================================================
 Run 36: resets taken on clock edges, every stepping again
-=====================================================
+=========================================================
 
 1 Cause
 =======
@@ -103,9 +103,73 @@ Negative proof cases of D and G        Faults found by register and pin names (9
 4 Results
 =========
 
-RESULTS
+``make -j15 signoff SIGNOFF_FLAGS=--record`` ran on commit 4e5bd15 from
+22:37 and ended after 3,866 s. Sign-off runs cannot record figures with
+``--release``, so this run recorded them in ``runs/signoff.csv``. The
+verdicts were these:
+
+.. code-block:: text
+
+   signoff steps failed: 9 of 83
+   verdict rrp: SIGNOFF PASS rrp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   verdict rrp_b: SIGNOFF PASS rrp_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   verdict rrp_c: SIGNOFF PASS rrp_c: 30 passed; not applicable: rebuilt, levels, faults, record
+   verdict rrp_d: SIGNOFF PASS rrp_d: 30 passed; not applicable: rebuilt, levels, faults, record
+   verdict rrp_e: SIGNOFF PASS rrp_e: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   verdict rrp_f: SIGNOFF FAIL rrp_f (not signed off): 29 passed; failed: antenna; not applicable: rebuilt, levels, faults, record
+   verdict rrp_g: SIGNOFF PASS rrp_g: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Stepping F's failure is one net:
+
+.. code-block:: text
+
+   fail nets: 1 nets break an antenna rule: net4223 on met4 at g_lane[3].u_fill.u_sram.u_macro/addr1[4] (ratio 905.20, at most 400.00)
+
+The flow's own antenna check found no violation on that layout. Of the
+other failed steps, ``eco-cap-case`` and ``equiv-g-gate-case`` stopped on
+a cap and a net name of the older netlists; both were made to read them
+from the netlist (e0b4d9d, 6076fdd) and were run again alone, and both
+passed. The six analyses of steppings F and G
+(``power-duty-g``, ``duty-activity``, ``clock-power-g`` and their cases)
+wait in make signoff for ``rrp_f`` to pass; run alone on its report they
+passed, ``clock-power-case`` after its expected message no longer named
+run 31's figures (64fbb92).
+
+The reset reach check found no violation on any routed layout (8,444
+registers, clock gates and SRAMs on A, B and D, 8,553 on E, F and G, six
+synchronizer first stages each). The main figures against run 35 are given
+below.
+
+==========================  ==================  ==================
+Figure                      Run 35              Run 36
+==========================  ==================  ==================
+Synthesized cells, A        27,183              28,153
+Routed cells, A and B       38,555, 38,558      40,610, 40,610
+Setup, A, B, C              +0.996, +0.847,     +0.990, +0.947,
+                            +0.147 ns           +0.247 ns
+Setup, D, E, F, G           +0.698, +0.643,     +0.725, +0.645,
+                            +0.643, +0.805 ns   +0.779, +0.568 ns
+Hold, A and B               +0.084 ns           +0.075 ns
+Clock skew, A and B         0.208 ns            0.395, 0.390 ns
+Port skew, A and B          0.132 ns            0.289, 0.291 ns
+Clock skew, E               0.318 ns            0.201 ns
+Power, G, whole run         90.3 mW             89.6 mW
+Changed by B's ECO          360                 280
+==========================  ==================  ==================
+
 
 5 Not done or not checked
 =========================
 
-NOTDONE
+* Stepping F is not signed off (antenna, above).
+* The clock and port skew of steppings A, B, D and G rose (above). The
+  sign-off's clock check passed, and the cause was not traced.
+* The hand-off view check (``make views-check``) was not run on the new
+  views, and the integration notes' clock and reset arc tables were not
+  redone.
+* Steppings D and F no longer meet the change bounds of their ECOs, and the
+  release comparison is not part of make signoff (section 3).
+* The bench's phase check, in the locked testbench, expects
+  ``s_axi_phase`` at 1 from the start of a joint reset; ``clk_axi`` itself
+  follows two or three edges later and is not checked there.
+
