@@ -1469,8 +1469,9 @@ figures.
   ECO scripts name cells and nets of release 1.7's netlists and stay in
   ``eco/d`` and ``eco/f``. They run at commit 3a0744c (sections 9.2 and
   11.2, run 36).
-- Stepping G's global route leaves two gcell edges one track over after
-  timing repair, which the detailed router resolves (section 12.4, run 36).
+- Steppings A, D, F and G leave one gcell edge one track over after
+  global routing, and stepping B's ECO rounds 12 edges up to two tracks
+  over, which the detailed router clears with no violation (run 36).
 - No release has been made since release 1.7, and make signoff does not
   compare the layouts with a release, since every layout changed with the
   reset mend (section 13.2).
