@@ -1480,8 +1480,8 @@ figures.
 - The SRAMs have typical-only timing views, so every figure through them is
   an estimate (section 4). The sign-off run did not check DRC inside the
   SRAMs or of density, and its LVS check takes the SRAMs as black boxes.
-- Four drawn mutants survive, listed with their reasons in section 7 of the
-  verification plan. The block is flat, so flat timing across a hierarchy
+- Five drawn mutants survive, listed with their reasons in section 7 of
+  the verification plan; one of them needs a test that no case has yet. The block is flat, so flat timing across a hierarchy
   does not apply to it.
 - Stepping D's two negative proofs end undecided and are judged on their
   differing points (section 9.3).

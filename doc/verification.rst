@@ -672,10 +672,11 @@ The following are not checked by these runs.
 =========
 
 The sign-off command's mutant check passes, with 27 of 30 drawn mutants
-caught and 19 of 20 in control logic. The ``capture`` run catches ``clk``
+caught and 18 of 20 in control logic (run 36). The ``capture`` run catches ``clk``
 inverted at pin A1 of ``rrp_clock_mux``, because its accepts are 0 at every
-falling edge of ``clk``. Four drawn mutants survive every run. They are
-listed below with the reason that no run at the ports shows them.
+falling edge of ``clk``. Five drawn mutants survive every run. They are
+listed below with the reason that no run at the ports shows them, or the
+test that is missing.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -701,6 +702,12 @@ listed below with the reason that no run at the ports shows them.
        there. A simulator in four states gives X and catches it. A count
        stuck at 0 in its place is caught by the ``hazards`` and ``sums``
        runs.
+   * - ``rrp_regs``: ``s_axi_wvalid`` stuck at 1 in the write test of the
+       read ready
+     - Not caught, and a test is missing: it differs only when a read
+       waits while ``awvalid`` is 1 and ``wvalid`` is 0, which no case
+       presents. A read beside a write address without its data would
+       catch it.
    * - ``rrp_regs``: table read data loaded in every cycle, not only at
        ``table_done``
      - Port 0 of the table SRAM is read only by table accesses and by the
