@@ -70,8 +70,11 @@ $(foreach round,$(filter-out 0,$(ECO_ROUNDS)),$(eval $(call gds_rule,$(ECO_DIR),
 # ------------------------------------------------------------------------------
 
 # The last round is stepping B's database, signed off at 12.7 ns and at 12.0 ns.
-$(ECO_DIR)/final.odb: $(ECO_DIR)/round_$(ECO_LAST).odb
+# OpenROAD's antenna reading of it must find no net that breaks a rule.
+$(ECO_DIR)/final.odb: $(ECO_DIR)/round_$(ECO_LAST).odb $(call stamp,flow/antenna_reading.tcl)
+	@mkdir -p $(ECO_DIR)/logs
 	for view in odb def v; do cp $(ECO_DIR)/round_$(ECO_LAST).$$view $(ECO_DIR)/final.$$view; done
+	$(call antenna_reading,$(ECO_DIR),$(PNR_NETLIST),,final,1) || { rm -f $(ECO_DIR)/final.odb; exit 1; }
 
 $(eval $(call gds_rule,$(ECO_DIR)))
 $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES), \

@@ -74,6 +74,32 @@ $(1)/$(or $(2),final).gds: $(1)/$(or $(2),final).odb $(call stamp,flow/11_gds.py
 endef
 $(eval $(call gds_rule,$(PNR_DIR)))
 
+# $(call antenna_reading,FOLDER,NETLIST,MORE_ENV,STAGE,MUST_PASS): OpenROAD's
+# antenna check of STAGE.def, with the nets that it lists in
+# STAGE_antenna_nets.txt. With MUST_PASS 1 a net that breaks a rule fails it.
+antenna_reading = STAGE=$(4) ANTENNA_READING_MUST_PASS=$(5) $(call pnr_env,$(1),$(2),$(3)) \
+    $(SLOTS) 4 $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/antenna_reading.tcl > $(1)/logs/$(4)_antenna_reading.log 2>&1 \
+    && grep "^antenna reading" $(1)/logs/$(4)_antenna_reading.log \
+    || { grep -E "^(antenna reading|Error)" $(1)/logs/$(4)_antenna_reading.log; false; }
+
+# The reading must fail on stepping A's routed layout read with SRAM views
+# whose input pins have a gate area a hundred times smaller, and name nets.
+ANTENNA_CASE_DIR = build/antenna_case
+.PHONY: antenna-reading-case
+antenna-reading-case: $(PNR_DIR)/final.odb $(filter %.lef,$(PNR_VIEWS))
+	rm -rf $(ANTENNA_CASE_DIR)
+	mkdir -p $(ANTENNA_CASE_DIR)/views $(ANTENNA_CASE_DIR)/logs
+	cp $(PNR_DIR)/final.def $(ANTENNA_CASE_DIR)/final.def
+	for lef in $(filter %.lef,$(PNR_VIEWS)); do \
+	    sed -E 's/ANTENNAGATEAREA 0\.06 ;/ANTENNAGATEAREA 0.0006 ;/' $$lef > $(ANTENNA_CASE_DIR)/views/$$(basename $$lef); \
+	    ! cmp -s $$lef $(ANTENNA_CASE_DIR)/views/$$(basename $$lef) || { echo "$$lef: no gate area changed"; exit 1; }; \
+	done
+	if $(call antenna_reading,$(ANTENNA_CASE_DIR),$(PNR_NETLIST),VIEWS_DIR=$(ANTENNA_CASE_DIR)/views,final,1); then \
+	    echo "the antenna reading passed the case"; exit 1; fi
+	grep -q "^Error: antenna reading of final: [1-9][0-9]* nets break a rule" $(ANTENNA_CASE_DIR)/logs/final_antenna_reading.log
+	test -s $(ANTENNA_CASE_DIR)/final_antenna_nets.txt
+	@echo "the antenna reading fails on the case and names $$(wc -l < $(ANTENNA_CASE_DIR)/final_antenna_nets.txt) nets"
+
 # $(call pnr_stages,FOLDER,NETLIST,MORE_ENV,SETTINGS): floorplan to routed
 # database of one layout. Each stage restarts from the database that the
 # stage before saved. The hook files hold the options that only laypnr takes.
@@ -111,8 +137,16 @@ $(1)/8_clock_tree.odb: $(1)/7_detail_place.odb $(call stamp,flow/8_clock_tree.tc
 $(1)/9_global_route.odb: $(1)/8_clock_tree.odb $(call stamp,flow/9_global_route.tcl $(4)) $(PNR_LATE) | $(1)/logs
 	$(call pnr_run,$(1),$(2),$(3)) -log $(1)/logs/9_global_route.log flow/9_global_route.tcl
 
-$(1)/final.odb: $(1)/9_global_route.odb $(call stamp,flow/10_detail_route.tcl $(4)) $(PNR_LATE) | $(1)/logs
+$(1)/10_detail_route.odb: $(1)/9_global_route.odb $(call stamp,flow/10_detail_route.tcl $(4)) $(PNR_LATE) | $(1)/logs
 	$(call pnr_run,$(1),$(2),$(3)) -log $(1)/logs/10_detail_route.log flow/10_detail_route.tcl
+
+# OpenROAD reads the routed stage's antennas, the router routes the nets that
+# it lists again, and OpenROAD's reading of the final stage must find none.
+# A final stage that fails it is removed.
+$(1)/final.odb: $(1)/10_detail_route.odb $(call stamp,flow/antenna_reading.tcl flow/10_antenna_reroute.tcl $(4)) $(PNR_LATE) | $(1)/logs
+	$(call antenna_reading,$(1),$(2),$(3),10_detail_route,0)
+	$(call pnr_run,$(1),$(2),$(3)) -log $(1)/logs/10_antenna_reroute.log flow/10_antenna_reroute.tcl
+	$(call antenna_reading,$(1),$(2),$(3),final,1) || { rm -f $(1)/final.odb $(1)/final.def $(1)/final.v; exit 1; }
 
 $(1)/rrp_routed.png: $(1)/final.odb $(call stamp,flow/routed_image.tcl)
 	QT_QPA_PLATFORM=offscreen $(call pnr_env,$(1),$(2),$(3)) $(OPENROAD) -exit -no_splash flow/routed_image.tcl
