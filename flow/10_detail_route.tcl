@@ -1,5 +1,5 @@
 # ==============================================================================
-# 10_detail_route.tcl : detailed routes, fill and final views
+# 10_detail_route.tcl : detailed routes and fill
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -62,8 +62,6 @@ if {$violations > 0 || $antennas > 0} {
     save_stage 10_detail_route_faults
     error "$violations router violations and $antennas antenna violations remain"
 }
-save_stage final
-
-# The netlist leaves the fill cells out, which carry no logic and would only
-# slow the simulations and proofs that read it.
-write_verilog -remove_cells $FILL_CELLS $RESULTS_DIR/final.v
+# OpenROAD reads this stage's antennas next, and 10_antenna_reroute.tcl
+# routes again the nets that it lists and saves the final stage.
+save_stage 10_detail_route
