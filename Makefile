@@ -550,7 +550,7 @@ SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final
                   bench-g equiv-g equiv-g-gate-case negative-proof-g negative-proof-cases-g \
                   scan-shift-final-g reset-sim-netlist-final-g reset-sim-g-case sram-inputs-final-g reset-reach-final-g floorplan-final-g floorplan-g-case \
                   power-duty-g power-duty-case duty-activity duty-activity-case clock-power-g clock-power-case \
-                  slots-case abstracts-case
+                  slots-case abstracts-case antenna-reading-case
 SIGNOFF_STEPS   = $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 STEP_DIR       := build/steps
 
