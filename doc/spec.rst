@@ -1092,11 +1092,12 @@ F's layout with derivative E's targets: the scan shift simulation through
 its eight chains, the four-state reset simulation of the routed netlist,
 the SRAM input check, the reset reach check and the floorplan check.
 
-In run 36 the sign-off command gave SIGNOFF FAIL for stepping F on one
-antenna rule, with every other check passing: net4223, on met4 at lane 3's
-``addr1[4]``, has a ratio of 905 against 400, which the flow's own antenna
-check does not report. The setup slack is +0.779 ns and the hold slack
-+0.100 ns at 12.7 ns, with 41,838 placed cells and 105.2 mW over the
+The sign-off command gives SIGNOFF PASS for stepping F (run 37). OpenROAD's
+antenna reading of its routed stage lists one net, net4223 to lane 3's
+``addr1[4]``, on which it credits no diffusion to the SRAM pin; the final
+stage routes that net on met1 to met3 up to the pin's met4 stub
+(``tools/README.rst``, section 2). The setup slack is +0.779 ns and the
+hold slack +0.100 ns at 12.7 ns, with 41,838 placed cells and 105.2 mW over the
 workload run (107.8 mW over the sustained crossings). The project's own
 checks passed on its layout, and both negative proofs end with the 13 bits
 of ``u_peak.search_threshold`` as the points that differ.
@@ -1455,8 +1456,12 @@ figures.
   and on a gate on the wrong enable, as one differing point, with a verdict
   that varied between runs (run 32). Neither proof checks glitches on the
   gated clocks.
-- Stepping F fails the sign-off's antenna check on one net (section 11.3,
-  run 36).
+- OpenROAD's antenna check, which the sign-off runs, credits no diffusion
+  on some nets into SRAM pins where the router's check does (section 11.3,
+  runs 36 and 37). The cause was not traced. The final stage of every
+  layout routes the nets that it lists below the pin's layer, which holds
+  only where the router can route them there, and stops on a listed net
+  without an SRAM pin.
 - The clock skew of steppings A, B, D and G rose to 0.38 to 0.39 ns and
   their port skew to 0.24 to 0.29 ns in run 36, within the specification's
   limits, while derivative E's fell to 0.201 ns. The cause was not traced.
@@ -1502,39 +1507,41 @@ and area, and its cases include a spare removed, renamed, moved into a halo
 and with a tie input moved. Each step is also a make target. The other main
 targets are given below.
 
-==========================  ===================================================================
-Target                      Result
-==========================  ===================================================================
-``make pnr-gds``            stepping A's clock tree, routing and ``build/pnr/final.gds``
-``make eco``                stepping B's ECO rounds, ``build/eco/final.gds`` and its pictures
-``make pnr-d-gds``          stepping D from its synthesized copy to ``build/pnr_d/final.gds``
-``make pnr-e-gds``          derivative E from stepping D's netlist to ``build/pnr_e/final.gds``
-``make pnr-f-gds``          stepping F from its synthesized copy to ``build/pnr_f/final.gds``
-``make reset-reach-final``  the reset reach check on stepping A's layout (``-b``, ``-d``,
-                            ``-e``, ``-f`` and ``-g`` for the others)
-``make equiv-f``            stepping F's routed netlist against its patched RTL
-``make negative-proofs-f``  derivative E's netlist against stepping F's RTL, and stepping
-                            F's against stepping D's
-``make pnr-g-gds``          stepping G from its synthesized copy to ``build/pnr_g/final.gds``
-``make negative-proof-g``   stepping G's netlist against stepping F's RTL, which must differ
-                            at the 14 SRAM clock pins alone
-``make power-duty-g``       SRAM port duty and power by group of steppings F and G, over the
-                            whole workload run and the sustained crossings
-``make clock-power-g``      clock power of steppings F and G by cell class and tree level
-``make duty-activity``      the SRAM port duties of the RTL run against the routed netlists'
-                            activity
-``make equiv-g-gate-case``  stepping G's proof on a port gate written as an AND and on one
-                            on the wrong enable, each of which must fail
-``make -j15 signoff``       every stepping to GDS, the sign-off of ``rrp``, ``rrp_b``,
-                            ``rrp_c``, ``rrp_d``, ``rrp_e``, ``rrp_f`` and ``rrp_g``, the
-                            negative proofs, the own checks and the analyses, side by side
-                            (not in CI)
-``make release-compare``    the steppings' layouts and views against release 1.6, built from
-                            its own commit, for a release that repeats it
-``make handoff``            database, GDS, LEF, Liberty, netlist, SPEF and SDC of each
-                            stepping in ``build/handoff/a``, ``b``, ``d``, ``e``, ``f`` and ``g``
-``make views-check``        each stepping's timing views against flat block timing
-==========================  ===================================================================
+==============================  ===================================================================
+Target                          Result
+==============================  ===================================================================
+``make pnr-gds``                stepping A's clock tree, routing and ``build/pnr/final.gds``
+``make eco``                    stepping B's ECO rounds, ``build/eco/final.gds`` and its pictures
+``make pnr-d-gds``              stepping D from its synthesized copy to ``build/pnr_d/final.gds``
+``make pnr-e-gds``              derivative E from stepping D's netlist to ``build/pnr_e/final.gds``
+``make pnr-f-gds``              stepping F from its synthesized copy to ``build/pnr_f/final.gds``
+``make reset-reach-final``      the reset reach check on stepping A's layout (``-b``, ``-d``,
+                                ``-e``, ``-f`` and ``-g`` for the others)
+``make antenna-reading-case``   OpenROAD's antenna reading of stepping A's layout with SRAM
+                                views of a hundredth of the gate area, which must fail
+``make equiv-f``                stepping F's routed netlist against its patched RTL
+``make negative-proofs-f``      derivative E's netlist against stepping F's RTL, and stepping
+                                F's against stepping D's
+``make pnr-g-gds``              stepping G from its synthesized copy to ``build/pnr_g/final.gds``
+``make negative-proof-g``       stepping G's netlist against stepping F's RTL, which must differ
+                                at the 14 SRAM clock pins alone
+``make power-duty-g``           SRAM port duty and power by group of steppings F and G, over the
+                                whole workload run and the sustained crossings
+``make clock-power-g``          clock power of steppings F and G by cell class and tree level
+``make duty-activity``          the SRAM port duties of the RTL run against the routed netlists'
+                                activity
+``make equiv-g-gate-case``      stepping G's proof on a port gate written as an AND and on one
+                                on the wrong enable, each of which must fail
+``make -j15 signoff``           every stepping to GDS, the sign-off of ``rrp``, ``rrp_b``,
+                                ``rrp_c``, ``rrp_d``, ``rrp_e``, ``rrp_f`` and ``rrp_g``, the
+                                negative proofs, the own checks and the analyses, side by side
+                                (not in CI)
+``make release-compare``        the steppings' layouts and views against release 1.6, built from
+                                its own commit, for a release that repeats it
+``make handoff``                database, GDS, LEF, Liberty, netlist, SPEF and SDC of each
+                                stepping in ``build/handoff/a``, ``b``, ``d``, ``e``, ``f`` and ``g``
+``make views-check``            each stepping's timing views against flat block timing
+==============================  ===================================================================
 
 13.5 Repository
 ---------------
