@@ -932,6 +932,14 @@ release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 # Hand-off views
 # ------------------------------------------------------------------------------
 
+# The integration notes' tables of clock insertion, reset bound shares and
+# view checks, from the reports of a build in which make handoff and make -k
+# views-check have run. INTEGRATION_RUN names that run in the file.
+INTEGRATION_RUN ?= 38
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --out doc/integration_tables.rst
+
 # Each stepping and derivative E get a folder of their own. Stepping B's
 # also holds the SDC of each mode at 12.0 ns (in 12p0/) and the ECO scripts
 # that made it from stepping A's database. The timing views do not depend on
