@@ -44,38 +44,15 @@ core reset alone.
 
 The chip balances its clock tree to the block's insertion delay, which is
 the late arrival of ``clk`` at the block's sinks, counted from the ``clk``
-pin. The table below gives it for the registers clocked by ``clk``, for the
-14 SRAM clock pins and for the 214 port registers on ``clk``, with the
-spread (skew) within each group, in ns. It comes from the clock reports of
-the final layout of each stepping in the functional mode (run 13, release
-1.2).
-Stepping B's ECO kept the clock tree and resized 6 registers, which moves
-its figures by 3 ps at most. The figures do not depend on the period, so
+pin. Table 1 of ``doc/integration_tables.rst`` gives it for the registers
+clocked by ``clk``, for the 14 SRAM clock pins and for the port registers
+on ``clk`` of each stepping at each corner, with the spread (skew) within
+each group, in ns, from the functional clock reports of the final layouts
+of run 38. The mean arrival at the registers at the slow corner is 3.712
+ns for steppings A and B, 3.903 ns for D, 3.979 ns for derivative E, 3.846
+ns for F and 4.400 ns for G. The figures do not depend on the period, so
 they hold for stepping B at 12.7 ns and at 12.0 ns. The figures through the
 SRAM clock pins rest on the SRAMs' typical-only views, and are estimates.
-
-==========  ========  ===============  =====  =====  =====  =====
-Stepping    Corner    Sinks            Min    Mean   Max    Skew
-==========  ========  ===============  =====  =====  =====  =====
-A           slow      8,088 registers  3.294  3.362  3.455  0.161
-A           slow      14 SRAM pins     3.297  3.349  3.456  0.158
-A           slow      214 port regs    3.295  3.345  3.419  0.125
-A           typical   8,088 registers  1.822  1.857  1.914  0.092
-A           typical   14 SRAM pins     1.821  1.865  1.922  0.101
-A           typical   214 port regs    1.832  1.861  1.913  0.081
-A           fast      8,088 registers  1.217  1.244  1.289  0.072
-A           fast      14 SRAM pins     1.219  1.250  1.279  0.060
-A           fast      214 port regs    1.228  1.250  1.285  0.057
-B           slow      8,088 registers  3.294  3.362  3.455  0.161
-B           slow      14 SRAM pins     3.297  3.349  3.455  0.158
-B           slow      214 port regs    3.294  3.345  3.419  0.124
-B           typical   8,088 registers  1.825  1.858  1.914  0.089
-B           typical   14 SRAM pins     1.821  1.865  1.922  0.101
-B           typical   214 port regs    1.832  1.861  1.913  0.081
-B           fast      8,088 registers  1.219  1.244  1.289  0.071
-B           fast      14 SRAM pins     1.219  1.250  1.278  0.060
-B           fast      214 port regs    1.228  1.250  1.285  0.057
-==========  ========  ===============  =====  =====  =====  =====
 
 An accept on ``bx_clk`` must precede the first candidate word of its
 crossing by 8 to 180 cycles of ``clk``. After a reset of the core or of the
@@ -110,34 +87,33 @@ straps, and the chip grid feeds it at both ends of each horizontal met5
 strap, on the west and east edges (16 pin shapes for each supply, 14 in
 derivative E). The block's share of the static IR-drop limit is 3 % of the
 supply on each rail, counted inside the block from those feed points, with
-9 mW for each of the seven SRAM macros. The drops of run 15 (release 1.3),
-those of derivative E's final layout in run 23 and those of stepping G in
-run 26 are given below, with the workload power at each clock.
+9 mW for each of the seven SRAM macros. The drops and the workload power of
+each configuration's sign-off in run 37 are given below.
 
 ================  ===========  ========  ========
 Stepping          Workload     VDD       VSS
 ================  ===========  ========  ========
-A, 13.2 ns        101.7 mW     0.87 %    0.64 %
-B, 12.7 ns        103.2 mW     0.88 %    0.65 %
-B, 12.0 ns        105.5 mW     0.90 %    0.66 %
-D, 12.7 ns        103.2 mW     0.88 %    0.65 %
-E, 12.7 ns        104.5 mW     0.751 %   0.789 %
-F, 12.7 ns        104.5 mW     0.751 %   0.789 %
-G, 12.7 ns        90.3 mW      0.644 %   0.676 %
+A, 13.2 ns        102.8 mW     0.871 %   0.646 %
+B, 12.7 ns        104.3 mW     0.883 %   0.654 %
+B, 12.0 ns        106.7 mW     0.902 %   0.666 %
+D, 12.7 ns        104.6 mW     0.882 %   0.655 %
+E, 12.7 ns        105.2 mW     0.756 %   0.789 %
+F, 12.7 ns        105.2 mW     0.756 %   0.790 %
+G, 12.7 ns        89.6 mW      0.642 %   0.672 %
 ================  ===========  ========  ========
 
 Every workload power figure is the sign-off command's average over the whole
 workload run of the testbench, 2,777 edges of ``clk``, of which about 1,186
 are reset, lane clear, configuration and drain. Over whole sustained
 periods (edges 866 to 2,305, fifteen crossings at one every 96 cycles) the
-block takes more, as given below for steppings F and G from run 27. A chip
+block takes more, as given below for steppings F and G from run 37. A chip
 that keeps the block busy should budget the sustained figure.
 
 ================  ===========  ===========
 Stepping          Whole run    Sustained
 ================  ===========  ===========
-F, 12.7 ns        104.5 mW     107.1 mW
-G, 12.7 ns        90.3 mW      98.0 mW
+F, 12.7 ns        105.2 mW     107.8 mW
+G, 12.7 ns        89.6 mW      97.3 mW
 ================  ===========  ===========
 
 The chip grid's own drop to the feed points adds to the block's and must
@@ -147,8 +123,9 @@ rest on the SRAMs' typical-only views and are estimates.
 5 Test
 ======
 
-Full scan uses eight chains of 1,042 or 1,043 flops (8,339 in all), and
-eight chains of 1,056 in derivative E (section 9.3).
+Full scan uses eight chains of 1,043 or 1,044 flops (8,345 in all) in
+steppings A, B and D, and eight chains of 1,056 or 1,057 (8,454 in all) in
+derivative E and steppings F and G (section 9.3).
 ``scan_mode`` is held at 1 for all of test, and ``scan_en`` selects shift.
 In ``scan_mode`` every flop is clocked by ``clk`` and every reset comes
 straight from its pin.
@@ -158,8 +135,9 @@ straight from its pin.
 
 ``make handoff`` builds the views of each stepping into a folder of its own,
 ``build/handoff/a`` (13.2 ns), ``build/handoff/b`` (12.7 ns and 12.0 ns),
-``build/handoff/d`` (12.7 ns), ``build/handoff/e`` (12.7 ns) and
-``build/handoff/f`` (12.7 ns), as listed below.
+``build/handoff/d`` (12.7 ns), ``build/handoff/e`` (12.7 ns),
+``build/handoff/f`` (12.7 ns) and ``build/handoff/g`` (12.7 ns), as listed
+below.
 
 ===========================  ===================================================================================
 File                         Contents
@@ -172,7 +150,7 @@ rrp_slow.lib and so on       timing view of each corner (slow, typical, fast), e
                              reset arcs of section 7.2
 rrp_slow_resets.txt          block share of each reset bound, with its worst end, that the reset arcs carry,
                              and the same for the other corners
-rrp_slow_reset_tables.txt    derivative E and stepping F: the same share on each edge at each input transition,
+rrp_slow_reset_tables.txt    derivative E, steppings F, G: the same share on each edge at each input transition,
                              from which their reset arcs are written, and the same for the other corners
 rrp_slow.spef and so on      parasitics of each corner
 rrp.v                        routed netlist, without fill
@@ -200,7 +178,7 @@ rests on their typical-only views and is an estimate.
 
 Each timing view is checked against the routed block it was written from,
 at the slow and fast corners of each stepping (A at 13.2 ns, B at 12.7 ns
-and at 12.0 ns, D and derivative E at 12.7 ns).
+and at 12.0 ns, D, derivative E, F and G at 12.7 ns).
 
 7.1 Method
 ----------
@@ -263,14 +241,14 @@ each pin. That view was 0.7 to 3.7 ns optimistic on the reset pins.
 The hand-off step therefore rewrites the setup arc of each reset pin before
 the view is named. The arc carries the block's share of the bound, which is
 the core period less the worst slack from the pin over every end, taken
-without a port driver. Every row of its table is the same, because the
-bound does not depend on the clock, and the value grows with the input
-transition as the written table did (by 0.22 ns at 0.5 ns for ``rst_n`` at
-the slow corner). The shares are kept beside each view, with the worst end,
-in ``rrp_slow_resets.txt`` and so on. They are given below in ns at zero
-input transition. They do not depend on the period, and they are the same
-for steppings A, B and D to within 0.01 ps. Derivative E has a layout of
-its own, so its shares are its own and are kept beside its views.
+without a port driver. Every row of its table is the same, because the bound
+does not depend on the clock, and the value grows with the input transition
+as the written table did (by 0.23 ns at 0.5 ns for ``rst_n`` at stepping A's
+slow corner). The shares are kept beside each view, with the worst end, in
+``rrp_slow_resets.txt`` and so on. They are given in table 2 of
+``doc/integration_tables.rst`` in ns at zero input transition (run 38). They
+do not depend on the period, so stepping B's equal stepping A's, and each
+other stepping has a layout of its own and shares of its own.
 
 A table taken from the model's rising arc holds only where the bound's worst
 end is reached by the rising edge and the port's wire is short. Neither is
@@ -278,24 +256,9 @@ true of ``s_axi_aresetn`` in derivative E. Its worst end (the scan-mode reset
 bypass) is reached by the falling edge, and its pin enters about 100 um from
 its first buffer, so the view gives it 14 fF. Derivative E's arcs therefore
 carry a rise and a fall table, each timed on its own edge at each input
-transition of the table (``RESET_ARC_SLEWS`` in its settings). Its shares
-at zero input transition are given below in ns, as rise and fall.
-
-=============  =============  =============
-Pin            Slow           Fast
-=============  =============  =============
-rst_n          1.081, 1.159   0.383, 0.379
-bx_rst_n       0.682, 0.738   0.255, 0.260
-s_axi_aresetn  1.150, 1.480   0.417, 0.480
-=============  =============  =============
-
-=============  ======  =======  ======
-Pin            Slow    Typical  Fast
-=============  ======  =======  ======
-rst_n          1.383   0.688    0.440
-bx_rst_n       0.844   0.443    0.288
-s_axi_aresetn  1.109   0.545    0.346
-=============  ======  =======  ======
+transition of the table (``RESET_ARC_SLEWS`` in its settings), and so do
+those of steppings F and G, which take its settings. Table 2 gives the worse
+of the two edges.
 
 The arc is the bound on the reset wire and not a clocked recovery check.
 It names ``clk`` or ``bx_clk`` as its related pin only because a Liberty
@@ -313,152 +276,23 @@ pins.
 7.3 Results
 -----------
 
-The results of the hand-off view check of stepping A at both corners (``make
-views-check-a`` in run 13, release 1.2) are given below, as the worst slack
-of each port group in ns. The group of others holds every remaining port but
-the clocks.
+Table 3 of ``doc/integration_tables.rst`` gives the results of the hand-off
+view check of every stepping at both corners (``make views-check`` in run
+38), as the worst slack of each port group in ns, flat and view. The group
+of others holds every remaining port but the clocks. The checks judge 665
+port figures at each corner.
 
-========  =============  ===============  =========  =========  =========  =========
-Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
-========  =============  ===============  =========  =========  =========  =========
-cand_*    input setup    clk              3.885      3.886      5.954      5.954
-cand_*    input hold     clk              0.675      0.675      0.149      0.149
-obj_*     input setup    clk              3.578      3.579      5.386      5.386
-obj_*     input hold     clk              0.859      0.858      0.234      0.233
-req_*     output setup   clk              5.959      5.957      7.007      7.005
-req_*     output hold    clk              0.487      0.488      0.149      0.149
-s_axi_*   input setup    clk_axi          6.900      6.901      10.717     10.717
-s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
-s_axi_*   output setup   clk              4.534      4.532      5.621      5.619
-s_axi_*   output setup   clk_axi          10.329     10.323     11.770     11.768
-s_axi_*   output hold    clk              0.842      0.843      0.267      0.267
-s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
-s_axi_*   reset bound    none             12.033     12.023     12.834     12.831
-others    input setup    bx_clk           10.646     10.646     11.662     11.662
-others    input setup    clk              3.744      3.744      5.444      5.445
-others    input setup    clk to clk_axi   2.697      2.698      4.869      4.869
-others    input hold     bx_clk           0.494      0.495      0.124      0.124
-others    input hold     clk              0.532      0.531      0.167      0.166
-others    input hold     clk to clk_axi   1.802      1.801      0.541      0.541
-others    output setup   clk              3.088      3.081      5.140      5.139
-others    output setup   clk_axi to clk   3.003      2.997      5.137      5.135
-others    output hold    clk              1.260      1.261      0.389      0.390
-others    output hold    clk_axi to clk   2.158      2.159      0.683      0.683
-others    reset bound    none             11.765     11.757     12.742     12.740
-========  =============  ===============  =========  =========  =========  =========
-
-The results of stepping B at 12.7 ns (``make views-check-b`` in run 13) are
-given below in the same form. Stepping B's views are written from its ECO
-database, and its slow and fast views equal those of the 12.0 ns rounds in
-run 11.
-
-========  =============  ===============  =========  =========  =========  =========
-Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
-========  =============  ===============  =========  =========  =========  =========
-cand_*    input setup    clk              3.612      3.613      5.680      5.680
-cand_*    input hold     clk              0.675      0.675      0.149      0.149
-obj_*     input setup    clk              3.328      3.329      5.136      5.136
-obj_*     input hold     clk              0.860      0.859      0.234      0.233
-req_*     output setup   clk              5.659      5.657      6.707      6.705
-req_*     output hold    clk              0.486      0.488      0.149      0.149
-s_axi_*   input setup    clk_axi          6.400      6.401      10.217     10.217
-s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
-s_axi_*   output setup   clk              4.284      4.281      5.371      5.369
-s_axi_*   output setup   clk_axi          9.829      9.823      11.270     11.268
-s_axi_*   output hold    clk              0.842      0.843      0.267      0.267
-s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
-s_axi_*   reset bound    none             11.533     11.523     12.334     12.331
-others    input setup    bx_clk           10.646     10.646     11.662     11.662
-others    input setup    clk              3.494      3.495      5.195      5.195
-others    input setup    clk to clk_axi   2.446      2.447      4.619      4.619
-others    input hold     bx_clk           0.494      0.495      0.124      0.124
-others    input hold     clk              0.532      0.531      0.167      0.166
-others    input hold     clk to clk_axi   1.803      1.802      0.541      0.541
-others    output setup   clk              2.838      2.832      4.891      4.889
-others    output setup   clk_axi to clk   2.754      2.748      4.887      4.885
-others    output hold    clk              1.260      1.261      0.390      0.390
-others    output hold    clk_axi to clk   2.157      2.158      0.682      0.683
-others    reset bound    none             11.265     11.257     12.242     12.240
-========  =============  ===============  =========  =========  =========  =========
-
-The results of stepping B at 12.0 ns, from the same views (``make
-views-check-b`` in run 13), are given below in the same form. They equal
-those of the 12.0 ns rounds in run 11.
-
-========  =============  ===============  =========  =========  =========  =========
-Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
-========  =============  ===============  =========  =========  =========  =========
-cand_*    input setup    clk              3.227      3.228      5.295      5.295
-cand_*    input hold     clk              0.675      0.675      0.149      0.149
-obj_*     input setup    clk              2.978      2.979      4.786      4.786
-obj_*     input hold     clk              0.860      0.859      0.234      0.233
-req_*     output setup   clk              5.239      5.237      6.287      6.285
-req_*     output hold    clk              0.486      0.488      0.149      0.149
-s_axi_*   input setup    clk_axi          5.700      5.701      9.517      9.517
-s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
-s_axi_*   output setup   clk              3.934      3.931      5.021      5.019
-s_axi_*   output setup   clk_axi          9.129      9.123      10.570     10.568
-s_axi_*   output hold    clk              0.842      0.843      0.267      0.267
-s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
-s_axi_*   reset bound    none             10.833     10.823     11.634     11.631
-others    input setup    bx_clk           10.646     10.646     11.662     11.662
-others    input setup    clk              3.144      3.145      4.845      4.845
-others    input setup    clk to clk_axi   2.096      2.097      4.269      4.269
-others    input hold     bx_clk           0.494      0.495      0.124      0.124
-others    input hold     clk              0.532      0.531      0.167      0.166
-others    input hold     clk to clk_axi   1.803      1.802      0.541      0.541
-others    output setup   clk              2.488      2.482      4.541      4.539
-others    output setup   clk_axi to clk   2.404      2.398      4.537      4.535
-others    output hold    clk              1.260      1.261      0.390      0.390
-others    output hold    clk_axi to clk   2.157      2.158      0.682      0.683
-others    reset bound    none             10.565     10.557     11.542     11.540
-========  =============  ===============  =========  =========  =========  =========
-
-The results of stepping D at 12.7 ns (``make views-check-d`` in run 14) are
-given below in the same form. They lie within 5 ps of stepping B's, because
-the change adds cells inside the narrowing unit only.
-
-========  =============  ===============  =========  =========  =========  =========
-Ports     Figure         Clocks           Slow flat  Slow view  Fast flat  Fast view
-========  =============  ===============  =========  =========  =========  =========
-cand_*    input setup    clk              3.607      3.608      5.680      5.680
-cand_*    input hold     clk              0.680      0.680      0.149      0.149
-obj_*     input setup    clk              3.323      3.324      5.136      5.136
-obj_*     input hold     clk              0.862      0.861      0.233      0.233
-req_*     output setup   clk              5.663      5.661      6.707      6.705
-req_*     output hold    clk              0.482      0.483      0.149      0.149
-s_axi_*   input setup    clk_axi          6.400      6.401      10.217     10.217
-s_axi_*   input hold     clk_axi          0.608      0.607      0.132      0.132
-s_axi_*   output setup   clk              4.288      4.286      5.371      5.369
-s_axi_*   output setup   clk_axi          9.829      9.823      11.270     11.268
-s_axi_*   output hold    clk              0.837      0.839      0.267      0.267
-s_axi_*   output hold    clk_axi          0.630      0.631      0.162      0.162
-s_axi_*   reset bound    none             11.533     11.523     12.334     12.331
-others    input setup    bx_clk           10.646     10.646     11.662     11.662
-others    input setup    clk              3.489      3.490      5.195      5.195
-others    input setup    clk to clk_axi   2.441      2.442      4.619      4.619
-others    input hold     bx_clk           0.494      0.495      0.124      0.124
-others    input hold     clk              0.537      0.536      0.167      0.166
-others    input hold     clk to clk_axi   1.807      1.807      0.541      0.541
-others    output setup   clk              2.843      2.837      4.891      4.889
-others    output setup   clk_axi to clk   2.759      2.752      4.887      4.885
-others    output hold    clk              1.255      1.257      0.390      0.390
-others    output hold    clk_axi to clk   2.152      2.153      0.682      0.683
-others    reset bound    none             11.265     11.257     12.242     12.240
-========  =============  ===============  =========  =========  =========  =========
-
-Every figure of steppings A, B and D passes at every clock. Every figure but
-the reset bounds lies within 6.5 ps of the flat block at the slow corner and
-within 2.2 ps at the fast one. The reset bounds lie within 17.3 ps at the
-slow corner (``bx_rst_n``) and 5.4 ps at the fast one, and the view is
-always the pessimistic side there.
-
-Derivative E's views were checked at 12.7 ns (``make views-check-e``), and
-both pass every figure. The reset bound of ``s_axi_aresetn`` reads 11.099 ns
-on the slow view against 11.101 ns flat, and that of the other resets
-11.486 ns against 11.487 ns. With a rising table alone, as for the
-steppings, the slow view read 11.065 ns there and failed the check by
-35.2 ps (section 7.2). Every other figure agrees within 9 ps.
+The views of steppings A, B (at 12.7 ns and at 12.0 ns), D and derivative
+E pass every figure at both corners. Every port figure lies within 19.0 ps
+of the flat block at the slow corner and within 8.4 ps at the fast one, and
+every reset bound within 19.0 ps and 5.9 ps. The fast views of steppings F
+and G pass as well. Their slow views each miss one figure: the input hold
+slack of ``s_axi_araddr[2]`` (to ``u_regs.table_address[0]``) reads 1.151
+ns on stepping F's view against 1.180 ns flat, and 1.202 ns against 1.230
+ns on stepping G's, 29 and 28 ps under the flat figure against the check's
+25 ps. The view is pessimistic there, and its cause was not traced. No
+other port of F or G misses the 25 ps, and every other group figure lies
+within 9.2 ps of the flat one at either corner.
 
 A copy of stepping A's slow view with the late clock-to-output arc of
 ``req_valid`` made 20 % slower fails the check at that pin and figure alone
@@ -555,29 +389,28 @@ aligner SRAM.
 9.3 Clocks, scan and power
 --------------------------
 
-Derivative E has a clock tree of its own, so the insertion delays of
-section 2 do not hold for it. The mean clock arrival at the registers of
+Derivative E has a clock tree of its own (table 1 of
+``doc/integration_tables.rst``). The mean clock arrival at the registers of
 each clock, counted from the ``clk`` pin in the functional mode, is given
-below in ns. It comes from the sign-off of the final layout
-(``build/signoff/rrp_e/report.json`` of run 23). The shift mode gives the
-same arrival on ``clk`` within 0.001 ns.
+below in ns. It comes from the functional clock reports of the final
+layout in run 38 (``reports/clocks_final_CORNER_func.rpt``).
 
 ===========  ======  =======  ======
 Clock        Slow    Typical  Fast
 ===========  ======  =======  ======
-clk          3.604   2.001    1.336
-bx_clk       1.304   0.728    0.491
-clk_axi      3.622   1.993    1.331
+clk          3.979   2.187    1.457
+bx_clk       1.392   0.775    0.523
+clk_axi      3.945   2.158    1.439
 ===========  ======  =======  ======
 
-Its skew over all registers is 0.318 ns, and the port registers deviate
-from the mean by 0.163 ns at most. The ``clk`` pin stands in the north-east
-corner, far from the lane registers at the west end, which sets most of
-that skew (section 10.10 of the specification).
+The sign-off of run 37 gives a skew over all registers of 0.201 ns and a
+port skew of 0.134 ns. The ``clk`` pin stands in the north-east corner, far
+from the lane registers at the west end (section 10.10 of the
+specification).
 
-Its eight scan chains hold 1,056 flops each (8,448 in all, 109 of them the
-spare flops of section 9.4). They are stitched on its own layout, so its
-test patterns are its own.
+Its eight scan chains hold 1,056 or 1,057 flops each (8,454 in all, 109 of
+them the spare flops of section 9.4). They are stitched on its own layout,
+so its test patterns are its own.
 
 The chip grid feeds the derivative at both ends of each of its seven met5
 straps a supply, on the west and east edges. Its feed pins and IR drop are
@@ -608,9 +441,9 @@ stage's record of the layout (``reports/5_spares.rpt``).
 The spare flops are scan flops with asynchronous reset, clocked by ``clk``
 from the tree, with D tied low and RESET_B tied high. They are stitched into
 the eight chains like every other flop, so every chain of the derivative is
-1,056 flops long, and a change that uses a spare flop keeps full scan. In
-functional mode a spare flop holds 0 and drives only the scan input of the
-next flop in its chain.
+1,056 or 1,057 flops long, and a change that uses a spare flop keeps full
+scan. In functional mode a spare flop holds 0 and drives only the scan input
+of the next flop in its chain.
 
 Stepping F, a change of function laid out anew in derivative E's
 floorplan with the same spare grid, is described in section 10. Stepping
@@ -620,7 +453,7 @@ G, a new layout that takes stepping F's place, is described in section 11.
 =============
 
 Stepping F is derivative E with one change of function, laid out anew with
-derivative E's settings and signed off at 12.7 ns (run 36). A turn's
+derivative E's settings and signed off at 12.7 ns (run 37). A turn's
 winner is a vertex only when its window sum is greater than the crossing's
 threshold, so ``THRESHOLD`` now gives the greatest window sum that does not
 make a vertex (interface, section 4.3). Ports, registers, latency,
@@ -638,46 +471,51 @@ carry both edges as for derivative E. ``make handoff`` compares the two
 abstracts with ``scripts/compare_abstracts.py --drop-in`` and stops unless
 they hold the same header, the same 356 pins in the same order and the
 same obstruction, so a top can keep derivative E's LEF; the pins' antenna
-figures are stepping F's own. The hand-off view check was not run on these
-views in run 36.
+figures are stepping F's own. The timing views pass the hand-off view check
+(``make views-check-f``) at the fast corner; the slow view misses the input
+hold figure of ``s_axi_araddr[2]`` by 4.5 ps beyond the check's 25 ps, on
+the pessimistic side (section 7.3).
 
 11 Stepping G
 =============
 
 Stepping G has stepping F's function and gates the clock of each SRAM port
-by that port's enable, which lowers the workload power from 104.5 to 90.3
-mW over the whole run and from 107.1 to 98.0 mW over the sustained periods
-(run 27). It is a new layout in derivative E's outline, signed off at 12.7
-ns (run 26). Nothing changes at the ports: pins, pin order, port budgets,
+by that port's enable, which lowers the workload power from 105.2 to 89.6
+mW over the whole run and from 107.8 to 97.3 mW over the sustained periods
+(run 37). It is a new layout in derivative E's outline, signed off at 12.7
+ns (run 37). Nothing changes at the ports: pins, pin order, port budgets,
 registers, latency, throughput and resets are stepping F's, and the
 outline, power grid, feed pins, macro places and spare grid are derivative
 E's, so a chip built for derivative E or stepping F takes stepping G in the
-same place. Its scan chains hold 1,056 flops each, in an order of their own.
+same place. Its scan chains hold 1,056 or 1,057 flops each, in an order of
+their own.
 
-The clock tree is new. The mean clock arrivals of its sign-off are given
-below in ns, beside stepping F's.
+The clock tree is new. The mean clock arrivals of its final layout (run 38
+reports, functional mode) are given below in ns, beside stepping F's.
 
 ===========  =============  ==============  =============
 Clock        Slow, F / G    Typical, F / G  Fast, F / G
 ===========  =============  ==============  =============
-clk          3.608 / 3.598  2.003 / 1.998   1.337 / 1.331
-bx_clk       1.304 / 1.421  0.728 / 0.795   0.491 / 0.535
-clk_axi      3.622 / 3.612  1.994 / 2.002   1.331 / 1.336
+clk          3.846 / 4.400  2.117 / 2.427   1.410 / 1.619
+bx_clk       1.486 / 1.512  0.830 / 0.841   0.555 / 0.566
+clk_axi      3.867 / 4.421  2.128 / 2.446   1.418 / 1.638
 ===========  =============  ==============  =============
 
-``bx_clk`` reaches its registers 0.117 ns later at the slow corner than in
-stepping F, and a top that balances its own ``bx_clk`` tree against the
-block must take stepping G's figure. The skew over all registers is 0.288
-ns and the port skew 0.178 ns, against 0.329 ns and 0.170 ns for stepping F.
+``clk`` reaches stepping G's registers 0.554 ns later at the slow corner
+than stepping F's, and a top that balances its own ``clk`` tree against the
+block must take stepping G's figure. The sign-off gives a skew over all
+registers of 0.376 ns and a port skew of 0.277 ns, against 0.297 ns and
+0.172 ns for stepping F (run 37).
 
 The views are in ``build/handoff/g``, in the form of section 6. ``make
 handoff`` compares stepping G's abstract with derivative E's by
 ``scripts/compare_abstracts.py --drop-in`` and stops unless they hold the
 same header, the same 356 pins with the same shapes in the same order and
-the same obstruction. The antenna figures of 310 pins differ, because they
-follow stepping G's own wiring behind each pin, so a top may keep derivative
-E's LEF for placement and routing but must take its antenna check from
-stepping G's. The timing views pass the hand-off view check (``make
-views-check-g``) at 12.7 ns, with 665 port figures at each of the slow and
-fast corners and no failure.
+the same obstruction. The antenna figures of 132 pins differ (run 38 views),
+because they follow stepping G's own wiring behind each pin, so a top may
+keep derivative E's LEF for placement and routing but must take its antenna
+check from stepping G's. The timing views pass the hand-off view check
+(``make views-check-g``) at the fast corner; the slow view misses the input
+hold figure of ``s_axi_araddr[2]`` by 3 ps beyond the check's 25 ps, on the
+pessimistic side (section 7.3).
 

@@ -1481,7 +1481,9 @@ figures.
   compare the layouts with a release, since every layout changed with the
   reset mend (section 13.2).
 - The hand-off view check covers the slow and fast corners in functional
-  mode only (integration notes, section 7).
+  mode only (integration notes, section 7). The slow views of steppings F
+  and G each miss one figure of it by 3 to 5 ps beyond its 25 ps, on the
+  pessimistic side (run 38); the cause was not traced.
 - The SRAMs have typical-only timing views, so every figure through them is
   an estimate (section 4). The sign-off run did not check DRC inside the
   SRAMs or of density, and its LVS check takes the SRAMs as black boxes.
@@ -1541,6 +1543,8 @@ Target                          Result
 ``make handoff``                database, GDS, LEF, Liberty, netlist, SPEF and SDC of each
                                 stepping in ``build/handoff/a``, ``b``, ``d``, ``e``, ``f`` and ``g``
 ``make views-check``            each stepping's timing views against flat block timing
+``make integration-tables``     the integration notes' tables of clock insertion, reset shares
+                                and view checks, from the reports of a build
 ==============================  ===================================================================
 
 13.5 Repository

@@ -70,3 +70,4 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 35_release,71628c7,release 1.7: make -j15 signoff SIGNOFF_FLAGS=--release from a clean checkout; seven SIGNOFF PASS with the figures of run 30; 88 of 88 steps; 74 of 74 files equal to release 1.6; 9000 s,12.7,,,,,,,,,
 36_reset_crossings,4e5bd15,reset crossings mended: make -j15 signoff SIGNOFF_FLAGS=--record; six SIGNOFF PASS and rrp_f SIGNOFF FAIL (antenna on one net); D and F new layouts; 3866 s,12.7,0.947,0.000,,0.075,1,0,475646,40610,0.4967
 37_antenna_reading,2710f8c,antenna reading in the final stage: make -j15 signoff; seven SIGNOFF PASS; 84 of 84 steps; record compared with run 36; only stepping F's net4223 rerouted; 4420 s,12.7,0.947,0.000,,0.075,1,0,475646,40610,0.4967
+38_handoff_views,533abfc,hand-off view check of run 37's layouts: make -k views-check; A B D E pass both corners; F and G slow views miss s_axi_araddr[2] input hold by 29 and 28 ps (pessimistic); 185 s in two make calls,12.7,,,,,,,,,
