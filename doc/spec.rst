@@ -95,8 +95,11 @@ the queue and drops first words (rule 1 of the interface) two clk edges
 later, before the bx side clears the queue on its clocked reset. The read
 side runs again only once the bx side runs again, which the bx side's
 running state, synchronized back to ``clk``, shows after either reset.
-An overflow toggle or pointer clear from a reset therefore never reaches a
-running read side. This order holds while a ``clk`` period is shorter than
+The core reset does not clear that echo. After a core reset the read side
+waits until the echo has been seen at 0 and then at 1, so it runs again
+only after the bx side has cleared for this reset, whatever the width of
+the pulse. An overflow toggle or pointer clear from a reset therefore never
+reaches a running read side. This order holds while a ``clk`` period is shorter than
 the ``bx_clk`` period.
 
 2.3 Modes

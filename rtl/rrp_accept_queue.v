@@ -66,13 +66,25 @@ module rrp_accept_queue (
 
     // The read side waits until the bx side runs again after either reset,
     // which it does only once it has cleared its pointer, because that clear
-    // can change several Gray bits.
+    // can change several Gray bits. The echo is not cleared by the core
+    // reset that it acknowledges: cleared, it would sample the bx side's
+    // state of before that reset again when the reset ends.
     rrp_sync u_core_echo_sync (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (1'b1),
         .data_in  (core_running_bx),
         .data_out (core_running_echo)
     );
+
+    // after a core reset, the echo must be seen at 0 before it counts
+    reg         echo_pending;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            echo_pending <= 1'b1;
+        else if (!core_running_echo)
+            echo_pending <= 1'b0;
+    end
 
     assign bx_reset = ~bx_running;
 
@@ -169,7 +181,7 @@ module rrp_accept_queue (
     // Read side
     // -------------------------------------------------------------------------
 
-    wire        queue_live = bx_running & core_running_echo;
+    wire        queue_live = bx_running & core_running_echo & ~echo_pending;
     wire [3:0]  read_next  = read_pointer + 4'd1;
 
     assign empty  = ~queue_live | (read_gray == write_gray_core);
