@@ -277,10 +277,20 @@ objects         3332   frame flags without ``obj_valid``, a second ``obj_first``
                        31, unequal offsets, rows exactly at a multiple of 64 and one
                        below on every layer with odd and even ends, missing objects and
                        vertices
-reset_core      4694   ``rst_n`` in mid-traffic with AXI transfers across it, accepts     R5, R8,
+reset_core      10206  ``rst_n`` in mid-traffic with AXI transfers across it, accepts     R5, R8,
                        and first words through the clear, the numbers after the quiet     R14,
                        stretch, a spacing error and an overflow with the numbers that     R15
-                       follow, then ``rst_n`` again with accepts leading by 150 edges
+                       follow, then ``rst_n`` again with accepts leading by 150 edges.
+                       Eight ``rst_n`` pulses of one ``clk`` period follow, 624 edges
+                       apart, so that their phase against ``bx_clk`` steps through its
+                       cycle with no gap over 4 ns at 13.2, 12.7 or 12.0 ns. At 12.0 ns
+                       the first pulse leads a rise of ``bx_clk`` by 19.5 ns. Each pulse
+                       comes after nine accepts in consecutive ``bx_clk`` cycles, the
+                       ninth lost to the full queue, and nine first words two edges
+                       apart. ``ERR_OVERFLOW`` and ``STATUS.OVERFLOW`` read 1 before
+                       the pulse and 0 after it, both during the clear and once the
+                       core is ready. A crossing after the last pulse takes the next
+                       number
 reset_edges     4011   four core resets with reads of ``STATUS`` and the table
                        handshaken at ``r + 259`` and ``r + 261``, first words at
                        ``r + 259`` and ``r + 260``, first words after 191 and 192 quiet
@@ -638,6 +648,8 @@ the simulator in four states are in ``tools/sim.mk``.
 The following are not checked by these runs.
 
 * Counter saturation at 65535, which no short run reaches.
+* Short ``rst_n`` pulses at the phases of ``bx_clk`` between those of the
+  eight pulses of ``reset_core``, which lie up to 4 ns apart.
 * The exact edges of ``STATUS.BUSY``, and readiness after a discarded
   accept, which keep margins because the accept's crossing into ``clk``
   takes an open number of edges.

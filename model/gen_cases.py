@@ -1020,6 +1020,32 @@ def reset_preamble(run, codes=(0, 1), threshold=100):
     return enable(run, t, threshold=threshold)
 
 
+# Pulses this far apart meet bx_clk at phases that step through its cycle
+# with no gap over 4 ns at any bench period
+CORE_PULSE_SPACING = 624
+
+
+def core_pulse_after_loss(run, low):
+    """A one-edge rst_n pulse at low after an accept lost to the full queue."""
+
+    # nine accepts in consecutive bx_clk cycles, the ninth lost, then nine
+    # first words two edges apart
+    for listed in bx_drive_edges(low - 270, 9):
+        run.accept(listed)
+    first = listed + 14
+    for k in range(9):
+        run.word(first + 2 * k, first=1, last=1)
+    run.read_all(first + LATENCY + PAIRS + 8, (STATUS, ERR_OVERFLOW))
+
+    # the pulse clears the count and the flag
+    if low <= run.idle():
+        raise ValueError(f"{run.stim.name}: core pulse at {low} before the "
+                         "reads end")
+    run.reset(RST_N, low, low + 1)
+    run.read_all(low + 40, (STATUS, ERR_OVERFLOW))
+    return run.read_all(low + 1 + CLEAR_EDGES + 10, (STATUS, ERR_OVERFLOW))
+
+
 @case
 def reset_core():
     run = Run("reset_core", 18)
@@ -1088,6 +1114,17 @@ def reset_core():
         run.crossing(edge, body, probe_objects(2), lead=150)
         edge += 100
     finish(run, edge + LATENCY + PAIRS)
+
+    # Eight one-edge pulses, each after an accept lost to the full queue.
+    # At 12.0 ns the first pulse leads a rise of bx_clk by 19.5 ns, the
+    # phase at which a lost accept was seen to outlast a short pulse.
+    low = leading_pulse_edge(run.idle() + 300, BENCH_PERIODS_NS[2], 19.5)
+    for _ in range(8):
+        core_pulse_after_loss(run, low)
+        low += CORE_PULSE_SPACING
+    edge = run.idle() + 40
+    run.crossing(edge, body, probe_objects(2), lead=40)
+    finish(run, edge + LATENCY + PAIRS + 8)
     return run
 
 
@@ -1223,6 +1260,18 @@ def quiet_pulse_edge(edge, margin_ns=1.0):
     while any(bx_rising_between((edge + 0.3) * period - margin_ns,
                                 (edge + 1.3) * period + margin_ns)
               for period in BENCH_PERIODS_NS):
+        edge += 1
+    return edge
+
+
+def bx_lead_ns(edge, period_ns):
+    """Time from a reset change before edge to the next rise of bx_clk."""
+    return (BX_PHASE_NS - (edge + 0.3) * period_ns) % BX_PERIOD_NS
+
+
+def leading_pulse_edge(edge, period_ns, lead_ns, margin_ns=0.25):
+    """First edge from edge on whose pulse leads a rise of bx_clk by lead_ns."""
+    while abs(bx_lead_ns(edge, period_ns) - lead_ns) > margin_ns:
         edge += 1
     return edge
 
