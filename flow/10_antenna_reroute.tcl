@@ -1,15 +1,17 @@
 # ==============================================================================
-# 10_antenna_reroute.tcl : nets of OpenROAD's antenna reading routed again
+# 10_antenna_reroute.tcl : nets of either antenna check routed again
 # ==============================================================================
 
-# The routed stage has passed the router's own antenna check, and OpenROAD
-# has read it as well (antenna_reading.tcl). Each net that OpenROAD lists
-# runs into an SRAM input pin, where it counts the wire on the pin's layer
-# against the gate area alone. Such a net loses its wires and is routed again
-# on the layers below the lowest layer of its SRAM pins, so that only the way
-# into the pin stands on the pin's layer. Diodes do not help there: OpenROAD
-# gives a diode beside the pin no credit either. A listed net without an SRAM
-# input pin stops the stage, since no repair is set for it.
+# The routed stage lists the nets that the router's own antenna check still
+# finds after its diode rounds, and OpenROAD has read the stage as well
+# (antenna_reading.tcl). Each listed net runs into an SRAM input pin, where
+# OpenROAD counts the wire on the pin's layer against the gate area alone,
+# and the router counts a via above it the same way. Such a net loses its
+# wires and is routed again on the layers below the lowest layer of its SRAM
+# pins, so that only the way into the pin stands on the pin's layer. Diodes
+# do not help there: OpenROAD gives a diode beside the pin no credit either.
+# A listed net without an SRAM input pin stops the stage, since no repair is
+# set for it.
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/corners.tcl
@@ -18,13 +20,17 @@ load_corner_stage 10_detail_route {slow fast} 1
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
-set net_file $RESULTS_DIR/10_detail_route_antenna_nets.txt
-if {![file exists $net_file]} {
-    error "$net_file is missing: the antenna reading of 10_detail_route has not run"
+set names {}
+foreach net_file [list $RESULTS_DIR/10_detail_route_router_antenna_nets.txt \
+                      $RESULTS_DIR/10_detail_route_antenna_nets.txt] {
+    if {![file exists $net_file]} {
+        error "$net_file is missing: an antenna check of 10_detail_route has not run"
+    }
+    set channel [open $net_file]
+    lappend names {*}[lsearch -all -inline -not [split [read $channel] \n] {}]
+    close $channel
 }
-set channel [open $net_file]
-set names [lsearch -all -inline -not [split [read $channel] \n] {}]
-close $channel
+set names [lsort -unique $names]
 
 # Routing level of the lowest layer on which a pin of the master has a shape.
 proc lowest_pin_level {mterm} {

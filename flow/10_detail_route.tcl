@@ -58,10 +58,32 @@ close $record
 
 # A route with faults is kept under its own name for a look, and is not
 # taken as the final layout.
-if {$violations > 0 || $antennas > 0} {
+if {$violations > 0} {
     save_stage 10_detail_route_faults
     error "$violations router violations and $antennas antenna violations remain"
 }
+
+# Nets that diodes cannot mend lead into an SRAM pin. They are listed for
+# 10_antenna_reroute.tcl, which routes them again below the pin's layer.
+set names {}
+if {$antennas > 0} {
+    set channel [open $REPORTS_DIR/10_antennas.rpt]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $channel
+}
+if {[llength $names] != $antennas} {
+    error "10_antennas.rpt names [llength $names] nets, the check found $antennas"
+}
+set channel [open $RESULTS_DIR/10_detail_route_router_antenna_nets.txt w]
+foreach name $names {
+    puts $channel $name
+}
+close $channel
+
 # OpenROAD reads this stage's antennas next, and 10_antenna_reroute.tcl
-# routes again the nets that it lists and saves the final stage.
+# routes again the nets that either check lists and saves the final stage.
 save_stage 10_detail_route
