@@ -175,6 +175,39 @@ reset-clock-case: $(SRAM_MODELS)
 	    echo "case reset_clock: not the expected failure at $$pin"; exit 1; \
 	fi
 
+# -----------------------------------------------------------------------------
+# Short core reset after a lost accept
+# -----------------------------------------------------------------------------
+
+# The bench moves a pulse of rst_n shorter than one clk period through the
+# phases of bx_clk, at each bench period.
+.PHONY: core-pulse core-pulse-case
+core-pulse: $(addprefix core-pulse-,$(BENCH_PERIODS))
+
+core-pulse-%: $(SRAM_MODELS)
+	$(call four_state_run,rrp_core_pulse_tb,$(RTL_FILES) tb/rrp_core_pulse_tb.sv +period_ns=$*,$(SIM_DIR)/core_pulse_$*.log,CORE PULSE)
+
+# The accept queue with its echo cleared by the core reset again, as before
+# the mend, must fail on the counter read after a pulse.
+CORE_PULSE_CASE = $(SIM_DIR)/core_pulse_case
+
+core-pulse-case: $(SRAM_MODELS)
+	rm -rf $(CORE_PULSE_CASE)
+	mkdir -p $(CORE_PULSE_CASE)
+	test "$$(grep -c "reset_n  (1'b1)" rtl/rrp_accept_queue.v)" = 1
+	sed "s/reset_n  (1'b1)/reset_n  (reset_n)/" rtl/rrp_accept_queue.v > $(CORE_PULSE_CASE)/rrp_accept_queue.v
+	@log=$(CORE_PULSE_CASE)/core_pulse.log; \
+	$(FOUR_STATE_SIM) --top rrp_core_pulse_tb $(filter-out rtl/rrp_accept_queue.v,$(RTL_FILES)) \
+	    $(CORE_PULSE_CASE)/rrp_accept_queue.v tb/rrp_core_pulse_tb.sv +period_ns=13.2 > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^checked ' $$log; \
+	if [ $$status -le 1 ] && grep -q '^CORE PULSE FAIL$$' $$log \
+	    && grep -qE '^MISMATCH trial [0-9]+ .*: ERR_OVERFLOW after pulse expected 00000000, seen 00000001$$' $$log; then \
+	    echo "case core_pulse fails, as it must: $$(grep -m1 'ERR_OVERFLOW after pulse' $$log)"; \
+	else \
+	    echo "case core_pulse: not the expected failure, exit $$status (see $$log)"; exit 1; \
+	fi
+
 reset-cases: $(SRAM_MODELS)
 	rm -rf $(SIM_DIR)/reset_cases
 	tclsh tests/make_reset_cases.tcl $(SIM_DIR)/reset_cases $(RTL_FILES)
