@@ -515,7 +515,7 @@ clock-power-case: $(SIGNOFF_DIR)/rrp_f/report.json $(SIGNOFF_DIR)/rrp_g/report.j
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth reset-reach-synth equiv pnr-place pnr-check equiv-placed sram-inputs reset-reach early scan-shift reset-sim reset-sim-netlist pnr-cases sram-inputs-case reset-reach-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e lock-f lock-g
+ci: check-tools cases-check bench bench-four-state function lock-b lock-c lock-d synth reset-reach-synth equiv pnr-place pnr-check equiv-placed sram-inputs reset-reach early scan-shift reset-sim reset-sim-netlist core-pulse core-pulse-case pnr-cases sram-inputs-case reset-reach-case scan-cases reset-cases lock-e pnr-e-place pnr-e-check floorplan-e-cases early-e lock-f lock-g
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -539,7 +539,7 @@ SIGNOFF_CONFIGS = rrp rrp_b rrp_c rrp_d rrp_e rrp_f rrp_g
 SIGNOFF_BUILDS  = pnr-gds pnr-route eco eco-route pnr-d-gds pnr-d-route eco-d-cases pnr-e-gds pnr-e-route \
                   pnr-f-gds pnr-f-route eco-f-cases eco-f-syn step-g-syn pnr-g-gds pnr-g-route handoff
 SIGNOFF_RUNS    = signoff-run signoff-run-b signoff-run-c signoff-run-d signoff-run-e signoff-run-f signoff-run-g
-SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim reset-sim-netlist-final sram-inputs-final reset-reach-final floorplan-final \
+SIGNOFF_CHECKS  = equiv-final scan-shift-final reset-sim core-pulse core-pulse-case reset-sim-netlist-final sram-inputs-final reset-reach-final floorplan-final \
                   equiv-eco eco-cap-case scan-shift-final-b reset-sim-netlist-final-b sram-inputs-final-b reset-reach-final-b floorplan-final-b \
                   equiv-d negative-proofs negative-proof-cases \
                   scan-shift-final-d reset-sim-netlist-final-d sram-inputs-final-d reset-reach-final-d floorplan-final-d \
@@ -608,7 +608,7 @@ $(1)/models/%.v: $(SRAM_SOURCE)/%.v
 endef
 $(foreach folder,$(filter-out $(SIM_DIR),$(SIM_FOLDERS)),$(eval $(call sim_folder_models,$(folder))))
 
-scan-shift-final reset-sim reset-sim-netlist-final: $(call sram_models,build/scan)
+scan-shift-final reset-sim core-pulse core-pulse-case reset-sim-netlist-final: $(call sram_models,build/scan)
 scan-shift-final-b reset-sim-netlist-final-b: $(call sram_models,build/scan_b)
 scan-shift-final-d reset-sim-netlist-final-d: $(call sram_models,build/scan_d)
 scan-shift-final-e reset-sim-netlist-final-e: $(call sram_models,build/scan_e)
