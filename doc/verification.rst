@@ -642,6 +642,16 @@ from ``$PDK_ROOT`` with their access printing turned off. It also reports
 any same-address read and write that the SRAM models warn of. The runs in
 the simulator in four states are in ``tools/sim.mk``.
 
+A bench of its own, ``tb/rrp_core_pulse_tb.sv``, gives ``rst_n`` pulses
+shorter than one ``clk`` period, which the case rows cannot. In each of 25
+trials one accept is lost to the full queue (``ERR_OVERFLOW`` 1,
+``STATUS`` 0xD), and ``rst_n`` is then low for 2.4 ns from 0.3 of a period
+after an edge, with the time from the pulse to the next ``bx_clk`` edge in
+the trial's own 1 ns window. From edge r + 261 ``ERR_OVERFLOW`` must read 0,
+``STATUS`` 0x9 and ``CTRL`` 1. ``make core-pulse`` runs it in four states at
+13.2, 12.7 and 12.0 ns, and ``make core-pulse-case`` must fail with the
+accept queue's echo cleared by the core reset.
+
 6 Limits
 ========
 
@@ -649,7 +659,9 @@ The following are not checked by these runs.
 
 * Counter saturation at 65535, which no short run reaches.
 * Short ``rst_n`` pulses at the phases of ``bx_clk`` between those of the
-  eight pulses of ``reset_core``, which lie up to 4 ns apart.
+  eight pulses of ``reset_core``, which lie up to 4 ns apart, and between
+  the 1 ns windows of the core pulse bench. That bench starts every pulse at
+  0.3 of a ``clk`` period and runs the RTL without delays.
 * The exact edges of ``STATUS.BUSY``, and readiness after a discarded
   accept, which keep margins because the accept's crossing into ``clk``
   takes an open number of edges.
