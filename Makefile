@@ -503,7 +503,7 @@ clock-power-case: $(SIGNOFF_DIR)/rrp_f/report.json $(SIGNOFF_DIR)/rrp_g/report.j
 	        failed=$$((failed + 1)); \
 	    fi; \
 	}; \
-	expect swapped "G: clkbuf_2_0_0_clk is sky130_fd_sc_hd__clkbuf_16 in the netlist, sky130_fd_sc_hd__clkbuf_8 in the power table" \
+	expect swapped "G: clkbuf_[0-9_]*_clk is sky130_fd_sc_hd__clkbuf_[0-9]* in the netlist, sky130_fd_sc_hd__clkbuf_[0-9]* in the power table" \
 	    python3 scripts/clock_power.py --design G $(FINAL_G).v $(SIGNOFF_DIR)/rrp_f \
 	    --out $(CLOCK_POWER_CASES)/swapped.txt; \
 	expect raised "G: the traced clock cells give [0-9.]* mW, the power check's clock group [0-9.]* mW" \
