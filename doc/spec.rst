@@ -272,9 +272,11 @@ and the clock tree is reported beside it by the floorplan check.
 5.2 Macros and channels
 -----------------------
 
-Data flows west to east along a central channel. The kit's SRAMs carry every
-port-0 pin and addr1[7:4] on the bottom edge, and dout1, addr1[0] and clk1 on
-the top edge, so every macro needs logic on two opposite edges. Each macro
+Data flows west to east along a central channel. The kit's SRAMs carry
+clk0, addr0[0], wmask0, din0, dout0 and addr1[7:4] on the bottom edge, and
+dout1, addr1[0] and clk1 on the top edge, so every macro needs logic on two
+opposite edges. The 1 kbyte SRAM also has addr0[7:1], csb0 and web0 on its
+left edge and addr1[3:1] and csb1 on its right edge, all on met3. Each macro
 is placed in R0 on the north side or MX on the south side, never turned by
 90 degrees, so that its bottom edge faces the central channel and its met4
 ring sides stay vertical under the met5 straps.
@@ -287,7 +289,12 @@ aligner SRAMs stand at the east, one on each edge, with the request output
 registers between them. Channels between macros are at least 60 um wide.
 Each macro is flush with the core edge, and a strip of at least 40 um with
 rows along its dout1 edge holds the capture registers, which stand within
-150 um of their pins because a dout pin may drive only 27.6 fF.
+150 um of their pins because a dout pin may drive only 27.6 fF. The left
+edge of each lane SRAM therefore faces the die's west edge, so the nets to
+its left-edge pins run round the macro through the 15 um margin, up to
+1.1 mm long, or cross it on met5. A net over the macro breaks the via4
+antenna rule at the pin, and the final stage routes it again below met5
+with a stronger driver (run 40).
 
 5.3 Pins
 --------
@@ -1448,9 +1455,11 @@ figures.
 - Stepping G does not meet, port by port, the goal that no SRAM clock pin
   arrives later against its capture registers than in derivative E. Five of
   eight read ports lag by 9 to 104 ps more, with the same worst lag
-  (+0.053 ns) and a higher worst read slack (section 12.4, run 26).
+  (+0.053 ns) and a higher worst read slack (section 12.4, run 26). The
+  lags were not measured again on the layouts of run 40.
 - Stepping G's clock power rose by 0.9 mW against stepping F's, 0.82 mW of
-  it in a wider tree that the tree builder built afresh (run 31). Which of
+  it in a wider tree that the tree builder built afresh (run 31), and by
+  0.39 mW on the layouts of run 40 (8.80 against 8.41 mW). Which of
   its inputs made it choose that tree was not traced. The capture-strip
   branches of the tree were given no structure of their own (section 12.5).
 - Stepping G's negative proof reads each port gate as an open latch, so a
@@ -1462,12 +1471,18 @@ figures.
 - OpenROAD's antenna check, which the sign-off runs, credits no diffusion
   on some nets into SRAM pins where the router's check does (section 11.3,
   runs 36 and 37). The cause was not traced. The final stage of every
-  layout routes the nets that it lists below the pin's layer, which holds
-  only where the router can route them there, and stops on a listed net
-  without an SRAM pin.
-- The clock skew of steppings A, B, D and G rose to 0.38 to 0.39 ns and
-  their port skew to 0.24 to 0.29 ns in run 36, within the specification's
-  limits, while derivative E's fell to 0.201 ns. The cause was not traced.
+  layout routes the nets that either check lists below the lowest layer on
+  which they break a rule, with their drivers at the strongest size of
+  their cells (run 40). That holds only where the router can route them
+  there, and the stage stops on a listed net without an SRAM pin.
+- The left-edge pins of the lane SRAMs face the die's west edge (section
+  5.2), so their nets run round the macros, up to 1.1 mm, in the frozen
+  floorplan. Mirroring the lane SRAMs would change stepping B's frozen
+  floorplan, and was not tried.
+- Clock skew moves between layouts of one floorplan, within the
+  specification's limits: stepping A's was 0.395 ns in run 36 and 0.288 ns
+  in run 40, and stepping F's 0.297 ns and 0.381 ns. The cause was not
+  traced.
 - Derivative E and stepping D are not signed off at 12.0 ns (section 10.6,
   runs 16 and 14).
 - Stepping D is a new layout and not a functional ECO on stepping B, and
@@ -1477,22 +1492,36 @@ figures.
   ECO scripts name cells and nets of release 1.7's netlists and stay in
   ``eco/d`` and ``eco/f``. They run at commit 3a0744c (sections 9.2 and
   11.2, run 36).
-- Steppings A, D, F and G leave one gcell edge one track over after
-  global routing, and stepping B's ECO rounds 12 edges up to two tracks
-  over, which the detailed router clears with no violation (run 36).
+- Stepping B's ECO rounds leave one gcell edge one track over, which the
+  detailed router clears with no violation (run 40). The other layouts of
+  run 40 have no overflow after global routing.
 - No release has been made since release 1.7, and make signoff does not
   compare the layouts with a release, since every layout changed with the
-  reset mend (section 13.2).
+  reset mends of runs 36 and 40 (section 13.2).
 - The hand-off view check covers the slow and fast corners in functional
-  mode only (integration notes, section 7). The slow views of steppings F
-  and G each miss one figure of it by 3 to 5 ps beyond its 25 ps, on the
-  pessimistic side (run 38); the cause was not traced.
+  mode only (integration notes, section 7). In run 41 the views of
+  steppings A and B (at 12.7 and 12.0 ns) give the input setup of
+  ``scan_in[2]`` and ``scan_in[3]`` from ``clk`` to ``bx_clk`` about
+  1.25 ns (slow) and 0.47 ns (fast) more slack than the flat block. The
+  bound on clk-to-bx_clk paths leaves clock latency out, while a view's
+  setup arc holds the block's own ``bx_clk`` insertion delay. In their
+  scan stitching two chains start at accept queue entries, and these paths
+  carry no data in functional mode. The views were not changed.
+- The ``reset_core`` case fails on the unmended accept queue at 12.0 ns
+  alone, because its reset rows are whole ``clk`` periods. The core pulse
+  bench fails it at all three periods, but only in its 1 ns windows of the
+  ``bx_clk`` phase, with every pulse at 0.3 of a ``clk`` period (run 40).
 - The SRAMs have typical-only timing views, so every figure through them is
   an estimate (section 4). The sign-off run did not check DRC inside the
   SRAMs or of density, and its LVS check takes the SRAMs as black boxes.
 - Five drawn mutants survive, listed with their reasons in section 7 of
-  the verification plan; one of them needs a test that no case has yet. The block is flat, so flat timing across a hierarchy
-  does not apply to it.
+  the verification plan. The block is flat, so flat timing across a
+  hierarchy does not apply to it.
+- The register interface serves a read presented beside a write address
+  whose data has not arrived before that write, while the locked
+  testbench's order check expects the write first. No case presents it,
+  so the surviving mutant that waits for the write cannot be caught, and
+  the interface (section 5.1) does not settle the case (run 40).
 - Stepping D's two negative proofs end undecided and are judged on their
   differing points (section 9.3).
 
@@ -1500,7 +1529,7 @@ figures.
 -----------------
 
 The test command ``.ci/run`` runs on a clean checkout: the tool check, the model and case checks, the
-testbench in both simulators, the sign-off command's lock, design, bench,
+testbench in both simulators, the core pulse bench and its case, the sign-off command's lock, design, bench,
 coverage and mutant checks of ``rrp`` and its lock and design checks of the
 other configurations, with the benches of steppings D, F and G on their
 patched copies (``make lock-d``, ``make lock-f``, ``make lock-g``), synthesis and the
@@ -1524,6 +1553,9 @@ Target                          Result
                                 ``-e``, ``-f`` and ``-g`` for the others)
 ``make antenna-reading-case``   OpenROAD's antenna reading of stepping A's layout with SRAM
                                 views of a hundredth of the gate area, which must fail
+``make core-pulse``             the core pulse bench in four states at 13.2, 12.7 and 12.0 ns;
+                                ``make core-pulse-case`` runs it on the accept queue with its
+                                echo cleared by the core reset, which must fail
 ``make equiv-f``                stepping F's routed netlist against its patched RTL
 ``make negative-proofs-f``      derivative E's netlist against stepping F's RTL, and stepping
                                 F's against stepping D's

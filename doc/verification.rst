@@ -696,7 +696,7 @@ The following are not checked by these runs.
 =========
 
 The sign-off command's mutant check passes, with 27 of 30 drawn mutants
-caught and 18 of 20 in control logic (run 36). The ``capture`` run catches ``clk``
+caught and 18 of 20 in control logic (run 40). The ``capture`` run catches ``clk``
 inverted at pin A1 of ``rrp_clock_mux``, because its accepts are 0 at every
 falling edge of ``clk``. Five drawn mutants survive every run. They are
 listed below with the reason that no run at the ports shows them, or the
@@ -728,10 +728,13 @@ test that is missing.
        runs.
    * - ``rrp_regs``: ``s_axi_wvalid`` stuck at 1 in the write test of the
        read ready
-     - Not caught, and a test is missing: it differs only when a read
-       waits while ``awvalid`` is 1 and ``wvalid`` is 0, which no case
-       presents. A read beside a write address without its data would
-       catch it.
+     - It differs only when a read waits while ``awvalid`` is 1 and
+       ``wvalid`` is 0. The bench presents such a read only beside a paired
+       write whose ``wvalid`` lags, and its order check then requires the
+       write first, which is what the mutant does. The design counts a
+       write as presented only with its data and serves the read first,
+       so such a case fails the design and passes the mutant (run 40).
+       The interface does not settle the case, and no case presents it.
    * - ``rrp_regs``: table read data loaded in every cycle, not only at
        ``table_done``
      - Port 0 of the table SRAM is read only by table accesses and by the

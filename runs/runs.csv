@@ -71,3 +71,6 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 36_reset_crossings,4e5bd15,reset crossings mended: make -j15 signoff SIGNOFF_FLAGS=--record; six SIGNOFF PASS and rrp_f SIGNOFF FAIL (antenna on one net); D and F new layouts; 3866 s,12.7,0.947,0.000,,0.075,1,0,475646,40610,0.4967
 37_antenna_reading,2710f8c,antenna reading in the final stage: make -j15 signoff; seven SIGNOFF PASS; 84 of 84 steps; record compared with run 36; only stepping F's net4223 rerouted; 4420 s,12.7,0.947,0.000,,0.075,1,0,475646,40610,0.4967
 38_handoff_views,533abfc,hand-off view check of run 37's layouts: make -k views-check; A B D E pass both corners; F and G slow views miss s_axi_araddr[2] input hold by 29 and 28 ps (pessimistic); 185 s in two make calls,12.7,,,,,,,,,
+39_core_echo_first,4c2574a,core reset echo mended: make -j15 signoff SIGNOFF_FLAGS=--record; rrp SIGNOFF FAIL on slew at four lane SRAM addr0 pins (worst 0.669 ns); rrp_e SIGNOFF PASS; stopped (record in 40_core_echo.rst),13.2,0.880,0.000,,0.049,0,0,463358,38834,0.4936
+40_core_echo,1766563,every stepping again after the core echo mend: make -j15 signoff SIGNOFF_FLAGS=--record; seven SIGNOFF PASS; 85 of 86 steps (clock-power-case message named an older buffer); 4184 s,12.7,0.732,0.000,,0.050,1,0,464397,38834,0.4939
+41_handoff_views,e045424,hand-off view check of run 40's layouts: make -k views-check; D E F G pass both corners; A and B (12.7 and 12.0 ns) views give scan_in[2] and scan_in[3] input setup clk to bx_clk about 1.25 ns (slow) and 0.47 ns (fast) more slack than flat; 204 s,12.7,,,,,,,,,
