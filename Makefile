@@ -935,7 +935,7 @@ release-compare-case: handoff $(RELEASE_BASE_DIR)/built.ok
 # The integration notes' tables of clock insertion, reset bound shares and
 # view checks, from the reports of a build in which make handoff and make -k
 # views-check have run. INTEGRATION_RUN names that run in the file.
-INTEGRATION_RUN ?= 38
+INTEGRATION_RUN ?= 41
 .PHONY: integration-tables
 integration-tables:
 	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --out doc/integration_tables.rst

@@ -2,14 +2,14 @@
 .. integration_tables.rst : tables of the integration notes
 .. =============================================================================
 
-.. Written by scripts/integration_tables.py from the reports of run 38
+.. Written by scripts/integration_tables.py from the reports of run 41
 .. (make integration-tables). Do not edit by hand.
 
 ==================================
 Region request pruner: tables
 ==================================
 
-The tables below come from the build of run 38. The integration
+The tables below come from the build of run 41. The integration
 notes say how to read them.
 
 1 Clock insertion delay
@@ -21,60 +21,60 @@ in the functional mode, in ns.
 ========  =======  ==================  =====  =====  =====  =====
 Stepping  Corner   Sinks               Min    Mean   Max    Skew
 ========  =======  ==================  =====  =====  =====  =====
-A         slow     8,092 registers     3.607  3.712  3.915  0.307
-A         slow     14 SRAM clock pins  3.635  3.739  3.867  0.232
-A         slow     218 port registers  3.621  3.696  3.911  0.291
-A         typical  8,092 registers     1.990  2.046  2.169  0.179
-A         typical  14 SRAM clock pins  2.018  2.070  2.143  0.125
-A         typical  218 port registers  2.008  2.051  2.169  0.161
-A         fast     8,092 registers     1.326  1.366  1.451  0.124
-A         fast     14 SRAM clock pins  1.347  1.383  1.431  0.084
-A         fast     218 port registers  1.341  1.373  1.451  0.109
-B         slow     8,092 registers     3.612  3.712  3.914  0.302
-B         slow     14 SRAM clock pins  3.634  3.739  3.866  0.232
-B         slow     218 port registers  3.622  3.696  3.911  0.289
-B         typical  8,092 registers     1.993  2.046  2.170  0.177
-B         typical  14 SRAM clock pins  2.018  2.070  2.143  0.125
-B         typical  218 port registers  2.009  2.051  2.170  0.161
-B         fast     8,092 registers     1.326  1.366  1.451  0.124
-B         fast     14 SRAM clock pins  1.347  1.383  1.431  0.084
-B         fast     218 port registers  1.342  1.373  1.451  0.109
-D         slow     8,092 registers     3.761  3.903  4.154  0.394
-D         slow     14 SRAM clock pins  3.828  3.920  4.024  0.196
-D         slow     216 port registers  3.766  3.912  4.043  0.277
-D         typical  8,092 registers     2.060  2.136  2.261  0.201
-D         typical  14 SRAM clock pins  2.121  2.163  2.228  0.106
-D         typical  216 port registers  2.066  2.165  2.237  0.170
-D         fast     8,092 registers     1.371  1.421  1.504  0.133
-D         fast     14 SRAM clock pins  1.417  1.444  1.493  0.076
-D         fast     216 port registers  1.376  1.451  1.504  0.128
-E         slow     8,201 registers     3.906  3.979  4.088  0.182
-E         slow     14 SRAM clock pins  3.913  3.980  4.081  0.168
-E         slow     218 port registers  3.925  3.956  4.029  0.104
-E         typical  8,201 registers     2.150  2.187  2.262  0.112
-E         typical  14 SRAM clock pins  2.157  2.193  2.256  0.099
-E         typical  218 port registers  2.159  2.179  2.227  0.068
-E         fast     8,201 registers     1.425  1.457  1.506  0.080
-E         fast     14 SRAM clock pins  1.435  1.458  1.493  0.059
-E         fast     218 port registers  1.440  1.454  1.482  0.042
-F         slow     8,201 registers     3.742  3.846  3.982  0.241
-F         slow     14 SRAM clock pins  3.784  3.868  3.962  0.179
-F         slow     218 port registers  3.742  3.826  3.976  0.235
-F         typical  8,201 registers     2.066  2.117  2.199  0.133
-F         typical  14 SRAM clock pins  2.082  2.132  2.180  0.098
-F         typical  218 port registers  2.067  2.120  2.194  0.126
-F         fast     8,201 registers     1.365  1.410  1.467  0.102
-F         fast     14 SRAM clock pins  1.382  1.418  1.451  0.069
-F         fast     218 port registers  1.381  1.418  1.456  0.075
-G         slow     8,201 registers     4.299  4.400  4.622  0.323
-G         slow     14 SRAM clock pins  4.267  4.352  4.444  0.178
-G         slow     218 port registers  4.314  4.386  4.604  0.290
-G         typical  8,201 registers     2.365  2.427  2.580  0.215
-G         typical  14 SRAM clock pins  2.336  2.386  2.431  0.095
-G         typical  218 port registers  2.392  2.430  2.569  0.177
-G         fast     8,201 registers     1.577  1.619  1.713  0.136
-G         fast     14 SRAM clock pins  1.547  1.583  1.608  0.061
-G         fast     218 port registers  1.595  1.625  1.706  0.110
+A         slow     8,093 registers     3.470  3.614  3.712  0.242
+A         slow     14 SRAM clock pins  3.475  3.563  3.646  0.170
+A         slow     216 port registers  3.531  3.587  3.678  0.147
+A         typical  8,093 registers     1.903  1.985  2.056  0.154
+A         typical  14 SRAM clock pins  1.919  1.970  2.021  0.102
+A         typical  216 port registers  1.958  1.984  2.052  0.095
+A         fast     8,093 registers     1.272  1.326  1.379  0.106
+A         fast     14 SRAM clock pins  1.281  1.315  1.350  0.069
+A         fast     216 port registers  1.307  1.329  1.376  0.069
+B         slow     8,093 registers     3.470  3.614  3.712  0.242
+B         slow     14 SRAM clock pins  3.475  3.563  3.644  0.169
+B         slow     216 port registers  3.531  3.587  3.678  0.147
+B         typical  8,093 registers     1.902  1.985  2.056  0.154
+B         typical  14 SRAM clock pins  1.919  1.970  2.020  0.102
+B         typical  216 port registers  1.957  1.984  2.052  0.095
+B         fast     8,093 registers     1.272  1.326  1.379  0.106
+B         fast     14 SRAM clock pins  1.281  1.315  1.350  0.068
+B         fast     216 port registers  1.306  1.329  1.375  0.069
+D         slow     8,093 registers     3.340  3.450  3.604  0.264
+D         slow     14 SRAM clock pins  3.332  3.470  3.611  0.279
+D         slow     216 port registers  3.340  3.466  3.577  0.237
+D         typical  8,093 registers     1.849  1.906  2.021  0.172
+D         typical  14 SRAM clock pins  1.856  1.935  2.020  0.164
+D         typical  216 port registers  1.868  1.933  2.004  0.136
+D         fast     8,093 registers     1.231  1.276  1.362  0.131
+D         fast     14 SRAM clock pins  1.249  1.300  1.358  0.109
+D         fast     216 port registers  1.252  1.300  1.350  0.098
+E         slow     8,202 registers     3.748  3.845  3.984  0.236
+E         slow     14 SRAM clock pins  3.723  3.847  3.943  0.220
+E         slow     218 port registers  3.750  3.808  3.940  0.190
+E         typical  8,202 registers     2.062  2.116  2.219  0.158
+E         typical  14 SRAM clock pins  2.058  2.129  2.192  0.134
+E         typical  218 port registers  2.069  2.112  2.201  0.131
+E         fast     8,202 registers     1.370  1.411  1.483  0.113
+E         fast     14 SRAM clock pins  1.375  1.418  1.460  0.086
+E         fast     218 port registers  1.385  1.413  1.474  0.088
+F         slow     8,202 registers     3.618  3.834  3.986  0.368
+F         slow     14 SRAM clock pins  3.748  3.844  3.968  0.220
+F         slow     218 port registers  3.769  3.815  3.925  0.156
+F         typical  8,202 registers     1.995  2.104  2.201  0.206
+F         typical  14 SRAM clock pins  2.066  2.124  2.197  0.131
+F         typical  218 port registers  2.076  2.111  2.171  0.094
+F         fast     8,202 registers     1.319  1.401  1.466  0.148
+F         fast     14 SRAM clock pins  1.375  1.412  1.458  0.083
+F         fast     218 port registers  1.385  1.409  1.443  0.058
+G         slow     8,202 registers     3.944  4.037  4.179  0.236
+G         slow     14 SRAM clock pins  3.864  3.995  4.080  0.215
+G         slow     218 port registers  3.952  4.020  4.157  0.206
+G         typical  8,202 registers     2.158  2.217  2.284  0.126
+G         typical  14 SRAM clock pins  2.106  2.168  2.218  0.113
+G         typical  218 port registers  2.163  2.225  2.276  0.113
+G         fast     8,202 registers     1.430  1.477  1.523  0.093
+G         fast     14 SRAM clock pins  1.392  1.434  1.469  0.077
+G         fast     218 port registers  1.436  1.488  1.513  0.077
 ========  =======  ==================  =====  =====  =====  =====
 
 2 Reset bound shares
@@ -87,24 +87,24 @@ view carries both.
 ========  =============  =====  =======  =====
 Stepping  Pin            Slow   Typical  Fast
 ========  =============  =====  =======  =====
-A         rst_n          1.184  0.584    0.372
-A         bx_rst_n       0.754  0.396    0.259
-A         s_axi_aresetn  1.095  0.537    0.341
-B         rst_n          1.184  0.584    0.372
-B         bx_rst_n       0.754  0.396    0.259
-B         s_axi_aresetn  1.095  0.537    0.341
-D         rst_n          1.605  0.807    0.518
-D         bx_rst_n       0.908  0.477    0.310
-D         s_axi_aresetn  1.536  0.759    0.481
-E         rst_n          1.103  0.538    0.340
-E         bx_rst_n       0.745  0.381    0.245
-E         s_axi_aresetn  1.149  0.565    0.358
-F         rst_n          0.995  0.481    0.304
-F         bx_rst_n       0.516  0.284    0.190
-F         s_axi_aresetn  1.150  0.561    0.355
-G         rst_n          1.038  0.503    0.318
-G         bx_rst_n       0.715  0.386    0.255
-G         s_axi_aresetn  1.141  0.558    0.353
+A         rst_n          1.176  0.578    0.368
+A         bx_rst_n       1.197  0.627    0.412
+A         s_axi_aresetn  1.126  0.553    0.351
+B         rst_n          1.176  0.578    0.368
+B         bx_rst_n       1.197  0.627    0.412
+B         s_axi_aresetn  1.126  0.553    0.351
+D         rst_n          1.203  0.592    0.377
+D         bx_rst_n       1.429  0.748    0.487
+D         s_axi_aresetn  1.619  0.803    0.513
+E         rst_n          0.860  0.424    0.279
+E         bx_rst_n       0.672  0.359    0.235
+E         s_axi_aresetn  1.015  0.493    0.312
+F         rst_n          0.871  0.416    0.267
+F         bx_rst_n       0.751  0.395    0.258
+F         s_axi_aresetn  1.112  0.534    0.336
+G         rst_n          0.954  0.460    0.291
+G         bx_rst_n       0.764  0.415    0.275
+G         s_axi_aresetn  1.279  0.634    0.404
 ========  =============  =====  =======  =====
 
 3 Hand-off view checks
@@ -116,86 +116,89 @@ and view, with the check's verdict at each corner.
 3.1 Stepping A at 13.2 ns
 -------------------------
 
-=======  ============  =======  =========  =========  =========  =========  ====  ====
-Ports    Figure        Clocks   Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
-=======  ============  =======  =========  =========  =========  =========  ====  ====
-cand_*   input setup   clk      4.386      4.388      6.137      6.138      pass  pass
-cand_*   input hold    clk      0.782      0.780      0.185      0.185      pass  pass
-obj_*    input setup   clk      3.190      3.191      5.263      5.263      pass  pass
-obj_*    input hold    clk      0.911      0.909      0.233      0.233      pass  pass
-req_*    output setup  clk      2.579      2.569      5.890      5.887      pass  pass
-req_*    output hold   clk      0.589      0.592      0.170      0.171      pass  pass
-s_axi_*  input setup   clk_axi  5.868      5.869      10.467     10.468     pass  pass
-s_axi_*  input hold    clk_axi  0.600      0.598      0.135      0.135      pass  pass
-s_axi_*  output setup  clk      3.906      3.902      5.415      5.414      pass  pass
-s_axi_*  output setup  clk_axi  9.792      9.789      11.599     11.598     pass  pass
-s_axi_*  output hold   clk      1.145      1.144      0.382      0.382      pass  pass
-s_axi_*  output hold   clk_axi  0.789      0.792      0.224      0.224      pass  pass
-s_axi_*  reset bound   none     12.048     12.040     12.839     12.837     pass  pass
-others   input setup   bx_clk   10.024     10.024     11.433     11.433     pass  pass
-others   input setup   clk      3.982      3.982      5.487      5.487      pass  pass
-others   input hold    bx_clk   0.578      0.578      0.152      0.153      pass  pass
-others   input hold    clk      0.404      0.402      0.079      0.079      pass  pass
-others   output setup  clk      2.161      2.157      4.850      4.849      pass  pass
-others   output hold   clk      1.304      1.306      0.404      0.404      pass  pass
-others   reset bound   none     11.953     11.943     12.807     12.805     pass  pass
-=======  ============  =======  =========  =========  =========  =========  ====  ====
+=======  ============  =============  =========  =========  =========  =========  ====  ====
+Ports    Figure        Clocks         Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
+=======  ============  =============  =========  =========  =========  =========  ====  ====
+cand_*   input setup   clk            4.450      4.451      6.151      6.152      pass  pass
+cand_*   input hold    clk            0.773      0.771      0.214      0.213      pass  pass
+obj_*    input setup   clk            3.651      3.652      5.368      5.368      pass  pass
+obj_*    input hold    clk            0.750      0.748      0.197      0.196      pass  pass
+req_*    output setup  clk            3.121      3.111      6.066      6.063      pass  pass
+req_*    output hold   clk            0.450      0.452      0.111      0.112      pass  pass
+s_axi_*  input setup   clk_axi        6.670      6.671      10.690     10.690     pass  pass
+s_axi_*  input hold    clk_axi        0.566      0.564      0.115      0.115      pass  pass
+s_axi_*  output setup  clk            4.137      4.134      5.514      5.512      pass  pass
+s_axi_*  output setup  clk_axi        9.697      9.690      11.575     11.573     pass  pass
+s_axi_*  output hold   clk            1.119      1.121      0.301      0.301      pass  pass
+s_axi_*  output hold   clk_axi        0.764      0.767      0.208      0.209      pass  pass
+s_axi_*  reset bound   none           12.001     11.985     12.824     12.819     pass  pass
+others   input setup   bx_clk         10.429     10.429     11.579     11.579     pass  pass
+others   input setup   clk            3.868      3.870      5.455      5.455      pass  pass
+others   input setup   clk to bx_clk  1.341      2.594      4.729      5.200      FAIL  FAIL
+others   input hold    bx_clk         0.515      0.515      0.128      0.128      pass  pass
+others   input hold    clk            0.570      0.568      0.167      0.166      pass  pass
+others   output setup  clk            1.862      1.855      4.748      4.747      pass  pass
+others   output hold   clk            1.184      1.186      0.352      0.353      pass  pass
+others   reset bound   none           11.950     11.941     12.767     12.767     pass  pass
+=======  ============  =============  =========  =========  =========  =========  ====  ====
 
 3.2 Stepping B at 12.7 ns
 -------------------------
 
-=======  ============  =======  =========  =========  =========  =========  ====  ====
-Ports    Figure        Clocks   Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
-=======  ============  =======  =========  =========  =========  =========  ====  ====
-cand_*   input setup   clk      4.112      4.113      5.862      5.863      pass  pass
-cand_*   input hold    clk      0.781      0.780      0.185      0.185      pass  pass
-obj_*    input setup   clk      2.943      2.944      5.014      5.014      pass  pass
-obj_*    input hold    clk      0.909      0.908      0.233      0.232      pass  pass
-req_*    output setup  clk      2.277      2.267      5.589      5.587      pass  pass
-req_*    output hold   clk      0.590      0.592      0.170      0.170      pass  pass
-s_axi_*  input setup   clk_axi  5.368      5.369      9.967      9.968      pass  pass
-s_axi_*  input hold    clk_axi  0.600      0.598      0.135      0.135      pass  pass
-s_axi_*  output setup  clk      3.655      3.651      5.165      5.164      pass  pass
-s_axi_*  output setup  clk_axi  9.292      9.289      11.099     11.098     pass  pass
-s_axi_*  output hold   clk      1.145      1.145      0.382      0.382      pass  pass
-s_axi_*  output hold   clk_axi  0.789      0.792      0.224      0.224      pass  pass
-s_axi_*  reset bound   none     11.548     11.540     12.339     12.337     pass  pass
-others   input setup   bx_clk   10.024     10.024     11.433     11.432     pass  pass
-others   input setup   clk      3.732      3.732      5.237      5.237      pass  pass
-others   input hold    bx_clk   0.578      0.578      0.152      0.153      pass  pass
-others   input hold    clk      0.404      0.402      0.079      0.079      pass  pass
-others   output setup  clk      1.907      1.903      4.599      4.598      pass  pass
-others   output hold   clk      1.304      1.306      0.404      0.404      pass  pass
-others   reset bound   none     11.453     11.443     12.307     12.305     pass  pass
-=======  ============  =======  =========  =========  =========  =========  ====  ====
+=======  ============  =============  =========  =========  =========  =========  ====  ====
+Ports    Figure        Clocks         Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
+=======  ============  =============  =========  =========  =========  =========  ====  ====
+cand_*   input setup   clk            4.174      4.175      5.876      5.877      pass  pass
+cand_*   input hold    clk            0.774      0.772      0.214      0.214      pass  pass
+obj_*    input setup   clk            3.401      3.402      5.118      5.118      pass  pass
+obj_*    input hold    clk            0.750      0.748      0.197      0.196      pass  pass
+req_*    output setup  clk            2.822      2.812      5.766      5.763      pass  pass
+req_*    output hold   clk            0.449      0.452      0.111      0.112      pass  pass
+s_axi_*  input setup   clk_axi        6.170      6.171      10.190     10.190     pass  pass
+s_axi_*  input hold    clk_axi        0.566      0.564      0.115      0.115      pass  pass
+s_axi_*  output setup  clk            3.887      3.884      5.264      5.262      pass  pass
+s_axi_*  output setup  clk_axi        9.197      9.190      11.075     11.073     pass  pass
+s_axi_*  output hold   clk            1.118      1.120      0.301      0.301      pass  pass
+s_axi_*  output hold   clk_axi        0.765      0.767      0.208      0.209      pass  pass
+s_axi_*  reset bound   none           11.501     11.485     12.324     12.319     pass  pass
+others   input setup   bx_clk         10.429     10.429     11.579     11.579     pass  pass
+others   input setup   clk            3.618      3.620      5.205      5.205      pass  pass
+others   input setup   clk to bx_clk  1.093      2.346      4.480      4.951      FAIL  FAIL
+others   input hold    bx_clk         0.515      0.515      0.128      0.128      pass  pass
+others   input hold    clk            0.570      0.568      0.167      0.166      pass  pass
+others   output setup  clk            1.614      1.606      4.499      4.497      pass  pass
+others   output hold   clk            1.184      1.186      0.352      0.353      pass  pass
+others   reset bound   none           11.450     11.441     12.267     12.267     pass  pass
+=======  ============  =============  =========  =========  =========  =========  ====  ====
 
 3.3 Stepping B at 12.0 ns
 -------------------------
 
-=======  ============  =======  =========  =========  =========  =========  ====  ====
-Ports    Figure        Clocks   Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
-=======  ============  =======  =========  =========  =========  =========  ====  ====
-cand_*   input setup   clk      3.727      3.728      5.477      5.478      pass  pass
-cand_*   input hold    clk      0.781      0.780      0.185      0.185      pass  pass
-obj_*    input setup   clk      2.593      2.594      4.664      4.664      pass  pass
-obj_*    input hold    clk      0.909      0.908      0.233      0.232      pass  pass
-req_*    output setup  clk      1.857      1.847      5.169      5.167      pass  pass
-req_*    output hold   clk      0.590      0.592      0.170      0.170      pass  pass
-s_axi_*  input setup   clk_axi  4.668      4.669      9.267      9.268      pass  pass
-s_axi_*  input hold    clk_axi  0.600      0.598      0.135      0.135      pass  pass
-s_axi_*  output setup  clk      3.305      3.301      4.815      4.814      pass  pass
-s_axi_*  output setup  clk_axi  8.592      8.589      10.399     10.398     pass  pass
-s_axi_*  output hold   clk      1.145      1.145      0.382      0.382      pass  pass
-s_axi_*  output hold   clk_axi  0.789      0.792      0.224      0.224      pass  pass
-s_axi_*  reset bound   none     10.848     10.840     11.639     11.637     pass  pass
-others   input setup   bx_clk   10.024     10.024     11.433     11.432     pass  pass
-others   input setup   clk      3.382      3.382      4.887      4.887      pass  pass
-others   input hold    bx_clk   0.578      0.578      0.152      0.153      pass  pass
-others   input hold    clk      0.404      0.402      0.079      0.079      pass  pass
-others   output setup  clk      1.557      1.553      4.249      4.248      pass  pass
-others   output hold   clk      1.304      1.306      0.404      0.404      pass  pass
-others   reset bound   none     10.753     10.743     11.607     11.605     pass  pass
-=======  ============  =======  =========  =========  =========  =========  ====  ====
+=======  ============  =============  =========  =========  =========  =========  ====  ====
+Ports    Figure        Clocks         Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
+=======  ============  =============  =========  =========  =========  =========  ====  ====
+cand_*   input setup   clk            3.789      3.790      5.491      5.492      pass  pass
+cand_*   input hold    clk            0.774      0.772      0.214      0.214      pass  pass
+obj_*    input setup   clk            3.051      3.052      4.768      4.768      pass  pass
+obj_*    input hold    clk            0.750      0.748      0.197      0.196      pass  pass
+req_*    output setup  clk            2.402      2.392      5.346      5.343      pass  pass
+req_*    output hold   clk            0.449      0.452      0.111      0.112      pass  pass
+s_axi_*  input setup   clk_axi        5.470      5.471      9.490      9.490      pass  pass
+s_axi_*  input hold    clk_axi        0.566      0.564      0.115      0.115      pass  pass
+s_axi_*  output setup  clk            3.537      3.534      4.914      4.912      pass  pass
+s_axi_*  output setup  clk_axi        8.497      8.490      10.375     10.373     pass  pass
+s_axi_*  output hold   clk            1.118      1.120      0.301      0.301      pass  pass
+s_axi_*  output hold   clk_axi        0.765      0.767      0.208      0.209      pass  pass
+s_axi_*  reset bound   none           10.801     10.785     11.624     11.619     pass  pass
+others   input setup   bx_clk         10.429     10.429     11.579     11.579     pass  pass
+others   input setup   clk            3.268      3.270      4.855      4.855      pass  pass
+others   input setup   clk to bx_clk  0.743      1.996      4.130      4.601      FAIL  FAIL
+others   input hold    bx_clk         0.515      0.515      0.128      0.128      pass  pass
+others   input hold    clk            0.570      0.568      0.167      0.166      pass  pass
+others   output setup  clk            1.264      1.256      4.149      4.147      pass  pass
+others   output hold   clk            1.184      1.186      0.352      0.353      pass  pass
+others   reset bound   none           10.750     10.741     11.567     11.567     pass  pass
+=======  ============  =============  =========  =========  =========  =========  ====  ====
 
 3.4 Stepping D at 12.7 ns
 -------------------------
@@ -203,30 +206,30 @@ others   reset bound   none     10.753     10.743     11.607     11.605     pass
 =======  ============  ==============  =========  =========  =========  =========  ====  ====
 Ports    Figure        Clocks          Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
 =======  ============  ==============  =========  =========  =========  =========  ====  ====
-cand_*   input setup   clk             3.947      3.957      5.855      5.857      pass  pass
-cand_*   input hold    clk             0.729      0.720      0.133      0.131      pass  pass
-obj_*    input setup   clk             3.287      3.297      5.116      5.118      pass  pass
-obj_*    input hold    clk             0.717      0.705      0.165      0.163      pass  pass
-req_*    output setup  clk             3.706      3.687      6.066      6.060      pass  pass
-req_*    output hold   clk             0.466      0.477      0.162      0.164      pass  pass
-s_axi_*  input setup   clk_axi         6.371      6.381      10.263     10.265     pass  pass
-s_axi_*  input hold    clk_axi         0.632      0.621      0.133      0.131      pass  pass
-s_axi_*  output setup  clk             3.904      3.891      5.258      5.253      pass  pass
-s_axi_*  output setup  clk_axi         9.263      9.246      11.126     11.121     pass  pass
-s_axi_*  output hold   clk             0.941      0.953      0.262      0.265      pass  pass
-s_axi_*  output hold   clk_axi         0.741      0.753      0.205      0.207      pass  pass
-s_axi_*  reset bound   none            11.110     11.102     12.200     12.199     pass  pass
-others   input setup   bx_clk          9.920      9.920      11.398     11.398     pass  pass
-others   input setup   clk             3.600      3.610      5.261      5.263      pass  pass
-others   input setup   clk to clk_axi  3.270      3.281      4.883      4.886      pass  pass
-others   input hold    bx_clk          0.605      0.605      0.158      0.158      pass  pass
-others   input hold    clk             0.676      0.664      0.163      0.160      pass  pass
-others   input hold    clk to clk_axi  1.138      1.126      0.330      0.327      pass  pass
-others   output setup  clk             2.803      2.786      4.883      4.879      pass  pass
-others   output setup  clk_axi to clk  3.060      3.043      5.000      4.995      pass  pass
-others   output hold   clk             1.199      1.210      0.421      0.423      pass  pass
-others   output hold   clk_axi to clk  1.784      1.795      0.561      0.564      pass  pass
-others   reset bound   none            11.037     11.028     12.162     12.159     pass  pass
+cand_*   input setup   clk             4.259      4.260      5.918      5.918      pass  pass
+cand_*   input hold    clk             0.582      0.580      0.137      0.137      pass  pass
+obj_*    input setup   clk             3.432      3.433      5.151      5.152      pass  pass
+obj_*    input hold    clk             0.843      0.842      0.223      0.222      pass  pass
+req_*    output setup  clk             3.841      3.833      6.112      6.110      pass  pass
+req_*    output hold   clk             0.564      0.566      0.170      0.170      pass  pass
+s_axi_*  input setup   clk_axi         6.634      6.635      10.295     10.295     pass  pass
+s_axi_*  input hold    clk_axi         0.600      0.600      0.137      0.137      pass  pass
+s_axi_*  output setup  clk             3.951      3.949      5.268      5.266      pass  pass
+s_axi_*  output setup  clk_axi         9.231      9.224      11.095     11.093     pass  pass
+s_axi_*  output hold   clk             0.980      0.981      0.283      0.283      pass  pass
+s_axi_*  output hold   clk_axi         0.807      0.808      0.214      0.214      pass  pass
+s_axi_*  reset bound   none            11.023     11.013     12.167     12.164     pass  pass
+others   input setup   bx_clk          10.317     10.317     11.530     11.530     pass  pass
+others   input setup   clk             3.314      3.314      5.095      5.095      pass  pass
+others   input setup   clk to clk_axi  3.369      3.370      4.900      4.900      pass  pass
+others   input hold    bx_clk          0.603      0.603      0.165      0.165      pass  pass
+others   input hold    clk             0.601      0.600      0.159      0.159      pass  pass
+others   input hold    clk to clk_axi  1.198      1.197      0.381      0.380      pass  pass
+others   output setup  clk             2.345      2.336      4.741      4.738      pass  pass
+others   output setup  clk_axi to clk  2.722      2.716      4.878      4.876      pass  pass
+others   output hold   clk             1.377      1.378      0.434      0.434      pass  pass
+others   output hold   clk_axi to clk  1.923      1.924      0.615      0.616      pass  pass
+others   reset bound   none            11.212     11.204     12.193     12.191     pass  pass
 =======  ============  ==============  =========  =========  =========  =========  ====  ====
 
 3.5 Derivative E at 12.7 ns
@@ -235,26 +238,26 @@ others   reset bound   none            11.037     11.028     12.162     12.159  
 =======  ============  =======  =========  =========  =========  =========  ====  ====
 Ports    Figure        Clocks   Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
 =======  ============  =======  =========  =========  =========  =========  ====  ====
-cand_*   input setup   clk      4.008      4.011      5.793      5.793      pass  pass
-cand_*   input hold    clk      0.824      0.821      0.218      0.217      pass  pass
-obj_*    input setup   clk      3.462      3.465      5.155      5.155      pass  pass
-obj_*    input hold    clk      0.835      0.833      0.241      0.241      pass  pass
-req_*    output setup  clk      4.542      4.538      6.378      6.375      pass  pass
-req_*    output hold   clk      0.600      0.602      0.170      0.169      pass  pass
-s_axi_*  input setup   clk_axi  5.239      5.241      9.971      9.972      pass  pass
-s_axi_*  input hold    clk_axi  0.548      0.545      0.131      0.131      pass  pass
-s_axi_*  output setup  clk      3.831      3.827      5.268      5.265      pass  pass
-s_axi_*  output setup  clk_axi  8.929      8.922      10.971     10.969     pass  pass
-s_axi_*  output hold   clk      0.911      0.914      0.262      0.262      pass  pass
-s_axi_*  output hold   clk_axi  0.854      0.857      0.240      0.240      pass  pass
-s_axi_*  reset bound   none     11.470     11.469     12.315     12.314     pass  pass
-others   input setup   bx_clk   9.648      9.648      11.359     11.359     pass  pass
-others   input setup   clk      3.048      3.050      5.021      5.021      pass  pass
-others   input hold    bx_clk   0.882      0.882      0.251      0.251      pass  pass
-others   input hold    clk      0.530      0.528      0.146      0.145      pass  pass
-others   output setup  clk      2.224      2.217      4.720      4.718      pass  pass
-others   output hold   clk      1.197      1.199      0.373      0.374      pass  pass
-others   reset bound   none     11.537     11.536     12.339     12.338     pass  pass
+cand_*   input setup   clk      3.205      3.207      5.491      5.491      pass  pass
+cand_*   input hold    clk      0.774      0.772      0.214      0.213      pass  pass
+obj_*    input setup   clk      2.933      2.935      4.979      4.979      pass  pass
+obj_*    input hold    clk      0.846      0.844      0.246      0.245      pass  pass
+req_*    output setup  clk      4.374      4.370      6.284      6.283      pass  pass
+req_*    output hold   clk      0.566      0.568      0.142      0.142      pass  pass
+s_axi_*  input setup   clk_axi  6.428      6.429      10.213     10.214     pass  pass
+s_axi_*  input hold    clk_axi  0.700      0.698      0.162      0.162      pass  pass
+s_axi_*  output setup  clk      3.757      3.754      5.232      5.231      pass  pass
+s_axi_*  output setup  clk_axi  9.005      9.001      11.008     11.007     pass  pass
+s_axi_*  output hold   clk      1.065      1.067      0.274      0.275      pass  pass
+s_axi_*  output hold   clk_axi  0.850      0.852      0.237      0.237      pass  pass
+s_axi_*  reset bound   none     11.634     11.633     12.370     12.370     pass  pass
+others   input setup   bx_clk   9.807      9.806      11.399     11.398     pass  pass
+others   input setup   clk      2.858      2.860      4.919      4.920      pass  pass
+others   input hold    bx_clk   0.927      0.928      0.258      0.258      pass  pass
+others   input hold    clk      0.769      0.767      0.206      0.206      pass  pass
+others   output setup  clk      2.614      2.610      4.858      4.857      pass  pass
+others   output hold   clk      1.444      1.447      0.445      0.445      pass  pass
+others   reset bound   none     11.764     11.763     12.389     12.389     pass  pass
 =======  ============  =======  =========  =========  =========  =========  ====  ====
 
 3.6 Stepping F at 12.7 ns
@@ -263,26 +266,26 @@ others   reset bound   none     11.537     11.536     12.339     12.338     pass
 =======  ============  =======  =========  =========  =========  =========  ====  ====
 Ports    Figure        Clocks   Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
 =======  ============  =======  =========  =========  =========  =========  ====  ====
-cand_*   input setup   clk      3.465      3.467      5.599      5.600      pass  pass
-cand_*   input hold    clk      0.751      0.749      0.221      0.221      pass  pass
-obj_*    input setup   clk      2.601      2.603      4.881      4.881      pass  pass
-obj_*    input hold    clk      0.819      0.817      0.238      0.237      pass  pass
-req_*    output setup  clk      4.691      4.687      6.388      6.386      pass  pass
-req_*    output hold   clk      0.588      0.591      0.163      0.163      pass  pass
-s_axi_*  input setup   clk_axi  5.525      5.527      10.028     10.029     pass  pass
-s_axi_*  input hold    clk_axi  0.619      0.616      0.135      0.134      FAIL  pass
-s_axi_*  output setup  clk      4.080      4.076      5.342      5.340      pass  pass
-s_axi_*  output setup  clk_axi  9.151      9.144      11.050     11.048     pass  pass
-s_axi_*  output hold   clk      0.843      0.846      0.211      0.212      pass  pass
-s_axi_*  output hold   clk_axi  0.822      0.824      0.228      0.228      pass  pass
-s_axi_*  reset bound   none     11.495     11.494     12.326     12.325     pass  pass
-others   input setup   bx_clk   10.264     10.264     11.521     11.521     pass  pass
-others   input setup   clk      3.446      3.448      5.157      5.158      pass  pass
-others   input hold    bx_clk   0.701      0.702      0.190      0.190      pass  pass
-others   input hold    clk      0.673      0.671      0.192      0.191      pass  pass
-others   output setup  clk      2.637      2.629      4.876      4.875      pass  pass
-others   output hold   clk      1.222      1.225      0.373      0.373      pass  pass
-others   reset bound   none     11.599     11.597     12.361     12.360     pass  pass
+cand_*   input setup   clk      3.617      3.618      5.668      5.668      pass  pass
+cand_*   input hold    clk      0.861      0.860      0.212      0.211      pass  pass
+obj_*    input setup   clk      2.337      2.338      4.806      4.807      pass  pass
+obj_*    input hold    clk      0.708      0.710      0.175      0.175      pass  pass
+req_*    output setup  clk      4.561      4.555      6.332      6.330      pass  pass
+req_*    output hold   clk      0.711      0.712      0.213      0.214      pass  pass
+s_axi_*  input setup   clk_axi  6.477      6.478      10.338     10.339     pass  pass
+s_axi_*  input hold    clk_axi  0.585      0.584      0.137      0.136      pass  pass
+s_axi_*  output setup  clk      3.866      3.864      5.261      5.260      pass  pass
+s_axi_*  output setup  clk_axi  8.985      8.978      11.001     10.999     pass  pass
+s_axi_*  output hold   clk      1.024      1.025      0.288      0.289      pass  pass
+s_axi_*  output hold   clk_axi  0.855      0.856      0.240      0.240      pass  pass
+s_axi_*  reset bound   none     11.515     11.514     12.339     12.338     pass  pass
+others   input setup   bx_clk   9.960      9.959      11.436     11.435     pass  pass
+others   input setup   clk      2.747      2.748      4.948      4.949      pass  pass
+others   input hold    bx_clk   0.765      0.766      0.207      0.207      pass  pass
+others   input hold    clk      0.760      0.759      0.202      0.201      pass  pass
+others   output setup  clk      1.889      1.886      4.620      4.619      pass  pass
+others   output hold   clk      1.181      1.183      0.380      0.380      pass  pass
+others   reset bound   none     11.730     11.728     12.386     12.385     pass  pass
 =======  ============  =======  =========  =========  =========  =========  ====  ====
 
 3.7 Stepping G at 12.7 ns
@@ -291,24 +294,24 @@ others   reset bound   none     11.599     11.597     12.361     12.360     pass
 =======  ============  =======  =========  =========  =========  =========  ====  ====
 Ports    Figure        Clocks   Slow flat  Slow view  Fast flat  Fast view  Slow  Fast
 =======  ============  =======  =========  =========  =========  =========  ====  ====
-cand_*   input setup   clk      3.397      3.398      5.570      5.570      pass  pass
-cand_*   input hold    clk      0.752      0.750      0.222      0.222      pass  pass
-obj_*    input setup   clk      2.105      2.106      4.689      4.689      pass  pass
-obj_*    input hold    clk      0.825      0.824      0.239      0.239      pass  pass
-req_*    output setup  clk      4.575      4.566      6.373      6.370      pass  pass
-req_*    output hold   clk      0.607      0.608      0.150      0.149      pass  pass
-s_axi_*  input setup   clk_axi  6.214      6.215      10.157     10.157     pass  pass
-s_axi_*  input hold    clk_axi  0.805      0.804      0.204      0.204      FAIL  pass
-s_axi_*  output setup  clk      3.753      3.750      5.238      5.235      pass  pass
-s_axi_*  output setup  clk_axi  9.218      9.210      11.070     11.068     pass  pass
-s_axi_*  output hold   clk      0.996      0.997      0.281      0.282      pass  pass
-s_axi_*  output hold   clk_axi  0.799      0.800      0.224      0.225      pass  pass
-s_axi_*  reset bound   none     11.507     11.506     12.328     12.328     pass  pass
-others   input setup   bx_clk   9.948      9.947      11.439     11.439     pass  pass
-others   input setup   clk      3.517      3.518      5.174      5.174      pass  pass
-others   input hold    bx_clk   0.909      0.910      0.264      0.264      pass  pass
-others   input hold    clk      0.643      0.643      0.180      0.179      pass  pass
-others   output setup  clk      2.680      2.674      4.881      4.880      pass  pass
-others   output hold   clk      1.510      1.512      0.460      0.460      pass  pass
-others   reset bound   none     11.608     11.607     12.363     12.362     pass  pass
+cand_*   input setup   clk      3.506      3.509      5.606      5.607      pass  pass
+cand_*   input hold    clk      0.831      0.828      0.220      0.219      pass  pass
+obj_*    input setup   clk      3.009      3.011      5.011      5.011      pass  pass
+obj_*    input hold    clk      0.739      0.736      0.195      0.194      pass  pass
+req_*    output setup  clk      4.529      4.521      6.305      6.303      pass  pass
+req_*    output hold   clk      0.584      0.587      0.184      0.183      pass  pass
+s_axi_*  input setup   clk_axi  6.243      6.245      10.173     10.173     pass  pass
+s_axi_*  input hold    clk_axi  0.583      0.581      0.133      0.132      pass  pass
+s_axi_*  output setup  clk      3.786      3.782      5.239      5.238      pass  pass
+s_axi_*  output setup  clk_axi  9.024      9.014      11.050     11.048     pass  pass
+s_axi_*  output hold   clk      1.057      1.059      0.282      0.282      pass  pass
+s_axi_*  output hold   clk_axi  0.784      0.787      0.230      0.231      pass  pass
+s_axi_*  reset bound   none     11.370     11.369     12.278     12.278     pass  pass
+others   input setup   bx_clk   9.335      9.335      11.235     11.235     pass  pass
+others   input setup   clk      3.458      3.460      5.188      5.188      pass  pass
+others   input hold    bx_clk   1.068      1.068      0.309      0.309      pass  pass
+others   input hold    clk      0.853      0.850      0.223      0.222      pass  pass
+others   output setup  clk      2.558      2.550      4.845      4.844      pass  pass
+others   output hold   clk      1.534      1.537      0.465      0.465      pass  pass
+others   reset bound   none     11.693     11.692     12.391     12.390     pass  pass
 =======  ============  =======  =========  =========  =========  =========  ====  ====
