@@ -48,9 +48,9 @@ pin. Table 1 of ``doc/integration_tables.rst`` gives it for the registers
 clocked by ``clk``, for the 14 SRAM clock pins and for the port registers
 on ``clk`` of each stepping at each corner, with the spread (skew) within
 each group, in ns, from the functional clock reports of the final layouts
-of run 38. The mean arrival at the registers at the slow corner is 3.712
-ns for steppings A and B, 3.903 ns for D, 3.979 ns for derivative E, 3.846
-ns for F and 4.400 ns for G. The figures do not depend on the period, so
+of run 40. The mean arrival at the registers at the slow corner is 3.614
+ns for steppings A and B, 3.450 ns for D, 3.845 ns for derivative E, 3.834
+ns for F and 4.037 ns for G. The figures do not depend on the period, so
 they hold for stepping B at 12.7 ns and at 12.0 ns. The figures through the
 SRAM clock pins rest on the SRAMs' typical-only views, and are estimates.
 
@@ -88,32 +88,32 @@ strap, on the west and east edges (16 pin shapes for each supply, 14 in
 derivative E). The block's share of the static IR-drop limit is 3 % of the
 supply on each rail, counted inside the block from those feed points, with
 9 mW for each of the seven SRAM macros. The drops and the workload power of
-each configuration's sign-off in run 37 are given below.
+each configuration's sign-off in run 40 are given below.
 
 ================  ===========  ========  ========
 Stepping          Workload     VDD       VSS
 ================  ===========  ========  ========
-A, 13.2 ns        102.8 mW     0.871 %   0.646 %
-B, 12.7 ns        104.3 mW     0.883 %   0.654 %
-B, 12.0 ns        106.7 mW     0.902 %   0.666 %
-D, 12.7 ns        104.6 mW     0.882 %   0.655 %
-E, 12.7 ns        105.2 mW     0.756 %   0.789 %
-F, 12.7 ns        105.2 mW     0.756 %   0.790 %
-G, 12.7 ns        89.6 mW      0.642 %   0.672 %
+A, 13.2 ns        102.7 mW     0.871 %   0.644 %
+B, 12.7 ns        104.2 mW     0.883 %   0.653 %
+B, 12.0 ns        106.6 mW     0.902 %   0.665 %
+D, 12.7 ns        103.1 mW     0.875 %   0.649 %
+E, 12.7 ns        105.0 mW     0.755 %   0.791 %
+F, 12.7 ns        104.5 mW     0.755 %   0.788 %
+G, 12.7 ns        89.9 mW      0.643 %   0.674 %
 ================  ===========  ========  ========
 
 Every workload power figure is the sign-off command's average over the whole
 workload run of the testbench, 2,777 edges of ``clk``, of which about 1,186
 are reset, lane clear, configuration and drain. Over whole sustained
 periods (edges 866 to 2,305, fifteen crossings at one every 96 cycles) the
-block takes more, as given below for steppings F and G from run 37. A chip
+block takes more, as given below for steppings F and G from run 40. A chip
 that keeps the block busy should budget the sustained figure.
 
 ================  ===========  ===========
 Stepping          Whole run    Sustained
 ================  ===========  ===========
-F, 12.7 ns        105.2 mW     107.8 mW
-G, 12.7 ns        89.6 mW      97.3 mW
+F, 12.7 ns        104.5 mW     107.2 mW
+G, 12.7 ns        89.9 mW      97.7 mW
 ================  ===========  ===========
 
 The chip grid's own drop to the feed points adds to the block's and must
@@ -123,8 +123,8 @@ rest on the SRAMs' typical-only views and are estimates.
 5 Test
 ======
 
-Full scan uses eight chains of 1,043 or 1,044 flops (8,345 in all) in
-steppings A, B and D, and eight chains of 1,056 or 1,057 (8,454 in all) in
+Full scan uses eight chains of 1,043 or 1,044 flops (8,346 in all) in
+steppings A, B and D, and eight chains of 1,056 or 1,057 (8,455 in all) in
 derivative E and steppings F and G (section 9.3).
 ``scan_mode`` is held at 1 for all of test, and ``scan_en`` selects shift.
 In ``scan_mode`` every flop is clocked by ``clk`` and every reset comes
@@ -212,17 +212,19 @@ Both errors stay within a few picoseconds on these short port paths, and
 chip. The flat figures are taken without clock reconvergence credit. That
 credit is for the clock path that a port register shares with the register
 that the budgets count from, and no view can carry it. With it the block's
-output figures are up to 0.28 ns better (AXI outputs at the slow corner),
+output figures are up to 0.35 ns better (AXI outputs at the slow corner),
 so the view is pessimistic there by that much.
 
 Both core clocks reach the view's single clock pin, so the top also times
 each arc against the clock that the port's registers do not use (the AXI
-inputs captured on ``clk`` read -5.95 ns at the slow corner of stepping A).
+inputs captured on ``clk`` read -6.18 ns at the slow corner of stepping A).
 Only the clock pairs that the flat block has are judged. At the chip,
 ``clk`` and ``clk_axi`` must be kept apart on the ``s_axi_*`` ports, while
-``scan_in[3]`` and ``scan_out[2]`` are timed from ``clk`` to ``clk_axi``
-and back, since scan chain 3 starts and scan chain 2 ends at an AXI
-register.
+in stepping D ``scan_in[2]`` and ``scan_out[3]`` are timed from ``clk`` to
+``clk_axi`` and back, since its scan chain 2 starts and its scan chain 3
+ends at an AXI register. In steppings A and B ``scan_in[2]`` and
+``scan_in[3]`` are timed from ``clk`` to ``bx_clk``, since their scan
+chains 2 and 3 start at accept queue entries (section 7.3).
 
 7.2 Reset pins
 --------------
@@ -246,19 +248,18 @@ does not depend on the clock, and the value grows with the input transition
 as the written table did (by 0.23 ns at 0.5 ns for ``rst_n`` at stepping A's
 slow corner). The shares are kept beside each view, with the worst end, in
 ``rrp_slow_resets.txt`` and so on. They are given in table 2 of
-``doc/integration_tables.rst`` in ns at zero input transition (run 38). They
+``doc/integration_tables.rst`` in ns at zero input transition (run 41). They
 do not depend on the period, so stepping B's equal stepping A's, and each
 other stepping has a layout of its own and shares of its own.
 
 A table taken from the model's rising arc holds only where the bound's worst
-end is reached by the rising edge and the port's wire is short. Neither is
-true of ``s_axi_aresetn`` in derivative E. Its worst end (the scan-mode reset
-bypass) is reached by the falling edge, and its pin enters about 100 um from
-its first buffer, so the view gives it 14 fF. Derivative E's arcs therefore
-carry a rise and a fall table, each timed on its own edge at each input
-transition of the table (``RESET_ARC_SLEWS`` in its settings), and so do
-those of steppings F and G, which take its settings. Table 2 gives the worse
-of the two edges.
+end is reached by the rising edge and the port's wire is short. The first
+is not true of ``s_axi_aresetn`` in derivative E, whose worst end (the
+scan-mode reset bypass) is reached by the falling edge. Derivative E's arcs
+therefore carry a rise and a fall table, each timed on its own edge at each
+input transition of the table (``RESET_ARC_SLEWS`` in its settings), and so
+do those of steppings F and G, which take its settings. Table 2 gives the
+worse of the two edges.
 
 The arc is the bound on the reset wire and not a clocked recovery check.
 It names ``clk`` or ``bx_clk`` as its related pin only because a Liberty
@@ -278,34 +279,51 @@ pins.
 
 Table 3 of ``doc/integration_tables.rst`` gives the results of the hand-off
 view check of every stepping at both corners (``make views-check`` in run
-38), as the worst slack of each port group in ns, flat and view. The group
+41), as the worst slack of each port group in ns, flat and view. The group
 of others holds every remaining port but the clocks. The checks judge 665
-port figures at each corner.
+port figures at each corner, and 663 for steppings A and B, whose
+``scan_in[2]`` and ``scan_in[3]`` have no hold check to ``bx_clk``.
 
-The views of steppings A, B (at 12.7 ns and at 12.0 ns), D and derivative
-E pass every figure at both corners. Every port figure lies within 19.0 ps
-of the flat block at the slow corner and within 8.4 ps at the fast one, and
-every reset bound within 19.0 ps and 5.9 ps. The fast views of steppings F
-and G pass as well. Their slow views each miss one figure: the input hold
-slack of ``s_axi_araddr[2]`` (to ``u_regs.table_address[0]``) reads 1.151
-ns on stepping F's view against 1.180 ns flat, and 1.202 ns against 1.230
-ns on stepping G's, 29 and 28 ps under the flat figure against the check's
-25 ps. The view is pessimistic there, and its cause was not traced. No
-other port of F or G misses the 25 ps, and every other group figure lies
-within 9.2 ps of the flat one at either corner.
+The views of steppings D, E, F and G pass every figure at both corners.
+Every port figure lies within 9.9 ps of the flat block at the slow corner
+and within 2.9 ps at the fast one, and every reset bound within 11.5 ps
+and 3.1 ps.
+
+The views of steppings A and B (at 12.7 ns and at 12.0 ns) each miss
+three figures at both corners. These are the input setup slack of
+``scan_in[2]`` and of ``scan_in[3]`` from ``clk`` to ``bx_clk`` and the
+same figure of their group. The view's slack is larger than the flat
+block's by 1.25 ns at the slow corner and by 0.47 ns at the fast one, so
+the view is optimistic there. The flat paths run from ``scan_in[2]`` and
+``scan_in[3]`` to the scan inputs of ``u_accept_queue.entry[3][0]`` and
+``u_accept_queue.entry[3][1]``, which are registers on ``bx_clk``. The
+functional constraints bound the paths from ``clk`` to ``bx_clk`` with
+``set_max_delay -ignore_clock_latency``. A view's setup arc is counted
+from the view's clock pin, so it already credits the block's own
+``bx_clk`` insertion delay. The flat block gets no such credit under that
+bound, and at the top the bound cannot take it back out of the arc, so the
+view's figure exceeds the flat one by about that delay. Only a port that
+is captured on ``bx_clk`` while timed from ``clk`` shows the error, and in
+the scan stitching of steppings A and B two chains start at accept queue
+entries. In functional mode ``scan_en`` is 0 and these paths carry no
+data, and in shift mode the ``bx_clk`` registers are clocked by ``clk``.
+The miss is not mended. Every other figure of A and B lies within 9.8 ps
+of the flat block at the slow corner and within 2.7 ps at the fast one,
+and every reset bound within 16.0 ps and 4.9 ps.
 
 A copy of stepping A's slow view with the late clock-to-output arc of
-``req_valid`` made 20 % slower fails the check at that pin and figure alone
-(``make views-check-case``), and the unchanged view passes there. The
-rewrite of the reset arcs stops the hand-off with a message, and leaves no
-view, when a reset pin or its setup table is not found exactly once or a
-line of the view is not understood. Stepping A's slow view rewrites to an
-identical file, while a copy without the ``bx_rst_n`` pin and a copy with a
-letter in a row of the ``s_axi_aresetn`` table each fail with their own
-message (``make views-fix-case``). Derivative E's slow view rewrites from
-its own tables to an identical file, and a copy of the tables without the
-falling edge of ``s_axi_aresetn`` fails with its message. The typical corner and the scan shift
-mode were not checked.
+``req_valid`` made 20 % slower fails the check at that pin and figure, in
+addition to the three misses above (``make views-check-case``), and the
+unchanged view passes there. The rewrite of the reset arcs stops the
+hand-off with a message, and leaves no view, when a reset pin or its setup
+table is not found exactly once or a line of the view is not understood.
+Stepping A's slow view rewrites to an identical file, while a copy without
+the ``bx_rst_n`` pin and a copy with a letter in a row of the
+``s_axi_aresetn`` table each fail with their own message (``make
+views-fix-case``). Derivative E's slow view rewrites from its own tables to
+an identical file, and a copy of the tables without the falling edge of
+``s_axi_aresetn`` fails with its message. The typical corner and the scan
+shift mode were not checked.
 
 8 Stepping D
 ============
@@ -393,22 +411,22 @@ Derivative E has a clock tree of its own (table 1 of
 ``doc/integration_tables.rst``). The mean clock arrival at the registers of
 each clock, counted from the ``clk`` pin in the functional mode, is given
 below in ns. It comes from the functional clock reports of the final
-layout in run 38 (``reports/clocks_final_CORNER_func.rpt``).
+layout in run 40 (``reports/clocks_final_CORNER_func.rpt``).
 
 ===========  ======  =======  ======
 Clock        Slow    Typical  Fast
 ===========  ======  =======  ======
-clk          3.979   2.187    1.457
-bx_clk       1.392   0.775    0.523
-clk_axi      3.945   2.158    1.439
+clk          3.845   2.116    1.411
+bx_clk       1.351   0.752    0.509
+clk_axi      3.893   2.126    1.417
 ===========  ======  =======  ======
 
-The sign-off of run 37 gives a skew over all registers of 0.201 ns and a
-port skew of 0.134 ns. The ``clk`` pin stands in the north-east corner, far
+The sign-off of run 40 gives a skew over all registers of 0.277 ns and a
+port skew of 0.169 ns. The ``clk`` pin stands in the north-east corner, far
 from the lane registers at the west end (section 10.10 of the
 specification).
 
-Its eight scan chains hold 1,056 or 1,057 flops each (8,454 in all, 109 of
+Its eight scan chains hold 1,056 or 1,057 flops each (8,455 in all, 109 of
 them the spare flops of section 9.4). They are stitched on its own layout,
 so its test patterns are its own.
 
@@ -453,7 +471,7 @@ G, a new layout that takes stepping F's place, is described in section 11.
 =============
 
 Stepping F is derivative E with one change of function, laid out anew with
-derivative E's settings and signed off at 12.7 ns (run 37). A turn's
+derivative E's settings and signed off at 12.7 ns (run 40). A turn's
 winner is a vertex only when its window sum is greater than the crossing's
 threshold, so ``THRESHOLD`` now gives the greatest window sum that does not
 make a vertex (interface, section 4.3). Ports, registers, latency,
@@ -472,50 +490,46 @@ abstracts with ``scripts/compare_abstracts.py --drop-in`` and stops unless
 they hold the same header, the same 356 pins in the same order and the
 same obstruction, so a top can keep derivative E's LEF; the pins' antenna
 figures are stepping F's own. The timing views pass the hand-off view check
-(``make views-check-f``) at the fast corner; the slow view misses the input
-hold figure of ``s_axi_araddr[2]`` by 4.5 ps beyond the check's 25 ps, on
-the pessimistic side (section 7.3).
+(``make views-check-f``) at both corners (section 7.3).
 
 11 Stepping G
 =============
 
 Stepping G has stepping F's function and gates the clock of each SRAM port
-by that port's enable, which lowers the workload power from 105.2 to 89.6
-mW over the whole run and from 107.8 to 97.3 mW over the sustained periods
-(run 37). It is a new layout in derivative E's outline, signed off at 12.7
-ns (run 37). Nothing changes at the ports: pins, pin order, port budgets,
+by that port's enable, which lowers the workload power from 104.5 to 89.9
+mW over the whole run and from 107.2 to 97.7 mW over the sustained periods
+(run 40). It is a new layout in derivative E's outline, signed off at 12.7
+ns (run 40). Nothing changes at the ports: pins, pin order, port budgets,
 registers, latency, throughput and resets are stepping F's, and the
 outline, power grid, feed pins, macro places and spare grid are derivative
 E's, so a chip built for derivative E or stepping F takes stepping G in the
 same place. Its scan chains hold 1,056 or 1,057 flops each, in an order of
 their own.
 
-The clock tree is new. The mean clock arrivals of its final layout (run 38
+The clock tree is new. The mean clock arrivals of its final layout (run 40
 reports, functional mode) are given below in ns, beside stepping F's.
 
 ===========  =============  ==============  =============
 Clock        Slow, F / G    Typical, F / G  Fast, F / G
 ===========  =============  ==============  =============
-clk          3.846 / 4.400  2.117 / 2.427   1.410 / 1.619
-bx_clk       1.486 / 1.512  0.830 / 0.841   0.555 / 0.566
-clk_axi      3.867 / 4.421  2.128 / 2.446   1.418 / 1.638
+clk          3.834 / 4.037  2.104 / 2.217   1.401 / 1.477
+bx_clk       1.227 / 1.472  0.682 / 0.816   0.461 / 0.547
+clk_axi      3.854 / 4.052  2.096 / 2.208   1.393 / 1.469
 ===========  =============  ==============  =============
 
-``clk`` reaches stepping G's registers 0.554 ns later at the slow corner
+``clk`` reaches stepping G's registers 0.203 ns later at the slow corner
 than stepping F's, and a top that balances its own ``clk`` tree against the
 block must take stepping G's figure. The sign-off gives a skew over all
-registers of 0.376 ns and a port skew of 0.277 ns, against 0.297 ns and
-0.172 ns for stepping F (run 37).
+registers of 0.242 ns and a port skew of 0.152 ns, against 0.381 ns and
+0.213 ns for stepping F (run 40).
 
 The views are in ``build/handoff/g``, in the form of section 6. ``make
 handoff`` compares stepping G's abstract with derivative E's by
 ``scripts/compare_abstracts.py --drop-in`` and stops unless they hold the
 same header, the same 356 pins with the same shapes in the same order and
-the same obstruction. The antenna figures of 132 pins differ (run 38 views),
+the same obstruction. The antenna figures of 293 pins differ (run 40 views),
 because they follow stepping G's own wiring behind each pin, so a top may
 keep derivative E's LEF for placement and routing but must take its antenna
 check from stepping G's. The timing views pass the hand-off view check
-(``make views-check-g``) at the fast corner; the slow view misses the input
-hold figure of ``s_axi_araddr[2]`` by 3 ps beyond the check's 25 ps, on the
-pessimistic side (section 7.3).
+(``make views-check-g``) at both corners (section 7.3).
 
