@@ -65,7 +65,9 @@ after a reset.
 
 Each port goes straight to or from a register beside its pin. The request
 flags and the ``s_axi`` ready, valid and response outputs also pass an AND
-gate, which clears them as soon as their reset pin falls. The chip may use
+gate, which clears them as soon as their reset pin falls. ``s_axi_phase``
+passes an OR gate, which sets it to 1 as soon as ``rst_n`` and
+``s_axi_aresetn`` are both low. The chip may use
 the share of the period given below, counted from the mean clock arrival at
 the block's registers.
 

@@ -62,7 +62,8 @@ The AXI4-Lite ports carry a 12-bit address and 32-bit data with byte
 strobes (``s_axi_awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``,
 ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``, ``araddr``,
 ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``).
-``s_axi_phase`` comes straight from a register. The chip derives its
+``s_axi_phase`` comes from a register and is set to 1 at once when
+``rst_n`` and ``s_axi_aresetn`` are both low. The chip derives its
 register-bus clock from ``clk`` and ``s_axi_phase``, so the bus master drives
 the AXI inputs in step with ``clk_axi``.
 
@@ -71,6 +72,9 @@ the AXI inputs in step with ``clk_axi``.
 
 The port budgets below are the share of the period that the outside world
 takes. Every port goes straight to or from a register beside its pin.
+The request flags, the ``s_axi`` ready, valid and response outputs and
+``s_axi_phase`` also pass one gate, which forces them as soon as their reset
+pin falls.
 
 ==================  ==========  ===============
 Interface           Edge        Outside budget
@@ -262,8 +266,9 @@ stepping D.
 Word k of a processed crossing is at the outputs at edge 120 + k
 (``req_valid`` at 1, ``req_first`` at 1 for k = 0, ``req_last`` at 1 for
 k = 31). The latency L = 120 is fixed. The outputs are 0 in every other
-cycle. A new crossing can start every 96 edges, so the words of two
-crossings never overlap.
+cycle. In the three edges after ``rst_n`` falls, ``req_data`` can still
+carry a word while the flags are 0. A new crossing can start every 96
+edges, so the words of two crossings never overlap.
 
 4.7 Readiness and pairing
 -------------------------
@@ -454,8 +459,9 @@ bx_accept, bx_number    Sampled on the rising edge of ``clk``. An accept counts 
                         and the lead of section 4.7 counts from that edge.
 bx_clk                  Not used.
 s_axi_*                 ``clk_axi`` rises on every rising edge of ``clk``, so the master drives
-                        the register interface on every edge. ``s_axi_phase`` still alternates
-                        and does not mark the ``clk_axi`` edges.
+                        the register interface on every edge. ``s_axi_phase`` falls at the
+                        third ``clk`` edge after a joint reset ends, then alternates, and
+                        does not mark the ``clk_axi`` edges.
 resets                  Each reset acts from its pin on every register of its domain, with no
                         synchronizer. The release edges of section 6 do not apply. A reset
                         must be held low across a rising edge of ``clk``, at which the

@@ -82,10 +82,11 @@ reset, so no reset changes the data or enable input of a register that keeps
 running between two edges of its clock. The reset reach check
 (``scripts/check_reset_reach.tcl``) traces this on every layout. The first
 output only clears the accept queue's synchronizer of the bx reset on
-``clk``. The port outputs that must fall at once (the request flags and the
-``s_axi`` ready, valid and response outputs) take the same stage without the
-scan bypass, so that no path runs from a reset pin to an output without a
-register in shift mode.
+``clk``. The port outputs that a reset forces at once (the request flags and
+the ``s_axi`` ready, valid and response outputs, cleared through an AND
+gate, and ``s_axi_phase``, set through an OR gate) take the same stage
+without the scan bypass, so that no path runs from a reset pin to an output
+without a register in shift mode.
 
 The accept queue carries each side's reset into the other side through a
 synchronizer that the reset clears at once, followed by a second
@@ -327,8 +328,9 @@ the strap plan.
 6.1 Ports
 ---------
 
-Every port goes straight to or from a register beside its pin. The time
-left inside the block at each clock is given below.
+Every port goes straight to or from a register beside its pin, and the
+outputs that a reset forces at once (section 2.2) also pass one gate. The
+time left inside the block at each clock is given below.
 
 =====================  ===============  ===========  ===========  ===========
 Interface              Outside          A, 13.2 ns   B, 12.7 ns   B, 12.0 ns
