@@ -495,6 +495,8 @@ module rrp_tb;
     integer read_index;
     integer write_handshake;
     integer read_handshake;
+    integer write_presented;
+    integer read_presented;
     integer write_wait;
     integer read_wait;
     integer w_lag_left;
@@ -604,6 +606,12 @@ module rrp_tb;
         rresp_held = s_axi_rresp;
         rdata_held = s_axi_rdata;
 
+        // a write is presented once awvalid and wvalid are both 1
+        if (write_index >= 0 && write_presented < 0 && s_axi_awvalid && s_axi_wvalid)
+            write_presented = at;
+        if (read_index >= 0 && read_presented < 0 && s_axi_arvalid)
+            read_presented = at;
+
         // handshakes at this edge
         if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
             write_handshake = at;
@@ -612,7 +620,9 @@ module rrp_tb;
             next_wvalid = 1'b0;
         end
         if (s_axi_arvalid && s_axi_arready === 1'b1) begin
-            if (write_index >= 0 && (write_handshake < 0 || write_handshake == at))
+            if (write_index >= 0 && write_handshake == at)
+                report($sformatf("edge %0d: read %0d handshaken with a write", at, read_index));
+            else if (write_index >= 0 && write_handshake < 0 && write_presented >= 0 && write_presented <= read_presented)
                 report($sformatf("edge %0d: read %0d handshaken before the write presented with it", at, read_index));
             read_handshake = at;
             read_wait = 1;
@@ -623,6 +633,7 @@ module rrp_tb;
             write_wait = 0;
             write_index = -1;
             write_handshake = -1;
+            write_presented = -1;
             next_bready = 1'b0;
         end
         if (read_wait != 0 && s_axi_rready && s_axi_rvalid === 1'b1) begin
@@ -630,6 +641,7 @@ module rrp_tb;
             read_wait = 0;
             read_index = -1;
             read_handshake = -1;
+            read_presented = -1;
             next_rready = 1'b0;
         end
 
@@ -665,6 +677,7 @@ module rrp_tb;
             if (transfer_write[index] != 0) begin
                 write_index = index;
                 write_handshake = -1;
+                write_presented = -1;
                 next_awvalid = 1'b1;
                 next_awaddr = transfer_address[index];
                 next_wdata = transfer_wdata[index];
@@ -680,6 +693,7 @@ module rrp_tb;
             if (transfer_write[index] == 0) begin
                 read_index = index;
                 read_handshake = -1;
+                read_presented = -1;
                 next_arvalid = 1'b1;
                 next_araddr = transfer_address[index];
                 next_rready = transfer_lag[index] == 0;
@@ -861,6 +875,8 @@ module rrp_tb;
         read_index = -1;
         write_handshake = -1;
         read_handshake = -1;
+        write_presented = -1;
+        read_presented = -1;
         write_wait = 0;
         read_wait = 0;
         w_lag_left = 0;
