@@ -307,6 +307,7 @@ A reset in mid-traffic therefore loses the crossings up to the next gap of
 The slave takes one transfer at a time. It raises ``awready`` and ``wready``
 together, for one ``clk_axi`` cycle, when both ``awvalid`` and ``wvalid`` are
 1. A write and a read that are presented together are served write first.
+A write counts as presented once ``awvalid`` and ``wvalid`` are both 1.
 A register read returns the value held just before the ``clk_axi`` edge at
 which ``arvalid`` and ``arready`` are both 1. A register write takes effect
 at the edge of its ``awready`` and ``wready`` handshake. ``wstrb`` selects the

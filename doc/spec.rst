@@ -1519,11 +1519,9 @@ figures.
 - Five drawn mutants survive, listed with their reasons in section 7 of
   the verification plan. The block is flat, so flat timing across a
   hierarchy does not apply to it.
-- The register interface serves a read presented beside a write address
-  whose data has not arrived before that write, while the locked
-  testbench's order check expects the write first. No case presents it,
-  so the surviving mutant that waits for the write cannot be caught, and
-  the interface (section 5.1) does not settle the case (run 40).
+- No case presents a read beside a write whose ``wvalid`` lags, so the
+  surviving mutant of ``rrp_regs`` that makes such a read wait for the
+  write is not caught (run 42).
 - Stepping D's two negative proofs end undecided and are judged on their
   differing points (section 9.3).
 

@@ -58,7 +58,10 @@ ready rules                            ``awready`` equals ``wready``, and a read
                                        while its valid is 1
 response rules                         no ``bvalid`` or ``rvalid`` without a transfer
                                        outstanding, and a response holds until its ready
-order                                  a read presented with a write is handshaken after it
+order                                  a read is never handshaken at the edge of a write's
+                                       handshake, nor before a write that was presented
+                                       no later than it; a write counts as presented once
+                                       ``awvalid`` and ``wvalid`` are both 1
 register reset                         every ``s_axi`` ready and valid output is 0 from the
                                        fourth edge of a register reset to its end
 ``clk_axi`` phase                      ``s_axi_phase`` is 1 while ``rst_n`` and
@@ -696,9 +699,9 @@ The following are not checked by these runs.
 =========
 
 The sign-off command's mutant check passes, with 27 of 30 drawn mutants
-caught and 18 of 20 in control logic (run 40). The ``capture`` run catches ``clk``
-inverted at pin A1 of ``rrp_clock_mux``, because its accepts are 0 at every
-falling edge of ``clk``. Five drawn mutants survive every run. They are
+caught and 18 of 20 in control logic (runs 40 and 42). The ``capture``
+run catches ``clk`` inverted at pin A1 of ``rrp_clock_mux``, because its
+accepts are 0 at every falling edge of ``clk``. Five drawn mutants survive every run. They are
 listed below with the reason that no run at the ports shows them, or the
 test that is missing.
 
@@ -729,12 +732,13 @@ test that is missing.
    * - ``rrp_regs``: ``s_axi_wvalid`` stuck at 1 in the write test of the
        read ready
      - It differs only when a read waits while ``awvalid`` is 1 and
-       ``wvalid`` is 0. The bench presents such a read only beside a paired
-       write whose ``wvalid`` lags, and its order check then requires the
-       write first, which is what the mutant does. The design counts a
-       write as presented only with its data and serves the read first,
-       so such a case fails the design and passes the mutant (run 40).
-       The interface does not settle the case, and no case presents it.
+       ``wvalid`` is 0. The mutant then serves the write first, while the
+       design serves the read first and returns the value held before the
+       write, as section 5.1 of the interface sets: a write counts as
+       presented once ``awvalid`` and ``wvalid`` are both 1. The bench's
+       order check agrees with that section. A write and read presented
+       together in the cases never have a ``wvalid`` lag, so no case
+       presents the read that tells them apart (run 42).
    * - ``rrp_regs``: table read data loaded in every cycle, not only at
        ``table_done``
      - Port 0 of the table SRAM is read only by table accesses and by the

@@ -74,3 +74,4 @@ run,commit,stage,period_ns,wns_ns,tns_ns,wns_12p7_ns,hold_ns,overflow,drc,cell_a
 39_core_echo_first,4c2574a,core reset echo mended: make -j15 signoff SIGNOFF_FLAGS=--record; rrp SIGNOFF FAIL on slew at four lane SRAM addr0 pins (worst 0.669 ns); rrp_e SIGNOFF PASS; stopped (record in 40_core_echo.rst),13.2,0.880,0.000,,0.049,0,0,463358,38834,0.4936
 40_core_echo,1766563,every stepping again after the core echo mend: make -j15 signoff SIGNOFF_FLAGS=--record; seven SIGNOFF PASS; 85 of 86 steps (clock-power-case message named an older buffer); 4184 s,12.7,0.732,0.000,,0.050,1,0,464397,38834,0.4939
 41_handoff_views,e045424,hand-off view check of run 40's layouts: make -k views-check; D E F G pass both corners; A and B (12.7 and 12.0 ns) views give scan_in[2] and scan_in[3] input setup clk to bx_clk about 1.25 ns (slow) and 0.47 ns (fast) more slack than flat; 204 s,12.7,,,,,,,,,
+42_locked_bench,b844fa0,locked testbench copied (write presented once awvalid and wvalid are both 1): make function and signoff run --only lock design bench coverage mutants for rrp_d rrp_e rrp_f rrp_g; all pass; lines 100 %; branches 99.3 % (A D E) and 99.6 % (F G); mutants 90 % and control 90 % each; survivors 14 18 31 90 97; 118 to 193 s a mutant step,13.2,,,,,,,,,
